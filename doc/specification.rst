@@ -1,0 +1,306 @@
+Positano-AVG specification
+==========================
+
+Positano-AVG is the stacked-revolution signal averager of the inspector's detection processor. The illumination spot covers four turns of the spiral, so every point of the wafer passes under it on four revolutions. The block puts four 16-bit detector channels onto a fixed angle grid, reads back the same angle bin of the three previous revolutions from DRAM, forms a weighted coherent sum per channel, and compares that sum with a tracked haze baseline to emit defect events. It sustains one bin of all channels per core cycle at 106.25 MHz.
+
+The ports, registers, DRAM layout, event record and collision outcomes are in the interface specification. This page gives the function, the number formats, the clocking, the resets and the floorplan. A bit-exact reference model of the function lives in ``model/``.
+
+Terms
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Term
+     - Meaning
+   * - line
+     - One of the 2,048 encoder lines of a revolution, numbered from the index edge
+   * - G
+     - Grid exponent, 0 to 8 (register ``GRID``)
+   * - N
+     - Bins per revolution, 2,048 x 2^G
+   * - bin
+     - One point of the angle grid, holding one unsigned 16-bit value per channel
+   * - run
+     - The sequence of revolutions from a start to the end of averaging
+   * - p
+     - Bin sequence number in the run, counted from 0 at the start, modulo 2^32. Revolution r = p / N and angle index b = p mod N.
+   * - slot d
+     - The part of the revolution buffer that holds revolution r-d (d = 1, 2, 3) around the current angle
+   * - group
+     - Eight bins that start at a multiple of 8, the unit of a DRAM read and of a valid tag
+   * - damaged
+     - A revolution whose DRAM copy is not complete and correct. It is never used as a prior.
+
+Parameters
+----------
+
+``CHANNELS`` is 4. It was set from the first synthesis (the cell count is in the runs record) and is never overridden. The RTL describes the 4-channel layout only. A build at 2 or 3 channels would need the bin layouts of the architecture (32-bit bins and a doubled window at 2, a zero fourth lane at 3), which are not implemented.
+
+Data flow
+---------
+
+Samples enter in the west on ``clk_smp`` and cross into the core through an asynchronous FIFO. Encoder edges enter in the west on ``clk_core``. The interpolator turns edges into a stream of bin times, and the resampler turns samples into bins at those times. Each bin goes to the DRAM writer and, in the same cycle, to the revolution buffer, where its three priors are read. The weighting unit sums the four revolutions per channel, and the threshold unit compares the sums with the baselines and passes event records to the event FIFO. The prefetch reads the prior revolutions from DRAM ahead of the current bin and writes them into the buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``smp_capture``
+     - clk_smp
+     - Registers ``adc_*``, counts valid samples (24 bits), writes sample and index into the FIFO
+   * - ``smp_fifo``
+     - both
+     - 16 x 88-bit asynchronous FIFO with Gray pointers
+   * - ``enc_interp``
+     - clk_core
+     - Line count, line correction, period, bin times
+   * - ``corr_table``
+     - clk_core
+     - Line correction table in one macro
+   * - ``resampler``
+     - clk_core
+     - Sample window and 4-tap interpolation, one bin per cycle
+   * - ``bin_writer``
+     - clk_core
+     - Writer FIFO and 128-byte bursts
+   * - ``prefetch``
+     - clk_core
+     - Read requests, return tracking, staging, valid tags
+   * - ``rev_buffer``
+     - clk_core
+     - Twelve buffer macros, capture registers, parity select
+   * - ``weighting``
+     - clk_core
+     - Weighted coherent sum per channel
+   * - ``threshold``
+     - clk_core
+     - Baselines and event decision
+   * - ``event_out``
+     - clk_core
+     - 32-entry event FIFO and the ``evt_*`` port
+   * - ``cfg_regs``
+     - clk_cfg
+     - AXI4-Lite slave and registers
+   * - ``power_ctrl``
+     - clk_core
+     - Idle detection, drain handshake, root clock gate enables
+   * - ``clock_controller``, ``clock_mux``
+     - own
+     - At-speed capture controllers and the cfg test clock mux
+
+Sample capture
+--------------
+
+Every sample with ``adc_valid`` high increments a 24-bit count of valid samples. The count is the sample index s, and each sample enters the FIFO as the pair (s, data). The count runs through idle and through ``rst_core_n``, and is cleared only by ``rst_smp_n``. The ADC receiver keeps the same count for the encoder timestamps and must be reset together with ``rst_smp_n``. A sample that finds the FIFO full, or its write side gated, is lost. The core sees the loss as a gap in s.
+
+Encoder interpolation
+---------------------
+
+Every edge with ``enc_valid`` advances the line count L by one modulo 2,048, and an edge with ``enc_index`` sets L to 0. An index edge whose previous line was not 2,047 is an index error while a run is in progress. The revolution that it ends is damaged, ``INDEX_ERROR_COUNT`` counts it and ``STICKY`` bit 4 is set. The corrected edge time is::
+
+    Tc = (enc_time + (sext(corr[L]) << CORR_SHIFT)) mod 2^32
+
+where corr[L] is the table's signed 8-bit entry in units of 1/256 sample. The period of line L is P = Tc(L) - Tc(L-1) modulo 2^32, limited to 0xFF_FFFF. Edges are held in a 4-entry queue in front of the bin generator, and an edge that finds the queue full is lost. That happens only above the sustained rate.
+
+A run starts at the first index edge after ``CTRL.enable`` is set that has a period, that is, an edge before it since the enable, the last reset or the end of idle. That edge starts revolution 0. Every later index edge starts the next revolution. At each index edge of a run, the grid, weights, thresholds and baseline shift in the registers are copied, and every bin of the new revolution uses that copy. An index edge whose copied G differs from the G in use ends the run and starts a new one at that same edge.
+
+Bin times
+~~~~~~~~~
+
+Line L of the run yields bins b = L x 2^G + k for k = 0 to 2^G - 1. Their times, in units of 2^-20 sample, modulo 2^44, are::
+
+    step = (P << 12) >> G
+    t(k) = (Tc(L) << 12) + k * step
+
+so the bins of a line spread over the previous line's period. A bin's sample position is i = t[43:20] and its phase is mu = t[19:8], 12 bits.
+
+The encoder edge with time T must reach ``enc_*`` no later than 8 sample periods after the sample with index floor(T) has reached ``adc_*``. Samples that a late edge needs wait in the sample FIFO, which holds 16. An edge later than that bound loses samples to FIFO overflow, and the bins that need them become filler bins.
+
+Resampling
+----------
+
+The resampler keeps a window of four samples. For a bin at position i it needs the samples with indices i-1, i, i+1 and i+2 (modulo 2^24). Older samples are dropped from the window. When all four are present, each channel's value is::
+
+    m  = mu                                  (0 to 4095)
+    m2 = (m * m) >> 12
+    m3 = (m2 * m) >> 12
+    k0 = -m3 + 2*m2 - m
+    k1 = 3*m3 - 5*m2 + 8192
+    k2 = -3*m3 + 4*m2 + m
+    k3 = m3 - m2
+    acc = k0*x(i-1) + k1*x(i) + k2*x(i+1) + k3*x(i+2)
+    y  = clamp(floor((acc + 4096) / 8192), 0, 65535)
+
+This is the Catmull-Rom cubic in 13-bit coefficients whose sum is exactly 8,192, so mu = 0 gives x(i). If the window shows that one of the four samples is missing, because the sample at i-1 is already gone or the indices are not consecutive, the bin is a filler bin: all its values are 0, ``GAP_COUNT`` counts it, ``STICKY`` bit 5 is set and its revolution is damaged. Every index step above one between consecutive samples adds the samples lost to ``SMP_OVERFLOW_COUNT`` and sets ``STICKY`` bit 0, while a run is in progress.
+
+Outside a run, the resampler drops a sample whenever 8 or more are waiting, so that the samples just before the next index edge are still there when the run starts. The resampler emits at most one bin per cycle. Its output register starts the fixed-latency pipeline below, which never stalls.
+
+Writing to DRAM
+---------------
+
+The writer takes every bin, filler bins included, and writes it at its place in its revolution's region (interface specification, DRAM ports). Bins reach it in rising p, so bursts cover 16 consecutive bins that start at a multiple of 16. When a burst's first bin finds fewer than 16 free entries in the 32-beat FIFO, the whole burst is dropped and its revolution is damaged. When a run ends, by idle, by ``CTRL.enable`` cleared or by an index error, an open burst is filled up with zero beats and sent, and its revolution is damaged.
+
+The writer's done position is the p just past the last burst whose last beat has been accepted or which was dropped.
+
+Prefetch and revolution buffer
+------------------------------
+
+Each slot holds a window of 1,024 bins in four macros: bank parity (even and odd b) times channel pair (channels 0-1 and 2-3). Bin p lies at address (p >> 1) mod 512 of its parity bank, channel 2j in bits 15:0 and channel 2j+1 in bits 31:16 of the pair-j macro. Because N is a multiple of 1,024, this address depends only on the angle, and the slots never rotate.
+
+Requests
+~~~~~~~~
+
+The prefetch walks groups q (a multiple of 8, in p) from the start of the run. Group q is requested once q < p_next + 1008, where p_next is the p of the resampler's next bin. For each q the slots are requested in the order d = 1, 2, 3, for the prior group at p_t = q - d x N, and a slot whose prior falls before the run start (q / N < d) is skipped. A request is issued only when p_t + 8 is not beyond the writer's done position, which is the read-after-write interlock. The lead of 1,008 bins is the window less two groups, so a group is never written while its location is still being read, and it stays below N - 1,024 at every G.
+
+Returns and tags
+~~~~~~~~~~~~~~~~
+
+Returns are matched to requests by replaying the same walk, since they come back in order. Each slot has a two-beat staging register and writes two bins per cycle into its four macros. A returned group is written only if its q is at least p_next + 16 when its first beat is accepted. Otherwise both beats are dropped and its tag stays clear. Each slot has a valid tag for each of its 128 groups. The tag is set when both beats of the group have been written, and cleared when the last bin of the group has been read, and all tags are cleared at a run start. At a run start the outstanding returns are counted off and dropped as they arrive.
+
+Reading
+~~~~~~~
+
+Bin p reads address (p >> 1) mod 512 in the six macros of its parity bank, one cycle after it leaves the resampler. The read data is captured at the macros, and the parity select forms three 64-bit priors. The prior of slot d is used if its tag is set, revolution r-d is in the run (r >= d) and revolution r-d is not damaged. Otherwise it is 0, its ``missing`` bit is set in the event record and ``MISSING_COUNT`` counts it. A revolution's damage is final when its last bin leaves the resampler, which is before the first bin of the next revolution is read.
+
+Weighting
+---------
+
+For each channel c, with x0 the current bin and xd the prior of slot d (0 where missing)::
+
+    S(c) = (sum over d of WEIGHT[c][d] * xd(c)) >> 14
+
+The weights are unsigned 16-bit with 14 fraction bits, and the 34-bit sum leaves a 20-bit S. Missing priors are not renormalised.
+
+Threshold and events
+--------------------
+
+Each channel keeps a baseline B with 20 integer and 16 fraction bits. The first bin of a run loads B = S << 16. Every later bin first compares and then updates::
+
+    hit(c) = S(c) > B(c)[35:16] + THRESH[c]
+    B(c)   = B(c) + (((S(c) << 16) - B(c)) >>> k)
+
+where >>> is an arithmetic shift of the signed difference and k is ``BASE_SHIFT``. A bin with any hit yields an event record. ``BIN_COUNT`` counts every bin that reaches the decision.
+
+Latency
+~~~~~~~
+
+A bin reaches its event decision exactly 7 core cycles after the resampler's output register: 2 cycles for the buffer read and alignment, 3 for the weighting, and 2 for the compare. That leaves one cycle of the 8-cycle limit, and an RTL assertion checks it on every bin.
+
+Idle
+----
+
+``power_ctrl`` counts core cycles since the last encoder edge. When the count reaches ``IDLE_TIMEOUT`` it ends the run and asks the writer, prefetch and event path to drain. The writer pads and writes its last burst, the prefetch waits until no read is outstanding, and the event path waits until its FIFO is empty and ``evt_valid`` is low. With every acknowledge in, it closes the root clock gates of the resampler, weighting, threshold, prefetch, buffer, writer and event path, turns off the macro selects, and tells the sample domain, through a synchronizer, to close the gate of its FIFO. The next encoder edge opens every gate again. A new run then starts at the next usable index edge. The sample counter, the encoder front end, the controllers and the cfg domain stay clocked. The handshake port registers sit on the ungated clock and are held at 0 while their unit is gated.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Domain
+   * - clk_core
+     - 9.4117
+     - Every unit but those below
+   * - clk_smp
+     - 10.0
+     - Sample capture, sample counter, FIFO write side
+   * - clk_cfg
+     - 18.8234
+     - AXI4-Lite and registers, synchronous with clk_core at exactly twice its period
+   * - scan_clk
+     - 40.0
+     - Shift in every domain and capture in the cfg domain
+
+Paths between clk_cfg and clk_core are synchronous in the functional mode. clk_smp crosses into clk_core only through the FIFO's Gray pointers, the idle level and the reset-event synchronizers. Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
+
+Each fast clock enters at its pin, passes its clock controller beside the pin, runs on a trunk to the middle of its domain, and passes root clock gates, one per unit region, into the leaf trees. Every root gate's enable comes from a register on the ungated branch beside the gate, because the gate sits near the top of the tree and its enable would otherwise lose the whole insertion delay. Insertion delay is at most 4.5 ns from the pin, controllers included, and skew at most 0.6 ns per domain with the macros' clock pins counted. The macros are clocked level with their capture registers.
+
+Test modes
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - Every domain on its own clock
+   * - shift
+     - 1
+     - 1
+     - Every domain on scan_clk
+   * - capture
+     - 1
+     - 0
+     - clk_core and clk_smp give two functional pulses each through their controllers, then clk_cfg's domain captures on one scan_clk pulse
+
+Each controller is a plain mux between scan_clk and its functional clock behind a clock gate. In shift the mux passes scan_clk. When scan_en falls, the controller synchronizes it into its functional clock over three cycles, opens its gate for exactly two cycles (launch and capture) and closes it until scan_en has risen and fallen again. ``u_occ_smp`` starts only after ``u_occ_core`` has closed its gate, which it learns through a synchronizer, so the order of the two fast domains is fixed at every capture. The controllers' own gates have their test enables tied low, since a test enable on scan_en would pass functional pulses when scan_en rises. Their flip-flops are not on scan chains. Every other clock gate's test enable is driven by scan_en. In test mode each reset synchronizer's output follows its reset pin, so the tester controls the resets.
+
+The tester must follow these rules, which the programming notes of the integration guide repeat with the timing:
+
+- hold scan_clk low from 100 ns before to 100 ns after each edge of scan_en, because the mux select changes then;
+- after scan_en falls, wait at least 400 ns before the cfg capture pulse on scan_clk, which covers both controllers' synchronizers and pulses;
+- keep test_mode static for the whole test.
+
+There are 16 scan chains, each inside one clock domain and none longer than 1,200 flip-flops, from ``scan_in[i]`` to ``scan_out[i]``. The RTL has the scan ports with the outputs tied low, and the flow inserts the chains after the first global placement.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released through a two-stage synchronizer. A port accepts or offers no transfer while the logic behind it is in reset, and for three cycles of its clock after the reset pin rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``rst_core_n``
+     - 32 clk_core cycles
+     - Clears every core register: the run ends, every counter and sticky bit, the writer FIFO, staging, tags and event FIFO are cleared, and every core port's valid and ready is 0. The DRAM controller's port logic must be reset with it (interface specification, DRAM ports). The sample domain sees the reset through a synchronizer and empties the FIFO's write side. The sample count keeps running. A line table access from the register side answers SLVERR during the reset.
+   * - ``rst_smp_n``
+     - 32 clk_smp cycles
+     - Clears the sample count and the FIFO's write side. The core sees the reset through a synchronizer, ends the run, empties the FIFO's read side and takes no sample written before the reset. The next run starts at the next usable index edge after the reset.
+   * - ``rst_cfg_n``
+     - 16 clk_cfg cycles
+     - Returns every register to its reset value, so ``CTRL.enable`` is 0 and the run ends. The AXI ports offer and accept nothing. The line table keeps its contents. The core's copies of the settings keep their values until the next index edge.
+
+The minimum lengths cover each domain's own synchronizer and the other domains' reset-event synchronizers with a wide margin. At power-on all three resets are asserted together.
+
+Testbench figures
+-----------------
+
+The testbench prints these lines, which the sign-off reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+   * - ``FIGURE bins_per_kcycle``
+     - Bins that reach the event decision per 1,000 core cycles over the sustained window, with ideal clocks at 17/16 bins per sample
+   * - ``FIGURE load_from_ns``, ``FIGURE load_to_ns``
+     - The sustained window of the workload
+   * - ``FIGURE idle_from_ns``, ``FIGURE idle_to_ns``
+     - The idle window of the workload, with the spindle stopped and clocks running
+
+Floorplan
+---------
+
+Utilization is standard-cell area at the floorplan, with scan flip-flops and without tree, repair or fill cells, over the core area outside the macros and their halos. The outline is the macros, their halos and the cell area divided by 0.55, a rectangle of at most 1.5:1 under 7 mm2. It is fixed at RTL freeze from the measured cell area.
+
+The twelve buffer macros stand in the east in three columns of four, one column per slot, orientations N, FS, N, FS from the south, so that facing edges share a channel. The read channels hold the capture registers and parity selects, and the write channels the slot's write pins. The south band holds the ``dram_*`` pins, their registers, the return and staging registers and the writer. The west strip holds, from south to north, the weighting unit beside the read channels, the resampler, the clk_smp domain by the ``adc_*`` pins, and ``enc_interp`` with the table macro by the ``enc_*`` pins in the north-west. The threshold, event path and ``cfg_regs`` sit at the north end under the ``evt_*`` and ``axi_*`` pins. The test pins are in the east part of the north edge.
+
+Signals route on met1 to met4. The grid has met1 rails, met4 vertical and met5 horizontal straps, and a macro grid that crosses each macro's supply pins on met5. The supplies enter at both ends of every met5 strap on the west and east edges. Static drop stays within 3% per rail with 6 mW per macro.
