@@ -1,0 +1,88 @@
+# Positano-AVG build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+
+BUILD := build/flow
+LOGS := $(BUILD)/logs
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+VIEWS := $(BUILD)/views/$(SRAM).lef $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
+DESIGN ?= design.json
+RTL_FILES := $(shell test -f $(DESIGN) && tclsh scripts/design_files.tcl $(DESIGN))
+CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+TOOL_INPUTS := $(CONSTRAINTS) $(VIEWS) $(BUILD)/tool_versions.txt
+SETTINGS := flow/settings.tcl $(TOOL_INPUTS)
+PLACED := $(BUILD)/detail_place/placed.def
+
+.PHONY: all views synth floorplan place early check-floorplan FORCE
+all: place
+
+# Each stage reruns only when the content of its inputs changes: its .inputs file of
+# checksums is rewritten, and so made newer, only when a sum differs.
+define checksums
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+$(BUILD)/tool_versions.txt: FORCE
+	@mkdir -p $(@D)
+	@( $(TOOL_VERSIONS) ) 2>&1 | grep -v '^$$' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SRAM run-time views
+views: $(VIEWS)
+$(BUILD)/views.inputs: scripts/sram_views.tcl FORCE
+	$(checksums)
+$(VIEWS) &: $(BUILD)/views.inputs
+	tclsh scripts/sram_views.tcl $(BUILD)/views
+
+# Synthesis
+synth: $(BUILD)/synth/positano_avg.v
+$(BUILD)/synth.inputs: $(DESIGN) $(RTL_FILES) tools/synth.tcl $(TOOL_INPUTS) FORCE
+	$(checksums)
+$(BUILD)/synth/positano_avg.v: $(BUILD)/synth.inputs
+	@mkdir -p $(@D) $(LOGS)
+	rm -f $@
+	tclsh scripts/design_files.tcl $(DESIGN) > $(BUILD)/synth/rtl_files.f
+	$(SYNTH_RUN) tools/synth.tcl $(BUILD)/synth/rtl_files.f $(word 2,$(VIEWS)) $@ $(BUILD)/synth > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; false)
+	@grep -h '^cells\|^area\|^registers' $(BUILD)/synth/synth_results.txt
+
+# Layout stages: the script flow/NAME.tcl, its input and its output database
+define stage
+$(BUILD)/$(1).inputs: flow/$(1).tcl $(2) $(SETTINGS) FORCE
+	$$(checksums)
+$(3): $(BUILD)/$(1).inputs
+	@mkdir -p $$(@D) $(LOGS)
+	rm -f $$@
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ $(PNR_RUN) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (tail -20 $(LOGS)/$(1).log; false)
+endef
+$(eval $(call stage,floorplan,$(BUILD)/synth/positano_avg.v,$(BUILD)/floorplan/floorplan.odb))
+$(eval $(call stage,pdn,$(BUILD)/floorplan/floorplan.odb,$(BUILD)/pdn/pdn.odb))
+$(eval $(call stage,scan_swap,$(BUILD)/pdn/pdn.odb,$(BUILD)/scan_swap/scan_swap.odb))
+$(eval $(call stage,place,$(BUILD)/scan_swap/scan_swap.odb,$(BUILD)/place/place.odb))
+$(eval $(call stage,scan_stitch,$(BUILD)/place/place.odb,$(BUILD)/scan_stitch/scan_stitch.odb))
+$(eval $(call stage,detail_place,$(BUILD)/scan_stitch/scan_stitch.odb,$(BUILD)/detail_place/placed.odb))
+$(PLACED): $(BUILD)/detail_place/placed.odb
+
+floorplan: $(BUILD)/scan_swap/scan_swap.odb
+	@cat $(BUILD)/floorplan/floorplan.txt
+place: $(BUILD)/detail_place/timing_func.txt
+	@cat $<
+
+# Functional timing at the slow corner after placement
+$(BUILD)/detail_place/timing_func.txt: flow/report_timing.tcl $(BUILD)/detail_place/placed.odb $(SETTINGS)
+	STAGE_INPUT=$(BUILD)/detail_place/placed.odb STAGE_OUTPUT=$@ TIMING_MODE=func $(PNR_RUN) flow/report_timing.tcl > $(LOGS)/timing_func.log 2>&1 || (tail -20 $(LOGS)/timing_func.log; false)
+
+# Constraints and taps on the placed layout
+early: $(PLACED)
+	@mkdir -p $(LOGS)
+	signoff run signoff/positano_avg.toml --early $(PLACED) > $(LOGS)/early.log 2>&1; status=$$?; tail -5 $(LOGS)/early.log; exit $$status
+
+# Floorplan and scan targets on the placed layout
+check-floorplan: $(PLACED)
+	@mkdir -p $(LOGS)
+	PLACED_DEF=$(PLACED) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log; exit $${PIPESTATUS[0]}
+
+FORCE:

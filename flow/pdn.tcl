@@ -1,0 +1,58 @@
+# Power grid of positano_avg
+
+source flow/settings.tcl
+set_thread_count $threads
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_db $::env(STAGE_INPUT)
+
+# Join the supply pins of cells, taps and SRAMs
+add_global_connection -net $power_net -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+global_connect
+set_voltage_domain -power $power_net -ground $ground_net
+
+# Build the core grid: met1 rails, met4 and met5 straps
+define_pdn_grid -name core -pins $strap_layer_horizontal
+add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $strap_layer_vertical -width $strap_width -pitch $vertical_strap_pitch -offset $vertical_strap_offset
+add_pdn_stripe -grid core -layer $strap_layer_horizontal -width $strap_width -pitch $horizontal_strap_pitch -offset $horizontal_strap_offset
+add_pdn_connect -grid core -layers [list met1 $strap_layer_vertical]
+add_pdn_connect -grid core -layers [list $strap_layer_vertical $strap_layer_horizontal]
+
+# Join the SRAM rings to the met5 straps that cross them
+define_pdn_grid -name sram -macro -cells $sram_master -grid_over_boundary
+add_pdn_connect -grid sram -layers [list $strap_layer_vertical $strap_layer_horizontal]
+
+pdngen
+foreach net [list $power_net $ground_net] {
+    check_power_grid -net $net
+}
+# Write the met5 strap ends on the west and east edges, where the supplies enter, as sign-off sources
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sources [open [file rootname $::env(STAGE_OUTPUT)]_sources.toml w]
+foreach net [list $power_net $ground_net] {
+    set ends {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $strap_layer_horizontal || [$box getDX] < [$box getDY]} continue
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {![dict exists $ends $y]} { dict set ends $y [list [$box xMin] [$box xMax]] }
+            lassign [dict get $ends $y] west east
+            dict set ends $y [list [expr {min($west, [$box xMin])}] [expr {max($east, [$box xMax])}]]
+        }
+    }
+    set points {}
+    foreach y [lsort -integer [dict keys $ends]] {
+        lassign [dict get $ends $y] west east
+        foreach x [list [expr {$west + $dbu}] [expr {$east - $dbu}]] {
+            lappend points [format {["%s", %.3f, %.3f]} $strap_layer_horizontal [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+    }
+    puts $sources "sources.$net = \[\n    [join $points ",\n    "],\n\]"
+    puts "pdn: [llength $points] source points on $net"
+}
+close $sources
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,92 @@
+# Layout settings by stage
+
+# Kit and views
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef build/flow/views/$sram_master.lef
+set slow_libs [list $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib build/flow/views/${sram_master}_TT_1p8V_25C.lib]
+set top positano_avg
+set flow_sdc constraints/flow.sdc
+set threads 8
+set site unithd
+
+# Floorplan: outline
+# An empty frozen_core sizes the core from the cell area; at RTL freeze it holds {width height south_band} in um.
+set target_utilization 0.55
+set frozen_core {}
+set max_aspect_ratio 1.5
+set max_die_area_um2 7.0e6
+set core_margin(west) 5.0
+set core_margin(south) 5.0
+set core_margin(north) 5.0
+set core_margin(east) 15.0
+
+# Floorplan: macros
+# Columns hold the slots from the west. Rows run from the south, so that the even and odd macros of a
+# channel pair face each other across a read channel, where their capture registers and parity select sit.
+# The east column is flush with the core edge, and the six east-edge pins of each of its macros escape
+# through the wider east margin. The band over the table macro holds the register, threshold and event logic.
+set macro_halo 10.0
+set column_gap 59.8
+set row_gap_least 59.0
+set macro_edge_grid 6.9
+set macro_top_offset 0.8
+set south_band 100.0
+set south_band_least 50.0
+set north_band 40.0
+set table_west_gap 20.0
+set table_north_gap 150.0
+set table_east_gap_least 20.0
+set table_pattern *u_corr_table.*
+set buffer_pattern {*u_rev_buffer.u_%s_%s.*}
+set buffer_columns {slot1 slot2 slot3}
+set buffer_rows {even_0 odd_0 even_1 odd_1}
+# A partial blockage over the column channels, in percent; 0 leaves them open
+set channel_blockage_density 0
+
+# Floorplan: pins, as edge and the stretch along it in shares of its length
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set pin_regions {
+    {adc_* clk_smp rst_smp_n}                                        left   0.30 0.58
+    {enc_*}                                                          left   0.60 0.72
+    {dram_*}                                                         bottom 0.02 0.98
+    {evt_* axi_* clk_core clk_cfg rst_core_n rst_cfg_n}              top    0.01 0.24
+    {scan_in* scan_out* scan_en scan_clk test_mode}                  top    0.76 0.98
+}
+
+# Floorplan: taps
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14.0
+set tap_row_least 14.0
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.48
+set strap_layer_vertical met4
+set strap_layer_horizontal met5
+set strap_width 1.6
+set vertical_strap_pitch 27.14
+set vertical_strap_offset 13.57
+set horizontal_strap_pitch 27.2
+set horizontal_strap_offset 13.6
+
+# Routing layers
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# Scan
+set scan_chain_count 16
+set scan_chain_limit 1200
+set scan_excluded {u_occ_core.* u_occ_smp.*}
+
+# Placement
+# Aim above the average use of 0.6, so that each unit stays together in the west strip instead of
+# spreading through the macro channels, which then keep the capture, staging and write logic.
+set place_density 0.75
+set place_seed 1
+set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
