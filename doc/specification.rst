@@ -119,7 +119,7 @@ Line L of the run yields bins b = L x 2^G + k for k = 0 to 2^G - 1. Their times,
 
 so the bins of a line spread over the previous line's period. A bin's sample position is i = t[43:20] and its phase is mu = t[19:8], 12 bits.
 
-The encoder edge with time T must reach ``enc_*`` no later than 8 sample periods after the sample with index floor(T) has reached ``adc_*``. Samples that a late edge needs wait in the sample FIFO, which holds 16. An edge later than that bound loses samples to FIFO overflow, and the bins that need them become filler bins.
+The encoder edge with time T must reach ``enc_*`` no later than 4 sample periods after the sample with index floor(T) has reached ``adc_*``. Samples that a late edge needs wait in the sample FIFO, which holds 16. Its pointer synchronizers hide up to 7 of those entries from the read side, so the bound leaves room for them. An edge later than the bound loses samples to FIFO overflow, and the bins that need them become filler bins.
 
 Resampling
 ----------
@@ -138,7 +138,7 @@ The resampler keeps a window of four samples. For a bin at position i it needs t
 
 This is the Catmull-Rom cubic in 13-bit coefficients whose sum is exactly 8,192, so mu = 0 gives x(i). If the window shows that one of the four samples is missing, because the sample at i-1 is already gone or the indices are not consecutive, the bin is a filler bin: all its values are 0, ``GAP_COUNT`` counts it, ``STICKY`` bit 5 is set and its revolution is damaged. Every index step above one between consecutive samples adds the samples lost to ``SMP_OVERFLOW_COUNT`` and sets ``STICKY`` bit 0, while a run is in progress.
 
-Outside a run, the resampler drops a sample whenever 8 or more are waiting, so that the samples just before the next index edge are still there when the run starts. The resampler emits at most one bin per cycle. Its output register starts the fixed-latency pipeline below, which never stalls.
+Outside a run, the resampler drops a sample whenever 6 or more are visible to it, so that the samples just before the next index edge are still there when the run starts. The resampler emits at most one bin per cycle. Its output register starts the fixed-latency pipeline below, which never stalls.
 
 Writing to DRAM
 ---------------

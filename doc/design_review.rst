@@ -1,0 +1,134 @@
+Positano-AVG design review
+==========================
+
+The plan was reviewed by readers who had no part in it and who had only the requirements and the plan. Each row gives a case that they showed to fail, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``). Rows S1 to S6 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The FIFO carried data only, so after a long idle or a core reset alone every sample was numbered by pops and landed at the wrong angle.
+     - high
+     - Each FIFO word carries the 24-bit sample index, which runs through idle and core resets.
+     - Bench ``test=idle`` (stop long enough to gate the FIFO, then restart) and ``test=reset_core`` (``rst_core_n`` alone in mid-traffic).
+   * - R2
+     - A core period of 9.4118 ns and a cfg period of 18.8235 ns are not exactly 1:2, so the timer paired edges 0.1 ps apart.
+     - high
+     - 9.4117 ns and 18.8234 ns everywhere.
+     - ``signoff run --early`` (sdc) and the func timing of a cfg to core path.
+   * - R3
+     - At G = 0 the window equalled the revolution, so slot 1 read data still waiting in the writer, and the DRAM read-after-write order was unstated.
+     - high
+     - Lead of 1,008 bins, below both the window and N - 1,024. No group is requested before its burst's last beat is accepted, and the controller's read-after-write rule is stated.
+     - Bench ``test=grid`` (G = 0, distinct data in five revolutions) and ``test=dram_write`` (write requests held while a DRAM model returns stale data for an early read).
+   * - R4
+     - With the write stream fully loaded, any stall of more than 32 beats filled the writer FIFO with no defined outcome.
+     - high
+     - The controller holds the write readys high at full rate. On overflow whole bursts are dropped and counted, and the revolution is damaged.
+     - Bench ``test=workload`` (bins_per_kcycle) and ``test=dram_write`` (periodic ``dram_wr_dat_ready`` low).
+   * - R5
+     - Idle decided from encoder silence alone froze ``evt_valid`` and open DRAM handshakes, so the host took one event many times.
+     - high
+     - Idle is a request and acknowledge. Handshake port registers are on the ungated clock and held at 0 while gated.
+     - Bench ``test=idle`` with ``evt_ready`` low and DRAM stalls.
+   * - R6
+     - The controller gate's test enable on scan_en passed at-speed pulses when scan_en rose, and a handshake mux never switches with scan_clk held low.
+     - high
+     - The controller gate's test enable is tied low, the mux is plain, and the programming notes give the hold times.
+     - RTL assertions in the controllers; the 50-sequence capture simulation on the RTL and the routed netlist.
+   * - R7
+     - Tapping the macro clocks early broke the skew limit and raced the read data going invalid.
+     - high
+     - No early tap. Macros are clocked level with their capture registers, and read-data pins drive a register within 100 um.
+     - The project's skew script with macro clock pins as sinks, and signoff electrical.
+   * - R8
+     - The first die was at 33% utilization, and a four-macro-wide grid at 55% breaks the aspect limit.
+     - high
+     - Utilization counts cells over the core outside macros and halos. Three columns of four macros, one per slot, and a west strip.
+     - The floorplan check script on the placed design, and global routing without overflow.
+   * - R9
+     - In capture the timer paired scan_clk and clk_core edges 2.35 ns apart, which a weight register into a multiplier fails.
+     - high
+     - The capture constraints bound those paths by one core period with ``-ignore_clock_latency`` and cut their hold check, with the reason written beside them.
+     - signoff timing in capture mode, and the capture simulation for the pulse order.
+   * - R10
+     - The stage budget used a plain flip-flop's delays and left out OCV on both clock branches.
+     - medium
+     - About 7.3 ns a stage, five full-adder delays.
+     - Placed timing at ss with scan flip-flops, gates, OCV and uncertainty (runs record).
+   * - R11
+     - The macros' 0.04 ns pin slew limit is met by no kit cell.
+     - medium
+     - The SDC sets a max transition on those pins and they are listed under ``[[timing.macro_pin]]``.
+     - signoff electrical.
+   * - R12
+     - A late return, or a read and write of one address in one cycle, gave stale data with no flag.
+     - medium
+     - A valid tag per group and slot, and a 16-bin write margin.
+     - Bench ``test=dram_read`` (return latency held at 1,100 cycles) and an RTL assertion in the buffer.
+   * - R13
+     - A weight update took 32 AXI writes, so bins mixed old and new weights, and a table write could meet an interpolator read.
+     - medium
+     - Settings are copied at the index edge, and the table refuses writes while enabled or running.
+     - Bench ``test=grid`` (weight and threshold changes) and ``test=registers`` (table write while running).
+   * - R14
+     - At exactly one bin per cycle, 100 ppm between clk_smp and clk_core overflows the FIFO in 1.3 ms.
+     - medium
+     - Demand is kept at or below 0.99 bins per cycle in operation, and overflow is flagged, counted and recovered by the index.
+     - Bench ``test=clocks``.
+   * - R15
+     - The encoder edge lag was unbounded.
+     - medium
+     - The lag is bounded at 4 sample periods, and the FIFO holds the samples for that long beside the 7 entries that its synchronizers hide.
+     - Bench ``test=clocks`` (edges at the bound and beyond).
+   * - R16
+     - The cell ceiling of 180,000 lets a design far over the estimate pass.
+     - note
+     - None. The ceiling is twice the estimate, and the first synthesis count is recorded.
+     - The first synthesis count in the runs record.
+   * - R17
+     - Three channels had no bin layout.
+     - low
+     - Three channels would use the 4-channel layout with a zero lane.
+     - None while CHANNELS is 4.
+   * - R18
+     - The table macro's read port also gives data after the falling edge.
+     - low
+     - Every macro read port has its capture register beside the macro.
+     - signoff timing on the table's read paths.
+   * - S1
+     - A core reset alone with reads outstanding and a burst half sent left both DRAM streams misaligned for good, because returns carry no tag.
+     - high
+     - The controller's port logic is reset by ``rst_core_n`` and discards accepted reads and partial bursts.
+     - Bench ``test=reset_core`` with the DRAM model reset by ``rst_core_n``.
+   * - S2
+     - A return later than the window set the tag of a location that the next lap then used with old data.
+     - high
+     - A returned group is written only while it is at least 16 bins ahead, and each tag is cleared when its group has been read.
+     - Bench ``test=dram_read`` (late returns).
+   * - S3
+     - Samples lost to a FIFO overflow left bins with no valid source that later revolutions used as good.
+     - high
+     - A gap in the sample index gives filler bins and damages the revolution.
+     - Bench ``test=mixed`` (sample gaps) and ``test=clocks``.
+   * - S4
+     - Changing G during a run summed bins from different angles for three revolutions, and a cfg reset can change G.
+     - high
+     - An index edge at which G changes starts a new run.
+     - Bench ``test=grid`` (a G change starts a new run).
+   * - S5
+     - Hold on macro read data is checked against the falling edge, not the next rising edge that ends it.
+     - medium
+     - Open: a scripted check of capture clock arrival plus hold against macro clock arrival plus read-data hold, at every corner and mode.
+     - Not yet run (needs the clock tree).
+   * - S6
+     - The capture result depended on the phase between clk_core and clk_smp.
+     - medium
+     - ``u_occ_smp`` starts only after ``u_occ_core`` has closed its gate, through a synchronizer.
+     - RTL assertions in the controllers; the capture simulation.
