@@ -6,7 +6,12 @@ set libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 file mkdir $reports
 
-set_thread_count 8
+# Take the thread count from SYNTH_THREADS where a run has to share the machine
+if {[info exists ::env(SYNTH_THREADS)]} {
+    set_thread_count $::env(SYNTH_THREADS)
+} else {
+    set_thread_count 8
+}
 
 # Read the slow corner, with the SRAM's typical view last
 read_liberty $libs/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -34,7 +39,8 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__*d
 
 read_sdc -read_dir constraints -read_dir /opt/signoff constraints/flow.sdc
 
-synthesize
+# Write the inner stages for the equivalence check, which leave the netlist unchanged
+synthesize -stages $reports/stages
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
 report_checks -path_count 20 > $reports/synth_paths.txt

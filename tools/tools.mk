@@ -8,3 +8,17 @@ PNR_RUN := laypnr -exit -no_splash -threads 8
 
 # Tool versions, which every stage counts among its inputs
 TOOL_VERSIONS := gatesyn --version; laypnr --version
+
+# Equivalence: gatesyn writes the reference, laypnr the placed netlist, and eqcheck proves them equal
+EQUIVALENCE_RUN := tclsh tools/equivalence.tcl
+EQUIVALENCE_THREADS := 4
+EQUIVALENCE_NETLIST = $(PLACED)
+EQUIVALENCE_STAGES = $(BUILD)/synth/stages
+EQUIVALENCE_WORK = build/eq/placed
+
+.PHONY: equivalence
+equivalence: place
+	LAYOUT_BUILD=$(BUILD) $(EQUIVALENCE_RUN) $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_STAGES) $(EQUIVALENCE_WORK) $(EQUIVALENCE_THREADS)
+
+# Clear the default goal that the rule above set, so that the first target of the Makefile stays the default
+.DEFAULT_GOAL :=
