@@ -56,7 +56,7 @@ $(BUILD)/$(1).inputs: flow/$(1).tcl $(2) $(SETTINGS) FORCE
 $(3): $(BUILD)/$(1).inputs
 	@mkdir -p $$(@D) $(LOGS)
 	rm -f $$@
-	STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ $(PNR_RUN) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (tail -20 $(LOGS)/$(1).log; false)
+	LAYOUT_BUILD=$(BUILD) STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ $(PNR_RUN) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (tail -20 $(LOGS)/$(1).log; false)
 endef
 $(eval $(call stage,floorplan,$(BUILD)/synth/positano_avg.v,$(BUILD)/floorplan/floorplan.odb))
 $(eval $(call stage,pdn,$(BUILD)/floorplan/floorplan.odb,$(BUILD)/pdn/pdn.odb))
@@ -73,7 +73,7 @@ place: $(BUILD)/detail_place/timing_func.txt
 
 # Functional timing at the slow corner after placement
 $(BUILD)/detail_place/timing_func.txt: flow/report_timing.tcl $(BUILD)/detail_place/placed.odb $(SETTINGS)
-	STAGE_INPUT=$(BUILD)/detail_place/placed.odb STAGE_OUTPUT=$@ TIMING_MODE=func $(PNR_RUN) flow/report_timing.tcl > $(LOGS)/timing_func.log 2>&1 || (tail -20 $(LOGS)/timing_func.log; false)
+	LAYOUT_BUILD=$(BUILD) STAGE_INPUT=$(BUILD)/detail_place/placed.odb STAGE_OUTPUT=$@ TIMING_MODE=func $(PNR_RUN) flow/report_timing.tcl > $(LOGS)/timing_func.log 2>&1 || (tail -20 $(LOGS)/timing_func.log; false)
 
 # Constraints and taps on the placed layout
 early: $(PLACED)
@@ -83,6 +83,11 @@ early: $(PLACED)
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(PLACED)
 	@mkdir -p $(LOGS)
-	PLACED_DEF=$(PLACED) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log; exit $${PIPESTATUS[0]}
+	LAYOUT_BUILD=$(BUILD) PLACED_DEF=$(PLACED) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log; exit $${PIPESTATUS[0]}
 
 FORCE:
+
+# Continuous integration
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -152,14 +152,6 @@ foreach inst $srams {
     puts [format "floorplan: %-40s %-4s at %.2f %.2f, top %.2f" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [um [$box yMax]]]
 }
 
-# Keep the placer thin in the column channels if asked
-if {$channel_blockage_density > 0} {
-    for {set column 0} {$column < 2} {incr column} {
-        set x [expr {$core_urx - (2 - $column) * $macro_width - (2 - $column) * $column_gap}]
-        create_blockage -region [list [expr {$x - $column_gap}] $first_row_y $x $last_top] -max_density $channel_blockage_density
-    }
-}
-
 # Cut rows under macros and halos, drop pieces too short for a tap, then place taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x $macro_halo -halo_width_y $macro_halo \
     -row_min_width $tap_row_least

@@ -36,9 +36,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Find the cells behind a net, looking through the buffers that placement may have put in
+# Find the cells behind a net, looking through the buffers and inverter pairs that placement may have put in
 proc is_buffer {inst} {
-    return [regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} [[$inst getMaster] getName]]
+    return [regexp {__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|inv|clkinv|clkinvlp|bufinv)_\d+$} [[$inst getMaster] getName]]
 }
 proc readers {net} {
     set found {}

@@ -6,8 +6,11 @@ set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
-set sram_lef build/flow/views/$sram_master.lef
-set slow_libs [list $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib build/flow/views/${sram_master}_TT_1p8V_25C.lib]
+set views [expr {[info exists ::env(LAYOUT_BUILD)] ? $::env(LAYOUT_BUILD) : "build/flow"}]/views
+set sram_lef $views/$sram_master.lef
+set slow_libs [list $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib $views/${sram_master}_TT_1p8V_25C.lib]
+# Wire estimates foretell the extraction of the slow corner, by the rules that sign-off extracts it with
+set slow_rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set top positano_avg
 set flow_sdc constraints/flow.sdc
 set threads 8
@@ -44,16 +47,17 @@ set table_pattern *u_corr_table.*
 set buffer_pattern {*u_rev_buffer.u_%s_%s.*}
 set buffer_columns {slot1 slot2 slot3}
 set buffer_rows {even_0 odd_0 even_1 odd_1}
-# A partial blockage over the column channels, in percent; 0 leaves them open
-set channel_blockage_density 0
 
 # Floorplan: pins, as edge and the stretch along it in shares of its length
+# The write stream keeps to the west end of the south edge, so that the writer and its FIFO stay in one
+# place and leave the south band to the return data.
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set pin_regions {
     {adc_* clk_smp rst_smp_n}                                        left   0.30 0.58
     {enc_*}                                                          left   0.60 0.72
-    {dram_*}                                                         bottom 0.02 0.98
+    {dram_wr_*}                                                      bottom 0.02 0.24
+    {dram_rd_*}                                                      bottom 0.26 0.98
     {evt_* axi_* clk_core clk_cfg rst_core_n rst_cfg_n}              top    0.01 0.24
     {scan_in* scan_out* scan_en scan_clk test_mode}                  top    0.76 0.98
 }
@@ -89,4 +93,9 @@ set scan_excluded {u_occ_core.* u_occ_smp.*}
 # spreading through the macro channels, which then keep the capture, staging and write logic.
 set place_density 0.75
 set place_seed 1
+# Highest cell density in the channels between buffer macros during global placement, in percent; 0 leaves them open
+set channel_density 20
 set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+
+# Detailed placement
+set place_setup_margin 0.0

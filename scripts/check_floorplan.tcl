@@ -238,19 +238,28 @@ foreach clock {clk_core clk_smp clk_cfg} {
         }
     }
 }
-proc readers {net} {
+# Find the readers of a net through the buffers and inverter pairs that repairs put in, and note those
+# that an odd number of inverters reaches
+set repeater_pattern {__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|inv|clkinv|clkinvlp|bufinv)_\d+$}
+proc readers {net {inversions 0}} {
     set found {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[regexp $::repeater_pattern $master]} {
             set out [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? [$pin getNet] : [continue]} }] 0]
-            if {$out ne "" && $out ne "NULL"} { lappend found {*}[readers $out] }
+            set count [expr {$inversions + [regexp {__(inv|clkinv|clkinvlp|bufinv)_} $master]}]
+            if {$out ne "" && $out ne "NULL"} { lappend found {*}[readers $out $count] }
         } else {
             lappend found $iterm
+            set ::inverted($iterm) [expr {$inversions % 2}]
         }
     }
-    foreach port [$net getBTerms] { lappend found $port }
+    foreach port [$net getBTerms] {
+        lappend found $port
+        set ::inverted($port) [expr {$inversions % 2}]
+    }
     return $found
 }
 set chained {}
@@ -268,6 +277,11 @@ for {set index 0} {$index < $target(chains)} {incr index} {
         lappend order $inst
         set next [readers [[$inst findITerm Q] getNet]]
         set step [lmap reader $next { expr {[$reader getTypeName] eq "dbITerm" && [[$reader getMTerm] getName] eq "SCD" ? $reader : [continue]} }]
+        foreach reader $next {
+            if {$inverted($reader) && ([$reader getTypeName] eq "dbBTerm" || [[$reader getMTerm] getName] eq "SCD")} {
+                lappend faults "chain $index inverts after [$inst getName]"
+            }
+        }
         set ports [lmap reader $next { expr {[$reader getTypeName] eq "dbBTerm" ? [$reader getName] : [continue]} }]
         if {![llength $step]} {
             if {"scan_out\[$index\]" ni $ports} { lappend faults "chain $index ends at [$inst getName] without scan_out\[$index\]" }
@@ -293,7 +307,7 @@ for {set index 0} {$index < $target(chains)} {incr index} {
         set reader [[[lindex $functional 0] getInst] getName]
         if {![info exists domain($reader)] || $domain($reader) ne $domain([$inst getName])} continue
         set source [[[$inst findITerm D] getNet] getFirstDriverTerm]
-        while {$source ne "NULL" && [$source getTypeName] eq "dbITerm" && [regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} [[[$source getInst] getMaster] getName]]} {
+        while {$source ne "NULL" && [$source getTypeName] eq "dbITerm" && [regexp $repeater_pattern [[[$source getInst] getMaster] getName]]} {
             set source [[[[$source getInst] findITerm A] getNet] getFirstDriverTerm]
         }
         set foreign [expr {$source eq "NULL" || [$source getTypeName] ne "dbITerm" || [string match *conb* [[[$source getInst] getMaster] getName]]}]
