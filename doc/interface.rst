@@ -403,7 +403,7 @@ The outcome is fixed wherever two requests meet on one register, address or reso
    * - Read of ``LINE_TABLE`` while running
      - Allowed. It uses the table's own port 0, so the interpolator's reads on port 1 are unchanged.
    * - Write of ``GRID``, ``WEIGHT``, ``THRESH`` or ``BASE_SHIFT`` during a revolution
-     - The register reads back the new value at once. The averager uses it from the next index edge; every bin of a revolution uses one set.
+     - The register reads back the new value at once. The averager uses it from the next index edge, and every bin of a revolution uses one set. A write within 16 core cycles after an index edge reaches ``enc_*`` may take effect at that edge or the next.
    * - An index edge at which G changes
      - Treated as a new run start: valid tags are cleared, outstanding returns are discarded, and the revolution number restarts at 0, so the next three revolutions have missing priors.
    * - ``COUNT_CLEAR`` in the same cycle as a counter increment

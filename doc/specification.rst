@@ -105,9 +105,9 @@ Every edge with ``enc_valid`` advances the line count L by one modulo 2,048, and
 
     Tc = (enc_time + (sext(corr[L]) << CORR_SHIFT)) mod 2^32
 
-where corr[L] is the table's signed 8-bit entry in units of 1/256 sample. The period of line L is P = Tc(L) - Tc(L-1) modulo 2^32, limited to 0xFF_FFFF. Edges are held in a 4-entry queue in front of the bin generator, and an edge that finds the queue full is lost. That happens only above the sustained rate.
+where corr[L] is the table's signed 8-bit entry in units of 1/256 sample. The period of line L is P = Tc(L) - Tc(L-1) modulo 2^32, limited to 0xFF_FFFF. Edges wait in a 12-entry queue at the pins and pass into the line count only while the 4-entry line queue in front of the bin generator has room for them and for every line in flight, so no edge is lost after it has been counted. At G = 0 an edge can wait about 9 core cycles for the samples that its bin needs, with one edge arriving per cycle. An edge that finds the pin queue full is lost, which happens only beyond the lag bound below or above the sustained rate.
 
-A run starts at the first index edge after ``CTRL.enable`` is set that has a period, that is, an edge before it since the enable, the last reset or the end of idle. That edge starts revolution 0. Every later index edge starts the next revolution. At each index edge of a run, the grid, weights, thresholds and baseline shift in the registers are copied, and every bin of the new revolution uses that copy. An index edge whose copied G differs from the G in use ends the run and starts a new one at that same edge.
+A run starts at the first index edge after ``CTRL.enable`` is set that has a period, that is, an edge before it since the enable, the last reset or the end of idle. That edge starts revolution 0. Every later index edge starts the next revolution. At each index edge of a run, the grid, weights, thresholds and baseline shift in the registers are copied, and every bin of the new revolution uses that copy. The weights, thresholds and shift are copied in the register domain when the edge leaves the pin queue, at most 16 core cycles after it reached the pins, so a register write within that time may take effect at this edge or the next. An index edge whose copied G differs from the G in use ends the run and starts a new one at that same edge.
 
 Bin times
 ~~~~~~~~~
@@ -138,7 +138,7 @@ The resampler keeps a window of four samples. For a bin at position i it needs t
 
 This is the Catmull-Rom cubic in 13-bit coefficients whose sum is exactly 8,192, so mu = 0 gives x(i). If the window shows that one of the four samples is missing, because the sample at i-1 is already gone or the indices are not consecutive, the bin is a filler bin: all its values are 0, ``GAP_COUNT`` counts it, ``STICKY`` bit 5 is set and its revolution is damaged. Every index step above one between consecutive samples adds the samples lost to ``SMP_OVERFLOW_COUNT`` and sets ``STICKY`` bit 0, while a run is in progress.
 
-Outside a run, the resampler drops a sample whenever 6 or more are visible to it, so that the samples just before the next index edge are still there when the run starts. The resampler emits at most one bin per cycle. Its output register starts the fixed-latency pipeline below, which never stalls.
+Outside a run, the resampler keeps its window full and drops the oldest sample whenever 8 or more further samples are waiting, its look-ahead entry included, so that the samples just before the next index edge are still there when the run starts. The resampler emits at most one bin per cycle. Its output register starts the fixed-latency pipeline below, which never stalls.
 
 Writing to DRAM
 ---------------

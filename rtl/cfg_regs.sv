@@ -29,9 +29,10 @@ module cfg_regs #(
     output logic [23:0]              cfg_idle_timeout,
     output logic [2:0]               cfg_corr_shift,
     output logic [7:0]               cfg_dram_base,
-    output logic [3:0]               cfg_base_shift,
-    output logic [20*CHANNELS-1:0]   cfg_thresh,
-    output logic [64*CHANNELS-1:0]   cfg_weight,
+    input  logic                     settings_copy,
+    output logic [64*CHANNELS-1:0]   next_weight,
+    output logic [20*CHANNELS-1:0]   next_thresh,
+    output logic [3:0]               next_base_shift,
     output logic                     count_clear,
     output logic [5:0]               sticky_clear,
 
@@ -110,6 +111,7 @@ module cfg_regs #(
     logic        ar_pending;
     logic [11:0] ar_addr;
 
+    logic [3:0]  base_shift;
     logic [19:0] thresh [CHANNELS];
     logic [15:0] weight [4*CHANNELS];
     logic        sticky_table_refused;
@@ -213,7 +215,7 @@ module cfg_regs #(
                 IDLE_TIMEOUT_WORD: read_value[23:0] = cfg_idle_timeout;
                 CORR_SHIFT_WORD: read_value[2:0] = cfg_corr_shift;
                 DRAM_BASE_WORD: read_value[31:24] = cfg_dram_base;
-                BASE_SHIFT_WORD: read_value[3:0] = cfg_base_shift;
+                BASE_SHIFT_WORD: read_value[3:0] = base_shift;
                 COUNT_CLEAR_WORD: read_value = '0;
                 STICKY_WORD: read_value[5:0] = {sticky_gap, sticky_index_error, sticky_table_refused, sticky_evt_drop, sticky_wr_drop, sticky_smp_overflow};
                 SMP_OVERFLOW_WORD: read_value = smp_overflow_count;
@@ -379,7 +381,7 @@ module cfg_regs #(
             cfg_idle_timeout <= 24'h0F_4240;
             cfg_corr_shift <= '0;
             cfg_dram_base <= '0;
-            cfg_base_shift <= 4'd8;
+            base_shift <= 4'd8;
         end else if (write_start && !write_table) begin
             unique case (write_word)
                 CTRL_WORD: begin
@@ -407,7 +409,7 @@ module cfg_regs #(
                 end
                 BASE_SHIFT_WORD: begin
                     if (w_strb[0]) begin
-                        cfg_base_shift <= w_data[3:0];
+                        base_shift <= w_data[3:0];
                     end
                 end
                 default: begin
@@ -424,8 +426,6 @@ module cfg_regs #(
                 thresh[c] <= (thresh[c] & ~write_mask[19:0]) | (w_data[19:0] & write_mask[19:0]);
             end
         end
-
-        assign cfg_thresh[20*c+:20] = thresh[c];
     end
 
     for (genvar i = 0; i < 4 * CHANNELS; i++) begin : g_weight
@@ -436,8 +436,21 @@ module cfg_regs #(
                 weight[i] <= (weight[i] & ~write_mask[15:0]) | (w_data[15:0] & write_mask[15:0]);
             end
         end
+    end
 
-        assign cfg_weight[16*i+:16] = weight[i];
+    // Copy the settings for the revolution that starts at the core's index edge
+    // The copy takes each register's value from before a write in the same cycle. It has no reset, so
+    // that the core keeps using the copy of the last index edge through a reset of this domain.
+    always_ff @(posedge clk) begin
+        if (settings_copy) begin
+            next_base_shift <= base_shift;
+            for (int c = 0; c < CHANNELS; c++) begin
+                next_thresh[20*c +: 20] <= thresh[c];
+            end
+            for (int i = 0; i < 4 * CHANNELS; i++) begin
+                next_weight[16*i +: 16] <= weight[i];
+            end
+        end
     end
 
     // Send the clears to the counting units as one-cycle pulses

@@ -9,9 +9,6 @@ module enc_interp (
     input  logic         cfg_enable,
     input  logic [3:0]   cfg_grid,
     input  logic [2:0]   cfg_corr_shift,
-    input  logic [3:0]   cfg_base_shift,
-    input  logic [79:0]  cfg_thresh,
-    input  logic [255:0] cfg_weight,
     input  logic         run_stop,
     input  logic         idle,
     input  logic         count_clear,
@@ -26,14 +23,11 @@ module enc_interp (
     output logic [3:0]   g_active,
     output logic         index_error,
     output logic [1:0]   index_error_rev,
-    output logic [255:0] next_weight,
-    output logic [79:0]  next_thresh,
-    output logic [3:0]   next_base_shift,
+    output logic         settings_copy,
     output logic [31:0]  index_error_count,
     output logic         index_error_sticky,
     output logic         bin_valid,
     input  logic         bin_ready,
-    output logic [31:0]  bin_p,
     output logic [23:0]  bin_position,
     output logic [11:0]  bin_phase,
     output logic         bin_rev_first,
@@ -42,12 +36,20 @@ module enc_interp (
 );
 
     localparam logic [10:0] LAST_LINE = 11'd2047;
+    localparam int EDGE_DEPTH = 12;
+    localparam int EDGE_POINTER = $clog2(EDGE_DEPTH);
+    localparam int EDGE_COUNT = $clog2(EDGE_DEPTH + 1);
+    localparam logic [EDGE_POINTER-1:0] EDGE_LAST = EDGE_POINTER'(EDGE_DEPTH - 1);
     localparam int QUEUE_DEPTH = 4;
 
     typedef struct packed {
+        logic        index;
+        logic [31:0] time_value;
+    } edge_t;
+
+    typedef struct packed {
         logic [31:0] tc;
-        logic [35:0] step;
-        logic [31:0] p_base;
+        logic [23:0] period;
         logic [3:0]  grid;
         logic        rev_first;
         logic        run_start;
@@ -56,13 +58,30 @@ module enc_interp (
     logic        pin_valid;
     logic        pin_index;
     logic [31:0] pin_time;
+    logic [1:0]  pin_open;
+    logic        pin_edge;
+
+    edge_t                   edge_queue [EDGE_DEPTH];
+    edge_t                   edge_head;
+    logic [EDGE_POINTER-1:0] edge_write_ptr;
+    logic [EDGE_POINTER-1:0] edge_read_ptr;
+    logic [EDGE_COUNT-1:0]   edge_count;
+    logic                    edge_waiting;
+    logic                    edge_full;
+    logic                    edge_push;
+    logic                    edge_pop;
+    logic [2:0]              lines_ahead;
+    logic                    credit;
+    logic                    release_edge;
+    logic                    release_index;
+    logic [31:0]             release_time;
 
     logic [10:0] line;
     logic [10:0] line_next;
     logic        have_period;
     logic        idle_seen;
-    logic [20:0] rev;
-    logic [20:0] rev_next;
+    logic [11:0] rev;
+    logic [11:0] rev_next;
     logic [3:0]  edge_grid;
     logic        stopping;
     logic        index_edge;
@@ -71,13 +90,13 @@ module enc_interp (
     logic        rev_advance;
     logic        run_start;
     logic        edge_in_run;
+    logic        copy_first;
 
     logic        s1_valid;
     logic        s1_run;
     logic        s1_rev_first;
     logic        s1_run_start;
-    logic [20:0] s1_rev;
-    logic [10:0] s1_line;
+    logic [1:0]  s1_byte;
     logic [3:0]  s1_grid;
     logic [31:0] s1_time;
 
@@ -85,7 +104,6 @@ module enc_interp (
     logic        s2_run;
     logic        s2_rev_first;
     logic        s2_run_start;
-    logic [31:0] s2_p_base;
     logic [1:0]  s2_byte;
     logic [3:0]  s2_grid;
     logic [31:0] s2_time;
@@ -94,15 +112,13 @@ module enc_interp (
     logic        s3_run;
     logic        s3_rev_first;
     logic        s3_run_start;
-    logic [31:0] s3_p_base;
     logic [3:0]  s3_grid;
     logic [31:0] s3_tc;
 
-    logic [31:0] rev_base;
-    logic [31:0] line_base;
     logic [7:0]  correction;
     logic [31:0] correction_offset;
     logic [31:0] tc_before;
+    logic [31:0] period_full;
 
     line_t       queue [QUEUE_DEPTH];
     line_t       arriving;
@@ -119,24 +135,15 @@ module enc_interp (
     logic        queue_full;
     logic        queue_push;
     logic        queue_pop;
-    logic        edge_lost;
-    logic        pending_rev_first;
-    logic        pending_run_start;
 
     logic        gen_busy;
     logic        head_ready;
     logic [43:0] source_start;
     logic [43:0] gen_next;
-    logic [31:0] gen_p_next;
     logic [43:0] gen_time;
     logic [35:0] gen_step;
-    logic [31:0] gen_p;
     logic [7:0]  gen_left;
     logic [3:0]  gen_grid;
-    logic [31:0] period_full;
-    logic        period_over;
-    logic [35:0] step_full;
-    logic [35:0] step_limit;
 
     // Register the encoder pins
     always_ff @(posedge clk or negedge rst_n) begin
@@ -153,24 +160,77 @@ module enc_interp (
         pin_time <= enc_time;
     end
 
+    // Ignore the pin register for two cycles out of reset
+    // The reset synchronizer releases at the second clock edge after the reset pin rises, and the port must take
+    // no edge for three cycles after that pin rises, so the first edge is taken at the fourth clock edge.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pin_open <= 2'b00;
+        end else begin
+            pin_open <= {pin_open[0], 1'b1};
+        end
+    end
+
+    assign pin_edge = pin_valid & pin_open[1];
+
+    // Hold raw edges until the line queue has room for every line in flight
+    // Edges wait here, 33 bits each, while the resampler waits for their samples. An edge is released only
+    // when the line queue can take it and every line ahead of it, so no line is lost after the line count.
+    assign lines_ahead = queue_count + 3'(s1_run) + 3'(s2_run) + 3'(s3_run) - 3'(take_line);
+    assign credit = lines_ahead < 3'(QUEUE_DEPTH);
+
+    assign edge_waiting = edge_count != '0;
+    assign edge_full = edge_count == EDGE_COUNT'(EDGE_DEPTH);
+    assign edge_head = edge_queue[edge_read_ptr];
+    assign release_edge = (edge_waiting | pin_edge) & credit;
+    assign release_index = edge_waiting ? edge_head.index : pin_index;
+    assign release_time = edge_waiting ? edge_head.time_value : pin_time;
+
+    // Write every edge into the free entry and keep it only when it cannot pass at once
+    // An edge that finds the raw queue full is lost before the line count.
+    assign edge_pop = release_edge & edge_waiting;
+    assign edge_push = pin_edge & (edge_waiting | ~credit) & ~edge_full;
+
+    always_ff @(posedge clk) begin
+        if (pin_edge && !edge_full) begin
+            edge_queue[edge_write_ptr] <= '{index: pin_index, time_value: pin_time};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            edge_write_ptr <= '0;
+            edge_read_ptr <= '0;
+            edge_count <= '0;
+        end else begin
+            if (edge_push) begin
+                edge_write_ptr <= (edge_write_ptr == EDGE_LAST) ? '0 : edge_write_ptr + 1'b1;
+            end
+            if (edge_pop) begin
+                edge_read_ptr <= (edge_read_ptr == EDGE_LAST) ? '0 : edge_read_ptr + 1'b1;
+            end
+            edge_count <= edge_count + EDGE_COUNT'(edge_push) - EDGE_COUNT'(edge_pop);
+        end
+    end
+
     // Count lines from the index edge
-    assign line_next = pin_index ? 11'd0 : line + 11'd1;
+    assign line_next = release_index ? 11'd0 : line + 11'd1;
 
     // Read the correction word of the new line
-    assign tbl_rd_en = pin_valid;
+    assign tbl_rd_en = release_edge;
     assign tbl_rd_addr = line_next[10:2];
 
     // End the run at once on a stop or when the averager is disabled
     assign stopping = run_stop | ~cfg_enable;
 
     // Decide the run at each edge
-    assign index_edge = pin_valid & pin_index;
+    assign index_edge = release_edge & release_index;
     assign line_error = index_edge & run_active & ~stopping & (line != LAST_LINE);
     assign grid_change = cfg_grid != g_active;
     assign rev_advance = index_edge & run_active & ~stopping & ~line_error & ~grid_change;
     assign run_start = index_edge & have_period & ~stopping & ~line_error & (~run_active | grid_change);
-    assign edge_in_run = pin_valid & ~stopping & (run_start | (run_active & ~(index_edge & (line_error | grid_change))));
-    assign rev_next = run_start ? 21'd0 : (rev_advance ? rev + 21'd1 : rev);
+    assign edge_in_run = release_edge & ~stopping & (run_start | (run_active & ~(index_edge & (line_error | grid_change))));
+    assign rev_next = run_start ? 12'd0 : (rev_advance ? rev + 12'd1 : rev);
     assign edge_grid = run_start ? cfg_grid : g_active;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -179,19 +239,19 @@ module enc_interp (
             have_period <= 1'b0;
             idle_seen <= 1'b0;
             run_active <= 1'b0;
-            rev <= 21'd0;
+            rev <= 12'd0;
             g_active <= 4'd0;
             index_error <= 1'b0;
             index_error_rev <= 2'd0;
         end else begin
             idle_seen <= idle;
-            if (pin_valid) begin
+            if (release_edge) begin
                 line <= line_next;
             end
             // Forget the last edge while disabled and on entering idle
             if (!cfg_enable || (idle && !idle_seen)) begin
                 have_period <= 1'b0;
-            end else if (pin_valid) begin
+            end else if (release_edge) begin
                 have_period <= 1'b1;
             end
             if (stopping || line_error) begin
@@ -208,21 +268,20 @@ module enc_interp (
         end
     end
 
-    // Copy the settings at every index edge of a run
+    // Ask the register file to copy the settings at every index edge of a run
+    // The request lasts two cycles, so that an edge of the half-rate register clock sees it.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            next_weight <= '0;
-            next_thresh <= '0;
-            next_base_shift <= 4'd0;
-        end else if (run_start || rev_advance) begin
-            next_weight <= cfg_weight;
-            next_thresh <= cfg_thresh;
-            next_base_shift <= cfg_base_shift;
+            copy_first <= 1'b0;
+            settings_copy <= 1'b0;
+        end else begin
+            copy_first <= run_start | rev_advance;
+            settings_copy <= run_start | rev_advance | copy_first;
         end
     end
 
     assign armed = cfg_enable & ~run_active;
-    assign rev_count = rev[11:0];
+    assign rev_count = rev;
 
     sat_counter u_index_error_count (
         .clk   (clk),
@@ -257,7 +316,7 @@ module enc_interp (
             s3_rev_first <= 1'b0;
             s3_run_start <= 1'b0;
         end else begin
-            s1_valid <= pin_valid;
+            s1_valid <= release_edge;
             s1_run <= edge_in_run;
             s1_rev_first <= run_start | rev_advance;
             s1_run_start <= run_start;
@@ -272,24 +331,17 @@ module enc_interp (
         end
     end
 
-    // Place the line at p = r * N + L * 2^G
-    assign rev_base = {11'd0, s1_rev} << (5'd11 + 5'(s1_grid));
-    assign line_base = {21'd0, s1_line} << s1_grid;
-
     // Correct the edge time by the line table
     assign correction = tbl_rd_data[8*s2_byte +: 8];
     assign correction_offset = {{24{correction[7]}}, correction} << cfg_corr_shift;
 
     always_ff @(posedge clk) begin
-        s1_rev <= rev_next;
-        s1_line <= line_next;
+        s1_byte <= line_next[1:0];
         s1_grid <= edge_grid;
-        s1_time <= pin_time;
-        s2_p_base <= rev_base | line_base;
-        s2_byte <= s1_line[1:0];
+        s1_time <= release_time;
+        s2_byte <= s1_byte;
         s2_grid <= s1_grid;
         s2_time <= s1_time;
-        s3_p_base <= s2_p_base;
         s3_grid <= s2_grid;
         s3_tc <= s2_time + correction_offset;
         if (s3_valid) begin
@@ -297,22 +349,16 @@ module enc_interp (
         end
     end
 
-    // Measure the line period and scale it to the bin step
-    // The step saturates after the shift, so that the shift need not wait for the carry.
+    // Measure the line period, limited to 24 bits
     assign period_full = s3_tc - tc_before;
-    assign period_over = period_full[31:24] != 8'd0;
-    assign step_full = {period_full[23:0], 12'd0} >> s3_grid;
-    assign step_limit = {24'hFF_FFFF, 12'd0} >> s3_grid;
 
     // Queue the lines or pass one straight to an idle generator
-    // An edge that finds the queue full is lost.
     assign arriving_valid = s3_run & ~stopping;
     assign arriving.tc = s3_tc;
-    assign arriving.step = period_over ? step_limit : step_full;
-    assign arriving.p_base = s3_p_base;
+    assign arriving.period = (period_full[31:24] != 8'd0) ? 24'hFF_FFFF : period_full[23:0];
     assign arriving.grid = s3_grid;
-    assign arriving.rev_first = s3_rev_first | pending_rev_first;
-    assign arriving.run_start = s3_run_start | pending_run_start;
+    assign arriving.rev_first = s3_rev_first;
+    assign arriving.run_start = s3_run_start;
 
     assign head = queue[read_ptr];
     assign head_ready = queue_count != 3'd0;
@@ -321,30 +367,26 @@ module enc_interp (
     assign take_line = bin_ready & ~gen_busy & (head_ready | arriving_valid);
     assign bypass = take_line & ~head_ready;
     assign queue_full = queue_count == 3'(QUEUE_DEPTH);
-    assign queue_push = arriving_valid & ~bypass & ~queue_full;
+    assign queue_push = arriving_valid & ~bypass;
     assign queue_pop = take_line & head_ready;
-    assign edge_lost = arriving_valid & ~bypass & queue_full;
 
+    // Write every arriving line into the free entry, so that the write does not wait for the generator
+    // The credit keeps that entry free, and the pointer moves only when the line stays.
     always_ff @(posedge clk) begin
-        if (queue_push) begin
+        if (arriving_valid) begin
             queue[write_ptr] <= arriving;
         end
     end
 
-    // Keep the marks of a lost edge for the next line that is taken
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_ptr <= 2'd0;
             read_ptr <= 2'd0;
             queue_count <= 3'd0;
-            pending_rev_first <= 1'b0;
-            pending_run_start <= 1'b0;
         end else if (stopping) begin
             write_ptr <= 2'd0;
             read_ptr <= 2'd0;
             queue_count <= 3'd0;
-            pending_rev_first <= 1'b0;
-            pending_run_start <= 1'b0;
         end else begin
             if (queue_push) begin
                 write_ptr <= write_ptr + 2'd1;
@@ -353,13 +395,6 @@ module enc_interp (
                 read_ptr <= read_ptr + 2'd1;
             end
             queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
-            if (edge_lost) begin
-                pending_rev_first <= pending_rev_first | s3_rev_first;
-                pending_run_start <= pending_run_start | s3_run_start;
-            end else if (queue_push || bypass) begin
-                pending_rev_first <= 1'b0;
-                pending_run_start <= 1'b0;
-            end
         end
     end
 
@@ -367,11 +402,9 @@ module enc_interp (
     // The offer is combinational because the resampler registers it, which keeps the bin loop inside the resampler.
     assign source_start = {source.tc, 12'd0};
     assign gen_next = gen_time + 44'(gen_step);
-    assign gen_p_next = gen_p + 32'd1;
 
     assign bin_valid = ~stopping & (gen_busy | head_ready | arriving_valid);
     assign {bin_position, bin_phase} = gen_busy ? gen_next[43:8] : source_start[43:8];
-    assign bin_p = gen_busy ? gen_p_next : source.p_base;
     assign bin_rev_first = ~gen_busy & source.rev_first;
     assign bin_run_start = ~gen_busy & source.run_start;
     assign bin_g = gen_busy ? gen_grid : source.grid;
@@ -390,15 +423,14 @@ module enc_interp (
         end
     end
 
+    // Scale the period to the bin step, (P << 12) >> G
     always_ff @(posedge clk) begin
         if (bin_ready) begin
             if (gen_busy) begin
                 gen_time <= gen_next;
-                gen_p <= gen_p_next;
             end else begin
                 gen_time <= source_start;
-                gen_step <= source.step;
-                gen_p <= source.p_base;
+                gen_step <= {source.period, 12'd0} >> source.grid;
                 gen_grid <= source.grid;
             end
         end
@@ -419,10 +451,11 @@ module enc_interp (
     // Starting two cycles after the run decision keeps the FIFO low at full rate and still keeps every sample that an edge at the lag bound needs.
     assign run_busy = active_third | s3_run | head_ready | gen_busy;
 
-    // Check the queue bounds
+    // Check that the credit keeps every line that enters the queue
     always_comb begin
         if (rst_n) begin
-            assert (queue_count <= 3'(QUEUE_DEPTH));
+            assert (!(queue_push && queue_full));
+            assert (edge_count <= EDGE_COUNT'(EDGE_DEPTH));
         end
     end
 

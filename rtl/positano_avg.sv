@@ -95,9 +95,6 @@ module positano_avg #(
     logic [23:0]           cfg_idle_timeout;
     logic [2:0]            cfg_corr_shift;
     logic [7:0]            cfg_dram_base;
-    logic [3:0]            cfg_base_shift;
-    logic [20*CHANNELS-1:0] cfg_thresh;
-    logic [64*CHANNELS-1:0] cfg_weight;
     logic                  count_clear;
     logic [5:0]            sticky_clear;
 
@@ -140,12 +137,12 @@ module positano_avg #(
     logic [3:0]            g_active;
     logic                  index_error;
     logic [1:0]            index_error_rev;
+    logic                  settings_copy;
     logic [64*CHANNELS-1:0] next_weight;
     logic [20*CHANNELS-1:0] next_thresh;
     logic [3:0]            next_base_shift;
     logic                  bin_valid;
     logic                  bin_ready;
-    logic [31:0]           bin_p;
     logic [23:0]           bin_position;
     logic [11:0]           bin_phase;
     logic                  bin_rev_first;
@@ -367,9 +364,6 @@ module positano_avg #(
         .cfg_enable         (cfg_enable),
         .cfg_grid           (cfg_grid),
         .cfg_corr_shift     (cfg_corr_shift),
-        .cfg_base_shift     (cfg_base_shift),
-        .cfg_thresh         (cfg_thresh),
-        .cfg_weight         (cfg_weight),
         .run_stop           (run_stop),
         .idle               (idle),
         .count_clear        (count_clear),
@@ -384,14 +378,11 @@ module positano_avg #(
         .g_active           (g_active),
         .index_error        (index_error),
         .index_error_rev    (index_error_rev),
-        .next_weight        (next_weight),
-        .next_thresh        (next_thresh),
-        .next_base_shift    (next_base_shift),
+        .settings_copy      (settings_copy),
         .index_error_count  (index_error_count),
         .index_error_sticky (sticky_index_error),
         .bin_valid          (bin_valid),
         .bin_ready          (bin_ready),
-        .bin_p              (bin_p),
         .bin_position       (bin_position),
         .bin_phase          (bin_phase),
         .bin_rev_first      (bin_rev_first),
@@ -426,7 +417,6 @@ module positano_avg #(
         .run_stop              (run_stop),
         .bin_valid             (bin_valid),
         .bin_ready             (bin_ready),
-        .bin_p                 (bin_p),
         .bin_position          (bin_position),
         .bin_phase             (bin_phase),
         .bin_rev_first         (bin_rev_first),
@@ -566,6 +556,8 @@ module positano_avg #(
     ) u_weighting (
         .clk          (clk_weighting),
         .rst_n        (rst_core_sync_n),
+        .rs_valid     (rs_valid),
+        .rs_rev_first (rs_rev_first),
         .al_valid     (al_valid),
         .al_p         (al_p),
         .al_cur       (al_cur),
@@ -659,9 +651,10 @@ module positano_avg #(
         .cfg_idle_timeout    (cfg_idle_timeout),
         .cfg_corr_shift      (cfg_corr_shift),
         .cfg_dram_base       (cfg_dram_base),
-        .cfg_base_shift      (cfg_base_shift),
-        .cfg_thresh          (cfg_thresh),
-        .cfg_weight          (cfg_weight),
+        .settings_copy       (settings_copy),
+        .next_weight         (next_weight),
+        .next_thresh         (next_thresh),
+        .next_base_shift     (next_base_shift),
         .count_clear         (count_clear),
         .sticky_clear        (sticky_clear),
         .run_active          (run_active),

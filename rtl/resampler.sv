@@ -11,7 +11,6 @@ module resampler #(
     input  logic                   run_stop,
     input  logic                   bin_valid,
     output logic                   bin_ready,
-    input  logic [31:0]            bin_p,
     input  logic [23:0]            bin_position,
     input  logic [11:0]            bin_phase,
     input  logic                   bin_rev_first,
@@ -44,7 +43,6 @@ module resampler #(
     localparam logic [4:0] DROP_LEVEL = 5'd8;
 
     typedef struct packed {
-        logic [31:0] p;
         logic [23:0] position;
         logic [11:0] phase;
         logic        rev_first;
@@ -88,7 +86,6 @@ module resampler #(
     logic [STAGES-1:0]      stage_filler;
     logic [STAGES-1:0]      stage_rev_first;
     logic [STAGES-1:0]      stage_run_start;
-    logic [31:0]            stage_p [STAGES];
     logic [3:0]             stage_grid [STAGES];
 
     logic [11:0]            mu;
@@ -147,7 +144,7 @@ module resampler #(
     assign smp_pop = gate_open ? pop : smp_valid;
 
     // Hold the offered bin in a head and a spare register, so that the bin loop stays inside this unit and ready leaves a register
-    assign offered = '{p: bin_p, position: bin_position, phase: bin_phase, rev_first: bin_rev_first, run_start: bin_run_start, grid: bin_g};
+    assign offered = '{position: bin_position, phase: bin_phase, rev_first: bin_rev_first, run_start: bin_run_start, grid: bin_g};
     assign bin_ready = gate_open & ~spare_valid;
     assign accept = bin_valid & bin_ready;
     assign head_free = take | ~head_valid;
@@ -281,10 +278,8 @@ module resampler #(
     end
 
     always_ff @(posedge clk) begin
-        stage_p[0] <= head.p;
         stage_grid[0] <= head.grid;
         for (int k = 1; k < STAGES; k++) begin
-            stage_p[k] <= stage_p[k-1];
             stage_grid[k] <= stage_grid[k-1];
         end
         mu <= head.phase;
@@ -425,8 +420,14 @@ module resampler #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        rs_p <= stage_p[STAGES-1];
+    // Number the bins of a run from 0 at its first bin
+    // Every bin of a run leaves here in order, and bins are discarded only where the run ends, so the count gives p.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rs_p <= 32'd0;
+        end else if (stage_valid[STAGES-1]) begin
+            rs_p <= stage_run_start[STAGES-1] ? 32'd0 : rs_p + 32'd1;
+        end
     end
 
     // Check that the window holds its entries from entry 0 without holes
