@@ -15,6 +15,9 @@ set budget(axi) {7.5 7.5}
 # The tester drives and samples on scan_clk with a quarter of its period outside the block
 set test_budget [expr {0.25 * $period(scan_clk)}]
 
+# Forget the references of an earlier read in this session, since the clock tree moves them
+array unset ::outside_of
+
 proc outside {clock} {
     global outside_of
     if {![info exists outside_of($clock)]} {
