@@ -85,6 +85,9 @@ check-floorplan: $(PLACED)
 	@mkdir -p $(LOGS)
 	LAYOUT_BUILD=$(BUILD) PLACED_DEF=$(PLACED) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log; exit $${PIPESTATUS[0]}
 
+# Clock tree, routing, finish and GDS
+include flow/backend.mk
+
 FORCE:
 
 # Continuous integration

@@ -1,0 +1,57 @@
+# Layout stages after detailed placement
+
+BACKEND_SETTINGS := flow/settings_backend.tcl
+KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+KIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+IMAGE_RUN ?= openroad -no_splash -exit
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(word 1,$(VIEWS))
+GDS := $(BUILD)/gds/positano_avg.gds
+CLOCK_DB ?= $(BUILD)/finish/final.odb
+CLOCK_REPORT := $(basename $(CLOCK_DB)).clocks.tsv
+
+.PHONY: cts route finish gds clock-report
+
+$(eval $(call stage,cts,$(BUILD)/detail_place/placed.odb,$(BUILD)/cts/cts.odb))
+$(eval $(call stage,global_route,$(BUILD)/cts/cts.odb,$(BUILD)/global_route/global_route.odb))
+$(eval $(call stage,detail_route,$(BUILD)/global_route/global_route.odb,$(BUILD)/detail_route/detail_route.odb))
+$(eval $(call stage,finish,$(BUILD)/detail_route/detail_route.odb,$(BUILD)/finish/final.odb))
+
+# Count the backend settings among the inputs of these stages, and the guides among those of the router
+$(foreach name,cts global_route detail_route finish,$(BUILD)/$(name).inputs): $(BACKEND_SETTINGS)
+$(BUILD)/detail_route.inputs: $(BUILD)/global_route/global_route.guide
+$(BUILD)/global_route/global_route.guide: $(BUILD)/global_route/global_route.odb
+$(BUILD)/finish/final.def: $(BUILD)/finish/final.odb
+
+cts: $(BUILD)/cts/cts.odb
+route: $(BUILD)/detail_route/detail_route.odb
+finish: $(BUILD)/finish/final.odb
+
+# GDS of the finished block with the kit's cell and SRAM layouts read in place, and a picture of it
+gds: $(GDS)
+$(BUILD)/gds.inputs: scripts/gds_merge.py scripts/layout_image.tcl $(BUILD)/finish/final.def $(VIEWS) FORCE
+	$(checksums)
+$(GDS): $(BUILD)/gds.inputs
+	@mkdir -p $(@D) $(LOGS)
+	rm -f $@
+	$(PYTHON) scripts/gds_merge.py --def $(BUILD)/finish/final.def --top positano_avg --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	    $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --gds $(KIT_CELLS)/gds/sky130_fd_sc_hd.gds --gds $(KIT_SRAM)/gds/$(SRAM).gds \
+	    --output $@ > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; false)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/finish/final.def IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_OUTPUT=$(basename $@).png \
+	    $(IMAGE_RUN) scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1 || (tail -20 $(LOGS)/layout_image.log; false)
+
+# Insertion delay and skew of every clock tree, in each mode at each corner, one session apiece
+clock-report: $(CLOCK_DB)
+	@mkdir -p $(LOGS)
+	@rm -f $(CLOCK_REPORT)
+	@status=0; \
+	for mode in func shift capture; do \
+	    for corner in slow fast typical; do \
+	        echo "clock-report: $$mode at $$corner"; \
+	        LAYOUT_BUILD=$(BUILD) STAGE_INPUT=$(CLOCK_DB) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_REPORT_FILE=$(CLOCK_REPORT) \
+	            $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clocks_$${mode}_$${corner}.log 2>&1 || status=1; \
+	    done; \
+	done; \
+	( echo "mode corner domain clock sinks insertion_ns earliest_ns skew_ns state"; tr '\t' ' ' < $(CLOCK_REPORT) ) | column -t; \
+	exit $$status

@@ -1,0 +1,84 @@
+# Global routing of positano_avg
+
+source flow/settings.tcl
+source flow/settings_backend.tcl
+set_thread_count $threads
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner $corner_lib($corner)
+    read_liberty -corner $corner $sram_lib
+}
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set output [file rootname $::env(STAGE_OUTPUT)]
+
+# Keep capacity on every layer for the detailed router
+# These are set here and not before placement, because the placer reads them too and packs cells tighter.
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Count the crowded places that the congestion report lists
+proc crowded_places {report} {
+    if {![file exists $report]} { return 0 }
+    set source [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $source]]
+    close $source
+    return $count
+}
+
+# Report timing on the global routes at both corners
+proc report_route_timing {} {
+    estimate_parasitics -global_routing
+    foreach corner $::corners {
+        puts "global_route: corner $corner setup WNS [format %.3f [sta::worst_slack -max -scene $corner]] hold WNS [format %.3f [sta::worst_slack -min -scene $corner]]"
+    }
+    report_tns
+    report_wns
+    report_design_area
+}
+
+# Keep a design with overflow apart, so that detailed routing never starts from it
+proc stop_on_overflow {report output} {
+    set overflow [crowded_places $report]
+    puts "global_route: $overflow crowded places"
+    if {$overflow == 0} return
+    report_route_timing
+    write_db $output.overflow.odb
+    puts stderr "global_route: overflow left at $overflow places, see $report and $output.overflow.odb"
+    exit 1
+}
+
+# Route, and keep going where overflow remains, so that it is reported
+file delete $output.congestion.rpt
+global_route -congestion_iterations $congestion_iterations -allow_congestion -congestion_report_file $output.congestion.rpt -verbose
+stop_on_overflow $output.congestion.rpt $output
+
+# Repair slew, load, setup and hold on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental
+
+# Repair antennas with diodes, with a margin under the ratios for what detailed routing changes
+repair_antennas $diode_master -iterations 5 -ratio_margin $antenna_ratio_margin
+check_placement
+global_connect
+stop_on_overflow $output.congestion.rpt $output
+
+report_route_timing
+write_guides $output.guide
+write_db $::env(STAGE_OUTPUT)
+write_def $output.def

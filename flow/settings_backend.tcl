@@ -1,0 +1,71 @@
+# Layout settings after placement, by stage
+
+# Threads of every stage below
+set threads 4
+
+# Timing corners: cell Liberty of each, and the SRAM's only view in all of them
+set corners {slow fast}
+set corner_lib(slow) $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+set corner_lib(fast) $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set corner_lib(typical) $cell_libs/sky130_fd_sc_hd__tt_025C_1v80.lib
+set sram_lib $views/${sram_master}_TT_1p8V_25C.lib
+
+# Clock tree: controllers, moved beside the pins of their functional clocks
+set controller_pin_gap 4.0
+
+# Clock tree: own trunk, regions and leaf trees
+# A region is the fan-out of one root gate, or the ungated sinks of a domain. Its sinks are split at the
+# median along the longer side until a leaf holds at most cts_leaf_size of them, and a buffer stands at
+# every cts_splits_per_level splits, so that each buffer drives four others. A leaf whose sinks spread
+# over more than cts_leaf_span um, as in the sparse corners of the prefetch region, gets a buffer for each part.
+set cts_leaf_size 24
+set cts_leaf_span 1000.0
+set cts_splits_per_level 2
+set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_tree_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_repeater_distance 900.0
+set cts_net_length 900.0
+set cts_macro_clearance 12.0
+
+# Clock tree: balance at the slow corner
+# Regions and then leaves that come earlier than the latest by more than the tolerance get delay cells,
+# each of them at most as long as the gap, with its delay at the slow corner beside it.
+set cts_balance_tolerance 0.12
+set cts_balance_with {clk_cfg clk_core}
+set cts_balance_passes 8
+set cts_delay_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_2 0.85
+    sky130_fd_sc_hd__clkdlybuf4s25_2 0.46
+    sky130_fd_sc_hd__clkbuf_8 0.22
+}
+
+# Clock tree: skew bound handed to the repairs that follow
+# The bound leaves 0.15 ns of the 0.6 ns limit to routing and to the fast corner.
+set cts_max_skew 0.45
+
+# Clock tree: repair
+set cts_setup_margin 0.0
+set cts_hold_margin 0.1
+
+# Clock tree: largest fanout of one net in the scan_en buffer tree
+set scan_enable_fanout_limit 64
+
+# Global route: capacity taken off each layer for the detailed router
+set layer_adjustment {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set congestion_iterations 100
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+
+# Global route: repair
+set route_setup_margin 0.0
+set route_hold_margin 0.05
+
+# Detailed route
+set route_end_iteration 64
+
+# Finish
+set fill_masters {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# Clock report limits in ns
+set limit_insertion_ns 4.5
+set limit_skew_ns 0.6

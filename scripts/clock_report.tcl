@@ -1,0 +1,166 @@
+# Clock insertion delay and skew
+
+# Inputs: STAGE_INPUT (database), CLOCK_MODE (func, shift or capture), CLOCK_CORNER (slow, fast or
+# typical), and CLOCK_REPORT_FILE, to which the rows are appended. One session times one corner alone.
+source flow/settings.tcl
+source flow/settings_backend.tcl
+set_thread_count $threads
+set mode $::env(CLOCK_MODE)
+set corner $::env(CLOCK_CORNER)
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_liberty $corner_lib($corner)
+read_liberty $sram_lib
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# Take parasitics from the wires where the design is routed, else from the placement
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+} else {
+    estimate_parasitics -placement
+}
+sta::worst_slack -max
+puts "clock_report: $mode at $corner, [expr {$routed ? {extracted} : {placement}}] parasitics"
+
+proc driver {net} {
+    foreach term [$net getITerms] { if {[$term isOutputSignal]} { return $term } }
+    return ""
+}
+proc loads {net} {
+    set found {}
+    foreach term [$net getITerms] { if {[$term isInputSignal]} { lappend found $term } }
+    return $found
+}
+proc output_net {inst} {
+    foreach term [$inst getITerms] { if {[$term isOutputSignal]} { return [$term getNet] } }
+    return ""
+}
+proc passes_clock {term} {
+    set master [[$term getInst] getMaster]
+    set name [$master getName]
+    if {[string match *dlclkp* $name]} { return [expr {[[$term getMTerm] getName] eq "CLK"}] }
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        switch [$mterm getIoType] {
+            INPUT { incr inputs }
+            OUTPUT { incr outputs }
+        }
+    }
+    expr {$inputs == 1 && $outputs == 1 && ![$master isSequential] && ![$master isBlock]}
+}
+
+# Collect the clock pins behind a net, through buffers, inverters, delay cells and clock gates
+proc clock_sinks {net {stop {}}} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach term [loads $net] {
+            if {[[$term getInst] getName] in $stop} continue
+            if {[passes_clock $term]} {
+                lappend queue [output_net [$term getInst]]
+            } else {
+                lappend found $term
+            }
+        }
+    }
+    return $found
+}
+
+# {clock {early late}} of rising clock edges at a pin, in ns
+proc arrivals {term} {
+    set vertex [lindex [[sta::db_to_sta_pin $term] vertices] 0]
+    set found {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
+                dict set found $clock $side [expr {[$path arrival] * 1e9}]
+            }
+        }
+        $paths finish
+    }
+    return $found
+}
+
+# Find the domains: each begins at a mux that scan_clk feeds, and is named by the functional clock
+# port behind the mux's other input. The controller's own registers stand before the mux.
+set scan_root [[$block findBTerm scan_clk] getNet]
+set muxes {}
+foreach term [clock_sinks $scan_root] { lappend muxes [$term getInst] }
+set groups {}
+foreach mux $muxes {
+    set net [[$mux findITerm A0] getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set source [[driver $net] getInst]
+        set input [expr {[$source findITerm CLK] ne "NULL" ? [$source findITerm CLK] : [$source findITerm A]}]
+        set net [$input getNet]
+    }
+    set port [[lindex [$net getBTerms] 0] getName]
+    dict set groups $port [list tree [clock_sinks [output_net $mux]]]
+    set controller [lmap term [clock_sinks $net [lmap other $muxes { $other getName }]] {
+        expr {[[[$term getInst] getMaster] isSequential] ? $term : [continue]}
+    }]
+    if {[llength $controller]} { dict set groups "$port controller" [list controller $controller] }
+}
+
+# Measure each group for every clock that reaches it in this mode
+# Times are midway between the early and the late arrival, which takes the on-chip variation derates out.
+# Skew is held to its limit in the trees alone: the controller's registers are clocked at the pin.
+set rows {}
+set over 0
+dict for {group members} $groups {
+    lassign $members kind terms
+    set times {}
+    foreach term $terms {
+        dict for {clock sides} [arrivals $term] {
+            if {![dict exists $sides min] || ![dict exists $sides max]} continue
+            dict lappend times $clock [expr {([dict get $sides min] + [dict get $sides max]) / 2}]
+        }
+    }
+    if {![dict size $times]} {
+        puts stderr "clock_report: no clock reaches the [llength $terms] sinks of $group in $mode"
+        incr over
+        continue
+    }
+    dict for {clock values} $times {
+        set latest [tcl::mathfunc::max {*}$values]
+        set earliest [tcl::mathfunc::min {*}$values]
+        set skew [expr {$latest - $earliest}]
+        set state ok
+        if {$latest > $limit_insertion_ns || ($kind eq "tree" && $skew > $limit_skew_ns)} {
+            set state over
+            incr over
+        }
+        if {[llength $values] < [llength $terms]} {
+            set state "$state;untimed=[expr {[llength $terms] - [llength $values]}]"
+        }
+        lappend rows [list $mode $corner [join $group _] $clock [llength $values] \
+            [format %.3f $latest] [format %.3f $earliest] [format %.3f $skew] $state]
+    }
+}
+
+# Print the rows and append them to the report
+set header [list mode corner domain clock sinks insertion_ns earliest_ns skew_ns state]
+puts [join $header "\t"]
+foreach row $rows { puts [join $row "\t"] }
+if {[info exists ::env(CLOCK_REPORT_FILE)]} {
+    set report [open $::env(CLOCK_REPORT_FILE) a]
+    foreach row $rows { puts $report [join $row "\t"] }
+    close $report
+}
+puts "clock_report: limits $limit_insertion_ns ns insertion, $limit_skew_ns ns skew; $over over"
+exit [expr {$over > 0}]
