@@ -245,6 +245,9 @@ module positano_avg_tb;
   logic [63:0] data_salt;
   int ramp_start;
   int smp_since_release;
+  int adc_pause_rate;
+  int adc_pause_left;
+  realtime sent_at [64];
 
   function automatic int span(logic [15:0] bits, int low, int width);
     return low + int'(bits) % width;
@@ -292,7 +295,8 @@ module positano_avg_tb;
         adc_valid <= 1'b1;
         adc_data <= POISON;
       end
-      else if (smp_count >= adc_stop_at || (adc_percent < 100 && draw(100) >= adc_percent)) begin
+      else if (smp_count >= adc_stop_at || adc_pause_left > 0 || (adc_percent < 100 && draw(100) >= adc_percent)) begin
+        if (adc_pause_left > 0) adc_pause_left--;
         adc_valid <= 1'b0;
         adc_data <= noise();
       end
@@ -300,9 +304,12 @@ module positano_avg_tb;
         logic [63:0] value;
         value = sample_value(smp_count);
         sample_mem[smp_count % SAMPLE_SLOTS] = value;
+        sent_at[smp_count % 64] = $realtime;
         adc_valid <= 1'b1;
         adc_data <= value;
         smp_count++;
+        // Start a pause of the receiver now and then, long enough for the FIFO to run empty
+        if (adc_pause_rate > 0 && draw(1000) < adc_pause_rate) adc_pause_left = 4 + draw(21);
       end
     end
   end
@@ -318,6 +325,8 @@ module positano_avg_tb;
   logic [63:0] jitter_salt;
   int core_since_release;
   bit idle_expected;
+  int edge_parity;
+  longint last_edge_cycle;
 
   function automatic int jitter_of(longint number);
     logic [63:0] h;
@@ -387,6 +396,8 @@ module positano_avg_tb;
     int filler_to;
     int drop_from;
     int drop_to;
+    int prior_from;
+    int prior_to;
 
     function new(int index_value, int grid_value, logic [7:0] base_value);
       index = index_value;
@@ -424,6 +435,8 @@ module positano_avg_tb;
       filler_to = NEVER;
       drop_from = NEVER;
       drop_to = NEVER;
+      prior_from = NEVER;
+      prior_to = NEVER;
     endfunction
 
     function void grow(int burst);
@@ -625,8 +638,13 @@ module positano_avg_tb;
     if (spindle_on) begin
       value = edge_value(spindle_time, edge_number);
       due = longint'(smp_count) > longint'(value >> 8) + longint'(edge_lag);
+      // Keep the edge within the lag bound in real time while the receiver pauses
+      if (!due && adc_pause_rate > 0 && longint'(smp_count) > longint'(value >> 8))
+        due = $realtime - sent_at[(value >> 8) % 64] > 2.5 * smp_period;
     end
+    if (due && edge_parity >= 0 && core_cycle % 2 != edge_parity) due = 0;
     if (due) begin
+      last_edge_cycle = core_cycle;
       enc_valid <= 1'b1;
       enc_index <= (enc_line == 0);
       enc_time <= value;
@@ -959,6 +977,7 @@ module positano_avg_tb;
   bit axi_aborted;
 
   bit axi_busy;
+  longint axi_start_cycle;
   bit axi_aw_done;
   bit axi_w_done;
   bit axi_b_done;
@@ -971,6 +990,7 @@ module positano_avg_tb;
     if (!axi_busy) begin
       if (axi_go && !axi_done) begin
         axi_busy = 1;
+        axi_start_cycle = core_cycle;
         axi_cycles = 0;
         axi_aborted = 0;
         axi_write_resp = 2'bxx;
@@ -1322,6 +1342,9 @@ module positano_avg_tb;
         run.group_flag[key] = int'(missing[d - 1]);
       end
       x[d] = missing[d - 1] ? 64'd0 : run.x0[p - d * run.n];
+      // With the DRAM at its nominal pace every prior of an intact revolution arrives in time
+      if (missing[d - 1] && p >= run.prior_from && p <= run.prior_to && r >= d && !run.rev_damaged.exists(r - d))
+        fail($sformatf("run %0d: slot %0d of rev %0d bin %0d is missing while the DRAM keeps up with the reads", run.index, d, r, b));
     end
 
     // Weighting and decision
@@ -1703,6 +1726,18 @@ module positano_avg_tb;
     else run.drop_to = bin_now() + 512;
   endfunction
 
+  // Demand every prior from the bins that are requested from now on
+  function automatic void require_priors(bit on);
+    RunRecord run;
+    run = current_run();
+    if (run == null) return;
+    if (on) begin
+      run.prior_from = bin_now() + PREFETCH_LEAD + 96;
+      run.prior_to = NEVER;
+    end
+    else run.prior_to = bin_now();
+  endfunction
+
   task automatic write_weights_body();
     for (int c = 0; c < CHANNELS; c++)
       for (int d = 0; d < 4; d++)
@@ -1814,6 +1849,7 @@ module positano_avg_tb;
     configure(2, 0, 4000, 8);
     spindle_start(2, 17.0 / 16.0, 2000);
     arm_run();
+    require_priors(1);
     note("workload: filling the three prior revolutions");
     wait_position(3, 64);
     load_from = $realtime;
@@ -2047,6 +2083,7 @@ module positano_avg_tb;
     configure(0, 0, 2500, 5);
     spindle_start(0, 17.0 / 16.0 * 0.9, 1700);
     arm_run();
+    require_priors(1);
     wait_position(2, 1000);
     note("weights change in revolution 2");
     write_weights();
@@ -2080,6 +2117,7 @@ module positano_avg_tb;
     configure(1, 0, 1500, 6);
     spindle_start(1, 17.0 / 16.0 * 0.95, 1800);
     arm_run();
+    require_priors(1);
     wait_position(0, 600);
     note("event back-pressure");
     evt_low_percent = 15;
@@ -2101,6 +2139,48 @@ module positano_avg_tb;
     allow_drops(0);
     wait_position(1, 1500);
     finish_run("events");
+  endtask
+
+  // Clear STICKY bit 5 as a train of filler bins ends, with a COUNT_CLEAR just before as the reference.
+  // The resampler emits at most one bin per cycle, so a GAP_COUNT of at least the core cycles between
+  // the two clears, less one, proves a filler in the STICKY write's cfg cycle or later, and the bit must stay set.
+  task automatic sticky_gap_trial(int offset, output int count, output int spacing);
+    longint edge_at;
+    longint reference_start;
+    longint edges_before;
+    logic [31:0] count_first;
+    logic [31:0] count_last;
+    logic [31:0] sticky;
+    logic [1:0] resp;
+
+    // Hold the next edge past the FIFO's overflow, on the parity that puts the reference on a cfg edge
+    edges_before = edge_number;
+    edge_lag = default_lag + 32;
+    edge_parity = int'((axi_start_cycle - longint'(offset)) & 1);
+    while (edge_number == edges_before) @(posedge clk_core);
+    edge_at = last_edge_cycle;
+    edge_lag = default_lag;
+    edge_parity = -1;
+
+    // Send the reference clear and the STICKY clear
+    while (core_cycle < edge_at + offset - 1) @(posedge clk_core);
+    write_reg(REG_COUNT_CLEAR, 32'h0);
+    reference_start = axi_start_cycle;
+    write_reg(REG_STICKY, 32'h20);
+    spacing = int'(axi_start_cycle - reference_start);
+
+    // Read the count on both sides of STICKY
+    wait_core(300);
+    read_reg(REG_GAP_COUNT, count_first, resp);
+    read_reg(REG_STICKY, sticky, resp);
+    read_reg(REG_GAP_COUNT, count_last, resp);
+    count = int'(count_first);
+    note($sformatf("sticky trial: reference clear %0d cycles after the edge, %0d fillers after it, STICKY clear %0d cycles later, STICKY %h",
+                   reference_start - edge_at, count_first, spacing, sticky));
+    if (count_first >= 32'(spacing - 1) && !sticky[STICKY_GAP])
+      fail($sformatf("STICKY bit 5 was cleared, though %0d fillers followed a COUNT_CLEAR %0d cycles before the STICKY write", count_first, spacing));
+    if (count_last == 32'd0 && sticky[STICKY_GAP])
+      fail("STICKY bit 5 is set, though no filler followed the COUNT_CLEAR before the STICKY write");
   endtask
 
   // Register map, AXI collisions and the line table
@@ -2234,6 +2314,34 @@ module positano_avg_tb;
     spindle_on = 0;
     settle_truncated();
     check_counters("enable cleared");
+
+    note("sticky clear against sample gaps");
+    foreach (count_unknown[i]) count_unknown[i] = 1;
+    sticky_unknown = 6'h3F;
+    configure(8, 0, 3000, 8);
+    spindle_start(8, 17.0 / 16.0 * 0.5, 2030);
+    adc_percent = 50;
+    arm_run();
+    allow_fillers(1);
+    // Move the clears so that the STICKY clear meets the last filler of the next train
+    begin
+      int offset;
+      int count;
+      int spacing;
+      offset = 16;
+      for (int k = 0; k < 12; k++) begin
+        sticky_gap_trial(offset, count, spacing);
+        if (count == 0) offset -= 5;
+        else offset += count + 1 - spacing;
+        if (offset < 4) offset = 4;
+      end
+    end
+    allow_fillers(0);
+    adc_percent = 100;
+    wait_core(2000);
+    finish_run("sticky clear");
+    sticky_unknown = 6'h00;
+    foreach (count_unknown[i]) count_unknown[i] = 0;
   endtask
 
   // Sample clock fast by 100 ppm, encoder lag at the bound and beyond
@@ -2288,8 +2396,10 @@ module positano_avg_tb;
     configure(1, 0, 2000, 8);
     spindle_start(1, 17.0 / 16.0 * 0.9, 1700);
     arm_run();
+    require_priors(1);
     wait_position(1, 1500);
     note("host stalls, spindle stops, DRAM stalls");
+    require_priors(0);
     allow_drops(1);
     evt_ready_mode = 2;
     wait_core(25);
@@ -2322,6 +2432,7 @@ module positano_avg_tb;
   task automatic test_mixed();
     power_on();
     adc_percent = 93;
+    adc_pause_rate = 20;
     edge_jitter = 12;
     bready_delay = 2;
     dram_read_ready = 75;
@@ -2333,6 +2444,7 @@ module positano_avg_tb;
     configure(1, 0, 2500, 6);
     spindle_start(1, 17.0 / 16.0 * 0.85, 1800);
     arm_run();
+    require_priors(1);
     evt_low_percent = 10;
     evt_ready_mode = 1;
     wait_position(3, 1000);
@@ -2415,6 +2527,8 @@ module positano_avg_tb;
     smp_count = 0;
     adc_stop_at = NEVER;
     adc_percent = 100;
+    adc_pause_rate = 0;
+    adc_pause_left = 0;
     data_mode = DATA_NORMAL;
     ramp_start = -1;
     smp_since_release = 0;
@@ -2425,6 +2539,8 @@ module positano_avg_tb;
     edge_number = 0;
     edge_lag = default_lag;
     edge_jitter = 0;
+    edge_parity = -1;
+    last_edge_cycle = 0;
     core_since_release = 0;
     idle_expected = 0;
     write_run = 0;
