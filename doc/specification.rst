@@ -301,6 +301,8 @@ Floorplan
 
 Utilization is standard-cell area at the floorplan, with scan flip-flops and without tree, repair or fill cells, over the core area outside the macros and their halos. The outline is the macros, their halos and the cell area divided by 0.55, a rectangle of at most 1.5:1 under 7 mm2. It is fixed at RTL freeze from the measured cell area.
 
-The twelve buffer macros stand in the east in three columns of four, one column per slot, orientations N, FS, N, FS from the south, so that facing edges share a channel. The read channels hold the capture registers and parity selects, and the write channels the slot's write pins. The south band holds the ``dram_*`` pins, their registers, the return and staging registers and the writer. The west strip holds, from south to north, the weighting unit beside the read channels, the resampler, the clk_smp domain by the ``adc_*`` pins, and ``enc_interp`` with the table macro by the ``enc_*`` pins in the north-west. The threshold, event path and ``cfg_regs`` sit at the north end under the ``evt_*`` and ``axi_*`` pins. The test pins are in the east part of the north edge.
+The twelve buffer macros stand in the east in three columns of four, one column per slot, orientations N, FS, N, FS from the south, so that facing edges share a channel. The read channels hold the capture registers and parity selects, and the write channels the slot's write pins. The south band holds the ``dram_*`` pins, their registers, the return and staging registers and the writer, with the write stream pins at 0.25 to 0.38 of the south edge and the read stream pins at 0.40 to 0.98. The table macro stands flush with the west edge of the core, level with the lowest buffer row, mirrored so that its register port faces north into the strip and the interpolator's port faces the south band, where its read data is captured. The ``enc_*`` pins are just above it on the west edge, and the ``adc_*`` pins above them. The rest of the west strip holds ``enc_interp``, the clk_smp domain, the resampler and the weighting unit beside the read channels, and the threshold, event path and ``cfg_regs`` at the north end under the ``evt_*`` and ``axi_*`` pins. The test pins are in the east part of the north edge.
+
+The architecture's first cut put the table in the north-west corner. Global routing then overflowed by 42,582 tracks, almost all of it over the table and the band above it, because the table stood between the north pins with their logic and the rest of the strip, and macros block met1 to met4. In the south-west the table is passed by far fewer wires, and the overflow fell to about 22,000 tracks over three placement seeds (runs record R05). That is still short of a routable design.
 
 Signals route on met1 to met4. The grid has met1 rails, met4 vertical and met5 horizontal straps, and a macro grid that crosses each macro's supply pins on met5. The supplies enter at both ends of every met5 strap on the west and east edges. Static drop stays within 3% per rail with 6 mW per macro.

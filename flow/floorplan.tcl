@@ -78,7 +78,8 @@ proc stack {south} {
 # cells, and where the table macro needs a wider west strip, a lower south band in its place
 set halo_width [expr {$macro_width + 2 * $macro_halo}]
 set halo_height [expr {$macro_height + 2 * $macro_halo}]
-set blocked [expr {13 * $halo_width * $halo_height - 4 * $macro_halo * $halo_height}]
+# Count the halos inside the core only: those of the east column and of a flush table reach past it
+set blocked [expr {13 * $halo_width * $halo_height - (4 * $macro_halo + max(0.0, $macro_halo - $table_west_gap)) * $halo_height}]
 set table_least [expr {$table_west_gap + $macro_width + $table_east_gap_least}]
 if {[llength $frozen_core]} {
     lassign $frozen_core core_width core_height south_band
@@ -142,10 +143,10 @@ foreach slot $buffer_columns column {0 1 2} {
     }
 }
 
-# Place the table macro in the north-west with its read port facing south
+# Place the table macro in the south-west, level with the lowest buffer row. Its register port faces north
+# into the west strip, and its interpolator port faces the south band, where the read data is captured.
 set table_x [expr {$core_llx + $table_west_gap}]
-set table_top [expr {[snap [expr {$core_ury - $table_north_gap - $macro_top_offset}] $macro_edge_grid] - $macro_edge_grid + $macro_top_offset}]
-place_macro -macro_name [[lindex $table 0] getName] -location [list $table_x [expr {$table_top - $macro_height}]] -orientation MX -exact
+place_macro -macro_name [[lindex $table 0] getName] -location [list $table_x $first_row_y] -orientation MX -exact
 [lindex $table 0] setPlacementStatus FIRM
 foreach inst $srams {
     set box [$inst getBBox]

@@ -46,6 +46,14 @@ if {$channel_density > 0} {
         lappend blockages [list $buffer_west $north [$core xMax] $next_south]
     }
     lappend blockages [list $buffer_west [lindex $row_edges end] [$core xMax] [$core yMax]]
+
+    # Treat the band under the table macro and the first column, and the table's east gap, as channels too,
+    # so that no unit straddles the table's row
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $table_pattern [$inst getName]]} { set table_box [$inst getBBox] }
+    }
+    lappend blockages [list [$core xMin] [$core yMin] [lindex $column_edges 1] [$table_box yMin]]
+    lappend blockages [list [$table_box xMax] [$table_box yMin] $buffer_west [$table_box yMax]]
     foreach box $blockages {
         lappend channel_blockages [create_blockage -region [lmap value $box { um $value }] -max_density $channel_density]
     }

@@ -31,7 +31,10 @@ set core_margin(east) 15.0
 # Columns hold the slots from the west. Rows run from the south, so that the even and odd macros of a
 # channel pair face each other across a read channel, where their capture registers and parity select sit.
 # The east column is flush with the core edge, and the six east-edge pins of each of its macros escape
-# through the wider east margin. The band over the table macro holds the register, threshold and event logic.
+# through the wider east margin. The table macro stands flush with the west edge, level with the lowest
+# buffer row, so that the west strip above it runs unbroken from the interpolator to the north pins. Its
+# east gap carries every wire between the strip and the south band west of the second column, and is the
+# widest that the target utilization allows over the lowest south band.
 set macro_halo 10.0
 set column_gap 59.8
 set row_gap_least 59.0
@@ -40,24 +43,24 @@ set macro_top_offset 0.8
 set south_band 100.0
 set south_band_least 50.0
 set north_band 40.0
-set table_west_gap 20.0
-set table_north_gap 150.0
-set table_east_gap_least 20.0
+set table_west_gap 0.0
+set table_east_gap_least 45.0
 set table_pattern *u_corr_table.*
 set buffer_pattern {*u_rev_buffer.u_%s_%s.*}
 set buffer_columns {slot1 slot2 slot3}
 set buffer_rows {even_0 odd_0 even_1 odd_1}
 
 # Floorplan: pins, as edge and the stretch along it in shares of its length
-# The write stream keeps to the west end of the south edge, so that the writer and its FIFO stay in one
-# place and leave the south band to the return data.
+# The sample and encoder pins keep to the lowest part of the west edge above the table, so that the
+# resampler settles in the south of the strip and the weighting between it and the north pins. The write
+# stream starts just east of the table, so that the writer and its FIFO stay in one place.
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set pin_regions {
-    {adc_* clk_smp rst_smp_n}                                        left   0.30 0.58
-    {enc_*}                                                          left   0.60 0.72
-    {dram_wr_*}                                                      bottom 0.02 0.24
-    {dram_rd_*}                                                      bottom 0.26 0.98
+    {enc_*}                                                          left   0.26 0.31
+    {adc_* clk_smp rst_smp_n}                                        left   0.32 0.46
+    {dram_wr_*}                                                      bottom 0.25 0.38
+    {dram_rd_*}                                                      bottom 0.40 0.98
     {evt_* axi_* clk_core clk_cfg rst_core_n rst_cfg_n}              top    0.01 0.24
     {scan_in* scan_out* scan_en scan_clk test_mode}                  top    0.76 0.98
 }

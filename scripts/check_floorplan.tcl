@@ -21,6 +21,7 @@ set target(chain_limit) 1200
 set target(mean_hop_max) 100.0
 set target(buffer_orients) {R0 MX R0 MX}
 set target(table_orient) MX
+set target(table_west_gap) 0.0
 
 set failures 0
 proc check {name ok detail} {
@@ -76,10 +77,7 @@ foreach inst $macros {
     set offset [expr {$top - floor(($top - $target(top_offset) + 0.01) / $target(edge_grid)) * $target(edge_grid)}]
     check macros/top_edge/[$inst getName] [expr {abs($offset - $target(top_offset)) < 0.02}] [format "top at %.2f um" $top]
     if {[string match $table_pattern [$inst getName]]} {
-        set west [expr {[um [$box xMin]] - [um [$core xMin]]}]
-        set north [expr {[um [$core yMax]] - $top}]
-        check macros/table [expr {[$inst getOrient] eq $target(table_orient) && $west <= 2 * $table_west_gap && [um [$box yMin]] > [um [$core yMax]] / 2}] \
-            [format "%s, %.1f um from the west edge, %.1f um under the north edge" [$inst getOrient] $west $north]
+        set table_inst $inst
         continue
     }
     lappend buffers [list [um [$box xMin]] [um [$box yMin]] $inst]
@@ -87,6 +85,17 @@ foreach inst $macros {
 set rows [lsort -unique -real [lmap entry $buffers { lindex $entry 1 }]]
 set columns [lsort -unique -real [lmap entry $buffers { lindex $entry 0 }]]
 check macros/grid [expr {[llength $rows] == 4 && [llength $columns] == 3}] "[llength $columns] columns of [llength $rows] rows"
+
+# Table: flush with the west edge of the core and level with the lowest buffer row
+if {[info exists table_inst]} {
+    set box [$table_inst getBBox]
+    set west [expr {[um [$box xMin]] - [um [$core xMin]]}]
+    set south [um [$box yMin]]
+    check macros/table [expr {[$table_inst getOrient] eq $target(table_orient) && abs($west - $target(table_west_gap)) < 0.01 && abs($south - [lindex $rows 0]) < 0.01}] \
+        [format "%s, %.1f um from the west edge, bottom at %.2f um with the lowest buffer row at %.2f um" [$table_inst getOrient] $west $south [lindex $rows 0]]
+} else {
+    check macros/table 0 "no macro matches $table_pattern"
+}
 foreach entry $buffers {
     lassign $entry x y inst
     set row [lsearch -real $rows $y]
