@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is func mode at ss_100C_1v60 unless the record says otherwise. Overflow is the global router's overflowed tracks on met1 to met4, and area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - R01
+     - 0b671a8
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 823,705
+     - r01_first_synthesis.rst
+   * - R02 r0
+     - 0b671a8
+     - detailed placement
+     - -1.258
+     - -90.17
+     - 0.266
+     - 
+     - 
+     - 
+     - r02_placement_timing.rst
+   * - R02 mk
+     - cf38f9a
+     - global route
+     - +0.255
+     - 0
+     - 0.270
+     - 42,582
+     - 
+     - 
+     - r02_placement_timing.rst
