@@ -46,3 +46,23 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - 
      - 
      - r02_placement_timing.rst
+   * - R03 C3, G2
+     - 0b671a8
+     - global route
+     - -2.21
+     - -738
+     - -0.22
+     - 101,992
+     - 
+     - 
+     - r03_clock_tree_route.rst
+   * - R05 f
+     - 2735e2c
+     - global route
+     - +0.419
+     - 0
+     - 0.210
+     - 21,800 to 25,100
+     - 
+     - 910,507
+     - r05_floorplan_table.rst

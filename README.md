@@ -2,25 +2,30 @@
 
 Positano-AVG is the stacked-revolution signal averager of an unpatterned-wafer inspector's detection processor. It resamples four 16-bit detector channels onto a fixed angle grid, reads the same angle bin of the three previous revolutions back from DRAM, forms a weighted coherent sum per channel and compares it with a tracked haze baseline to emit defect events, at one bin of all channels per 106.25 MHz core cycle. It is one flat sky130hd block with 13 SRAM macros and four clocks.
 
-**Status: not signed off.** The design is placed at full size. Clock tree, routing and the sign-off run in all three modes are still to come. See "Open items" below.
+![Placed floorplan: twelve buffer macros in three slot columns in the east, the line table macro in the south-west, pins on the west, south and north edges](runs/placed_floorplan.png)
+
+**Status: not signed off.** The full-size design is synthesized, placed on its floorplan with 16 scan chains, and meets setup and hold at the slow corner at placement. Global routing still overflows, so detailed routing, GDS and the sign-off run in the three modes have not run. See "Open items" below. The picture is the placed floorplan of run R05 f (`scripts/layout_image.tcl`, standard cells not drawn at this size).
 
 ## Targets and results
 
-Figures come from commit `5118bae` unless the row says otherwise.
+Figures come from commit `2735e2c` (runs record R05, run f, seed 1) unless the row names another source. No figure below comes from the sign-off command's timing, which needs a routed layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 106.25 MHz (9.4117 ns) at ss, 1.60 V, 100 C | placed WNS -1.35 ns, before repair | flow trial at placement |
-| Cells | about 90,000 (ceiling 180,000) | 68,532 after synthesis | runs record R01 |
-| Sustained rate | 999 bins per 1,000 core cycles | 1,000.00 | bench `test=workload` |
-| Die | under 7 mm2, at most 1.5:1 | 2912.1 x 1966.1 um, 5.73 mm2, 1.48:1 | floorplan stage |
-| Utilization at the floorplan | 55% | 55.3% | floorplan stage |
-| Macro area | at least 3.698 mm2 | 3.699 mm2 | synthesis |
-| Setup, hold in func, shift, capture | no negative slack | not run | |
-| Clock skew, insertion delay | 0.6 ns, 4.5 ns | not run | |
+| Core clock | 106.25 MHz (9.4117 ns) at ss, 1.60 V, 100 C | setup WNS +0.419 ns, TNS 0, hold +0.210 ns at placement, ideal clocks | R05 f |
+| Cells | about 90,000 (ceiling 180,000) | 62,458 after synthesis, 17,401 registers | R05 f |
+| Sustained rate | 999 bins per 1,000 core cycles | 1,000 | bench `test=workload` |
+| Die | under 7 mm2, at most 1.5:1 | 2917.14 x 1952.52 um, 5.70 mm2, 1.49:1 | R05 f |
+| Utilization at the floorplan | 55% | 54.9% | R05 f |
+| Macro area | at least 3.698 mm2 | 3.699 mm2 (13 macros) | R01 |
+| Scan | 16 chains of at most 1,200 | 16 chains, 17,386 scan flip-flops | R05 f, floorplan check |
+| Global routing | no overflow | 21,800 to 25,100 tracks over three seeds | R05 f |
+| Setup, hold in func, shift, capture | no negative slack | not run (needs a routed layout) | |
+| Clock skew, insertion delay | 0.6 ns, 4.5 ns | skew 0.451 ns, insertion 6.084 ns at ss on an older placement | R03 C3 |
 | Idle power ratio | at most 12% | not run | |
 | Static IR drop | 3% per rail | not run | |
-| Capture pulses | two per controller per capture, none in shift | RTL assertions and a 50-sequence RTL simulation | |
+| Capture pulses | two per controller per capture, none in shift | RTL assertions in the controllers; the netlist simulation is not written yet | |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | R04 |
 
 ## Building
 
@@ -37,7 +42,7 @@ The build needs the machine's EDA installation: the sky130A PDK with its SRAM ma
 
 Each layout stage saves its database in `build/flow/` and runs again only when the content of its inputs changes. Link `build/` to a folder outside the checkout if you want results to survive a new checkout.
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants`, the flow at full size as far as it goes, `signoff run --early` on the placed design, and the floorplan check, and ends with a line of passed and failed checks.
+The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants`, the flow at full size as far as it goes, `signoff run --early` on the placed design, the floorplan check and the equivalence proof of the placed netlist against the RTL, and ends with a line of passed and failed checks.
 
 ## Documents
 
@@ -45,11 +50,12 @@ The test command is `make ci`. It runs `signoff run --only lock,design,bench,mut
 - `doc/interface.rst`: ports, handshakes, DRAM ordering, event record, register map and collision outcomes
 - `doc/integration.rst`: views, clocks, supplies, DRAM controller requirements and the clock controller programming notes
 - `doc/design_review.rst`: the review's failing cases, their fixes and the test or run that covers each
-- `runs/`: the table of runs and a record of each run that decided something
+- `runs/`: the table of runs (`runs/index.rst`) and a record of each run that decided something
+- `tools/README.rst`: the tools, their versions and which one runs each step
 
 ## Open items
 
-- Five of the twelve bench runs fail on RTL faults, listed in `tb/pending`.
-- The core domain needs 17 scan chains at 1,200 flip-flops, one more than the 16 scan ports, until its flip-flop count falls below 15,600.
-- Placed setup WNS is -1.35 ns before repair, against -0.47 ns for a placement within 5% of the period.
-- Clock tree, routing, GDS, sign-off, idle power and IR drop have not run.
+- Global routing overflows by about 22,000 tracks, in the table macro's east gap and in the south band where slot 1's write data runs west from staging registers under columns 2 and 3 (R05).
+- The clock tree meets skew but not the 4.5 ns insertion limit at the slow corner (6.08 ns on the R03 placement); moving clk_core, clk_cfg and scan_clk to the middle of the north edge is the next step.
+- Detailed routing, GDS, the sign-off run in all three modes, the clock report on a routed block, idle power, IR drop, the scan shift simulation, the capture-pulse netlist simulation and coverage have not run.
+- The synthesized count is 62,458 cells at CHANNELS = 4, the largest value the requirements accept, against an estimate of about 90,000.
