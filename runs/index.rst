@@ -66,3 +66,13 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - 
      - 910,507
      - r05_floorplan_table.rst
+   * - R06 committed pins
+     - 2735e2c
+     - clock tree
+     - +0.003
+     - 
+     - -0.665
+     - 
+     - 
+     - 
+     - r06_clock_pins.rst

@@ -21,7 +21,7 @@ Figures come from commit `2735e2c` (runs record R05, run f, seed 1) unless the r
 | Scan | 16 chains of at most 1,200 | 16 chains, 17,386 scan flip-flops | R05 f, floorplan check |
 | Global routing | no overflow | 21,800 to 25,100 tracks over three seeds | R05 f |
 | Setup, hold in func, shift, capture | no negative slack | not run (needs a routed layout) | |
-| Clock skew, insertion delay | 0.6 ns, 4.5 ns | skew 0.451 ns, insertion 6.084 ns at ss on an older placement | R03 C3 |
+| Clock skew, insertion delay | 0.6 ns, 4.5 ns | skew 0.445 ns, clk_core insertion 6.779 ns at ss | R06 |
 | Idle power ratio | at most 12% | not run | |
 | Static IR drop | 3% per rail | not run | |
 | Capture pulses | two per controller per capture, none in shift | RTL assertions in the controllers; the netlist simulation is not written yet | |
@@ -56,6 +56,6 @@ The test command is `make ci`. It runs `signoff run --only lock,design,bench,mut
 ## Open items
 
 - Global routing overflows by about 22,000 tracks, in the table macro's east gap and in the south band where slot 1's write data runs west from staging registers under columns 2 and 3 (R05).
-- The clock tree meets skew but not the 4.5 ns insertion limit at the slow corner (6.08 ns on the R03 placement); moving clk_core, clk_cfg and scan_clk to the middle of the north edge is the next step.
+- The clock tree meets skew but not the 4.5 ns insertion limit at the slow corner (6.779 ns, R06). Moving the clock pins to the middle of the north edge saved only 0.5 ns; the prefetch leaf tree, which doubles back across the south band, and the balancing to one late leaf are the causes. Hold after the tree fails by 0.665 ns at ss on input port paths (R06), not explained yet.
 - Detailed routing, GDS, the sign-off run in all three modes, the clock report on a routed block, idle power, IR drop, the scan shift simulation, the capture-pulse netlist simulation and coverage have not run.
 - The synthesized count is 62,458 cells at CHANNELS = 4, the largest value the requirements accept, against an estimate of about 90,000.
