@@ -136,3 +136,13 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - 0 router, 0 DRC
      - 
      - r12_antenna_legalized.rst
+   * - R13
+     - 10fd504
+     - make signoff, SIGNOFF PASS
+     - +0.093
+     - 0
+     - +0.083 (ff)
+     - 85 crowded gcells
+     - 0 router, 0 DRC
+     - 1,048,025
+     - r13_make_signoff_pass.rst

@@ -4,31 +4,31 @@ Positano-AVG is the stacked-revolution signal averager of an unpatterned-wafer i
 
 ![Routed layout: the line table macro in the south-west, twelve buffer macros in three slot columns in the east, cell-free gaps between the columns carrying the write data, pins on the west, south and north edges](runs/routed_layout.png)
 
-**Status: not signed off.** The full-size design is routed, merged to GDS and has run through `make signoff` in all three modes at the three corners (runs record R11, commit ba61b0c). The verdict is SIGNOFF OPEN: 28 sign-off checks pass, and drc is open on one npc.2 spacing marker. The fix for that marker (commit d1e2cbd) was judged by partial sign-off runs only (R12): drc is clean and slack, clocks, electrical, antenna, routing, placement and lvs pass, so `signoff/pending` is empty, but no whole `make signoff` has run on it yet. The project's own checks (clock insertion and skew, scan shift, four-state reset, capture pulses, idle power, SRAM read-data hold) all pass. The RTL is frozen and the outline is fixed from its cell area. The picture is the routed layout of R10 (`scripts/layout_image.tcl`, supply nets not drawn), whose floorplan R11 keeps.
+**Status: signed off.** `make signoff` at commit 10fd504 (runs record R13) gave SIGNOFF PASS: the routed full-size design passes all 29 applicable sign-off checks in the three modes (func, shift, capture) at the slow, typical and fast corners, and every one of the project's own checks (clock insertion and skew, scan shift, four-state reset, capture pulses, idle power, SRAM read-data hold) passes. The RTL is frozen and the outline is fixed from its cell area. The picture is the routed layout of R13 (`scripts/layout_image.tcl`, supply nets not drawn).
 
 ## Targets and results
 
-Figures come from `make signoff` at commit `ba61b0c` (runs record R11) unless the row names another source. The design is one flat level, so the sign-off timing is the flat timing of the whole block.
+Figures come from `make signoff` at commit `10fd504` (runs record R13) unless the row names another source. The design is one flat level, so the sign-off timing is the flat timing of the whole block.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 106.25 MHz (9.4117 ns) at ss, 1.60 V, 100 C | setup +0.105 ns (func, capture), +3.064 ns (shift) at ss; hold +0.082 ns at ff; sign-off slack passes in all 9 mode-corner pairs | R11 sign-off |
-| Cells | about 90,000 (ceiling 180,000) | 62,445 after synthesis, 79,591 placed with tree, repair, taps and diodes | R11 sign-off |
+| Core clock | 106.25 MHz (9.4117 ns) at ss, 1.60 V, 100 C | setup +0.093 ns (func, capture), +3.109 ns (shift) at ss; hold +0.083 ns at ff; sign-off slack passes in all 9 mode-corner pairs | R13 sign-off |
+| Cells | about 90,000 (ceiling 180,000) | 62,445 after synthesis, 79,577 placed with tree, repair, taps and diodes | R13 sign-off |
 | Sustained rate | 999 bins per 1,000 core cycles | 1,000 | bench `test=workload` |
 | Die | under 7 mm2, at most 1.5:1 | 2987.46 x 1993.32 um, 5.955 mm2, 1.499:1, fixed at RTL freeze | specification, Floorplan |
 | Utilization at the floorplan | 55% | 54.8% | R07 m9 |
-| Macro area | at least 3.698 mm2 | 3.699 mm2 (13 macros) | R11 sign-off |
-| Scan | 16 chains of at most 1,200 | 16 chains, 17,386 scan flip-flops, longest 1,152; shift simulation of every chain on the routed netlist passes | R11 `make scan-shift` |
-| Routing | no overflow, no router violation | 39 to 122 crowded gcells after global routing, 0 router and 0 antenna violations after detailed routing | R11 |
-| Clock insertion delay, skew | 4.5 ns, 0.6 ns per domain | 4.278 ns, 0.515 ns (clk_core, func, ss); every mode and corner within | R11 `make clock-report` |
-| Idle power ratio | at most 12% | 10.5% (23.2 of 219.9 mW, placement parasitics) | R11 `make idle-power` |
-| Static IR drop | 3% per rail | 1.01% (18.2 mV) | R11 sign-off |
-| Capture pulses | two per controller per capture, none in shift | 50 sequences on the routed netlist: exactly two each, none in shift | R11 `make capture-pulses` |
-| Control outputs after reset | never unknown | 10 outputs known in every sample after each reset | R11 `make four-state` |
-| SRAM read-data hold | no negative margin | +0.258 ns worst | R11 `make sram-read-hold` |
+| Macro area | at least 3.698 mm2 | 3.699 mm2 (13 macros) | R13 sign-off |
+| Scan | 16 chains of at most 1,200 | 16 chains, 17,386 scan flip-flops, longest 1,152; shift simulation of every chain on the routed netlist passes | R13 `make scan-shift` |
+| Routing | no overflow, no router violation | 85 crowded gcells after global routing, 0 router and 0 antenna violations after detailed routing | R13 |
+| Clock insertion delay, skew | 4.5 ns, 0.6 ns per domain | 4.283 ns, 0.542 ns (clk_core, func and capture, ss); every mode and corner within | R13 `make clock-report` |
+| Idle power ratio | at most 12% | 10.6% (23.2 of 219.9 mW, placement parasitics) | R13 `make idle-power` |
+| Static IR drop | 3% per rail | 1.01% (18.2 mV) | R13 sign-off |
+| Capture pulses | two per controller per capture, none in shift | 50 sequences on the routed netlist: exactly two each, none in shift | R13 `make capture-pulses` |
+| Control outputs after reset | never unknown | 10 outputs known in every sample after each reset | R13 `make four-state` |
+| SRAM read-data hold | no negative margin | +0.258 ns worst | R13 `make sram-read-hold` |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | sign-off coverage, bench commit |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | R11 sign-off |
-| DRC | clean | 1 npc.2 marker | R11 sign-off |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | R13 sign-off |
+| DRC | clean | clean (the SRAMs taken as black boxes, density not checked) | R13 sign-off |
 
 ## Building
 
@@ -66,9 +66,8 @@ The RTL is frozen. After the freeze, every RTL change cites a report, a review f
 
 ## Open items
 
-- A whole `make signoff` on the current commit has not run. R12 judged the layout of commit d1e2cbd with partial runs only (drc clean; slack, clocks, electrical, antenna, routing, placement and lvs pass); the function, logic, power, IR, constraint and record checks and the project's own checks last ran on R11.
-- Setup slack at ss is +0.105 ns in func and capture after the timing ECO, and the clock tree has 0.22 ns of insertion margin (4.278 ns) and 0.085 ns of skew margin (0.515 ns, clk_core at ss).
-- Global routing leaves 39 to 122 crowded gcells, at the table's north-west corner, where its port-0 control pins face the 5 um west margin, and in the table gap; detailed routing clears them, and the stage accepts up to 150.
+- Setup slack at ss is +0.093 ns in func and capture after the timing ECO, and the clock tree has 0.22 ns of insertion margin (4.283 ns) and 0.058 ns of skew margin (0.542 ns, clk_core at ss).
+- Global routing leaves 39 to 122 crowded gcells (85 in R13), at the table's north-west corner, where its port-0 control pins face the 5 um west margin, and in the table gap; detailed routing clears them, and the stage accepts up to 150.
 - The idle-power figure uses placement estimates of the routed database's parasitics, not an extracted SPEF, and counts no glitch power.
 - Surviving mutants (R10), analysed but without a better test: 96 (`threshold.sv:127`, decision valid stuck at 1) is equivalent, since a decision event always comes with its valid; 94 (`prefetch.sv:370`, beat half stuck at 1) differs only for a return beat that the DRAM rules forbid; 16 (bit 29 of the 32-bit gap counter stuck at 0) shows only after 2^29 filler bins, about 5 s of operation and hours of simulation, and no register presets the counter; 9 (weighting clock gate input inverted) moves the weighting stages to falling edges, which only the RTL latency assertion sees, and the mutant runs leave assertions out; 100 (`cfg_regs.sv:356`) writes the same OKAY a few cycles early and looks equivalent, unproved.
 - Functional assertions in `latency_check`, `rev_buffer` and `smp_fifo` fire in test mode (the capture bench switches them off, and the bench asserts all resets together in test mode); they are not yet disabled by `test_mode` in the RTL.
