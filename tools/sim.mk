@@ -70,3 +70,57 @@ capture-pulses-rtl:
 	$(SIM_RUN) -DFUNCTIONAL -DUNIT_DELAY=\#1 -DRTL_DESIGN $(NETLIST_MODELS) $(RTL_FILES) -I $(NETSIM)/rtl tb/capture_tb.sv --top capture_tb +sequences=$(CAPTURE_SEQUENCES) 2>&1 \
 	    | tee $(NETSIM)/rtl/capture.log | grep -v 'port without net type'; status=$${PIPESTATUS[0]}; \
 	    grep -q '^capture: PASS' $(NETSIM)/rtl/capture.log || status=1; exit $$status
+
+# Capture sequences on the routed netlist with the kit's timing models and the router's delays
+# The SDF of each corner comes from the router's timer, on the extracted SPEF of TIMED_SPEF_DIR where it
+# is given, else on the router's own extraction. The slow corner takes the SDF's late values, the fast
+# corner its early ones and the typical corner their mean. Every cell runs its specify block, and poppy
+# writes every timing-check violation to a table (report-only, no X from the notifiers), which
+# scripts/timing_checks.py sorts. The macros and then the chains are filled with random data once, so
+# that the root gates' enables are known rather than X from unwritten macro words.
+TIMED_DB ?= $(BUILD)/finish/final.odb
+TIMED_NETLIST ?= $(BUILD)/finish/final.v
+TIMED_SPEF_DIR ?=
+TIMED_CORNERS ?= typical slow fast
+TIMED_SEQUENCES ?= $(CAPTURE_SEQUENCES)
+TIMED_LOAD_CYCLES ?= 1200
+TIMED_LATENCY ?= 4.5
+TIMED_WIDTH_TOLERANCE ?= 0.5
+TIMED_RUN = $(NETSIM)/timed
+TIMED_OPTIONS := $(NETLIST_MODELS)
+SDF_RUN := laypnr -exit -no_splash -threads $(SIM_THREADS)
+timed_spef_typical := tt_025C_1v80.spef
+timed_spef_slow := ss_100C_1v60.spef
+timed_spef_fast := ff_n40C_1v95.spef
+timed_value_typical := typ
+timed_value_slow := max
+timed_value_fast := min
+
+.PHONY: capture-pulses-timed $(addprefix capture-pulses-timed-,typical slow fast)
+capture-pulses-timed: $(addprefix capture-pulses-timed-,$(TIMED_CORNERS))
+
+# Write each corner's SDF, again when the database, the script or that corner's SPEF changes
+define timed_sdf
+$(TIMED_RUN)/$(1)/positano_avg.sdf: $(TIMED_DB) scripts/write_sdf.tcl $(VIEWS) $(if $(TIMED_SPEF_DIR),$(TIMED_SPEF_DIR)/$(timed_spef_$(1)))
+	@mkdir -p $$(@D)
+	LAYOUT_BUILD=$(BUILD) STAGE_INPUT=$(TIMED_DB) SDF_CORNER=$(1) SDF_OUTPUT=$$@ SDF_SPEF=$(if $(TIMED_SPEF_DIR),$(TIMED_SPEF_DIR)/$(timed_spef_$(1))) \
+	    $(SDF_RUN) scripts/write_sdf.tcl > $$(@D)/write_sdf.log 2>&1 || (tail -20 $$(@D)/write_sdf.log; rm -f $$@; false)
+	@grep '^write_sdf:' $$(@D)/write_sdf.log
+endef
+$(foreach corner,typical slow fast,$(eval $(call timed_sdf,$(corner))))
+
+$(addprefix capture-pulses-timed-,typical slow fast): capture-pulses-timed-%: $(TIMED_RUN)/%/positano_avg.sdf
+	$(call need_files,$(TIMED_NETLIST) $(NETLIST_MODELS) tb/capture_tb.sv,capture)
+	python3 scripts/occ_clocks.py $(TIMED_NETLIST) $(TIMED_RUN)/$*/occ_clocks.svh --leaves --fill $(SRAM) --models $(CELL_MODELS)/sky130_fd_sc_hd.v tb/$(SRAM).sv
+	rm -f $(TIMED_RUN)/$*/timing_checks.tsv
+	$(SIM_RUN) $(TIMED_OPTIONS) -I $(TIMED_RUN)/$* $(TIMED_NETLIST) tb/capture_tb.sv --top capture_tb \
+	    -sdf $(timed_value_$*):capture_tb.u_dut=$< -tchk_report $(TIMED_RUN)/$*/timing_checks.tsv \
+	    +sequences=$(TIMED_SEQUENCES) +load_chains=$(TIMED_LOAD_CYCLES) +clock_latency=$(TIMED_LATENCY) +width_tolerance=$(TIMED_WIDTH_TOLERANCE) 2>&1 \
+	    | tee $(TIMED_RUN)/$*/capture.log | grep -v 'port without net type\|min:typ:max without parentheses'; status=$${PIPESTATUS[0]}; \
+	    grep -q '^capture: PASS' $(TIMED_RUN)/$*/capture.log || status=1; \
+	    grep -q '^\[sdf\].*(0 not found, 0 CELLTYPE mismatch).* 0 unresolved).*parse errors 0;' $(TIMED_RUN)/$*/capture.log \
+	        || { echo "capture: FAIL: the SDF of $* was not annotated whole"; status=1; }; \
+	    grep -q '^\[tchk\] timing checks (report-only' $(TIMED_RUN)/$*/capture.log \
+	        || { echo "capture: FAIL: no timing checks ran"; status=1; }; \
+	    python3 scripts/timing_checks.py $(TIMED_RUN)/$*/timing_checks.tsv $(TIMED_RUN)/$*/capture.log || status=1; \
+	    echo "capture-pulses-timed: $* $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
