@@ -121,3 +121,6 @@ signoff: $(GDS)
 	    tail -2 $(LOGS)/signoff_$$check.log; \
 	done; \
 	exit $$status
+
+# Views for chip integration, from the routed design and the sign-off run's parasitics
+include tools/handoff.mk

@@ -6,7 +6,7 @@ Positano-AVG is delivered as one hardened sky130hd block, ``positano_avg``, plac
 Views
 -----
 
-``make handoff`` builds every view into ``build/handoff/`` from a clean checkout.
+``make signoff`` and then ``make handoff`` build every view into ``build/handoff/`` from a clean checkout. The parasitics come from that sign-off run, and ``make handoff`` stops without it, or when the run extracted another layout.
 
 .. list-table::
    :header-rows: 1
@@ -19,12 +19,16 @@ Views
      - ``positano_avg.lef``
    * - Timing, one file per corner
      - ``positano_avg_<corner>.lib``
-   * - Netlist
-     - ``positano_avg.v``
+   * - Timing in the test modes, one file per corner
+     - ``positano_avg_shift_<corner>.lib``, ``positano_avg_capture_<corner>.lib``
+   * - Netlist, without and with supplies
+     - ``positano_avg.v``, ``positano_avg.pg.v``
    * - Parasitics, one file per corner
      - ``positano_avg_<corner>.spef``
    * - Constraints by mode
      - ``positano_avg_func.sdc``, ``positano_avg_shift.sdc``, ``positano_avg_capture.sdc``
+
+The corners are those of the kit's cell libraries: ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``. The SRAMs have a typical view only, which stands in at every corner. The abstract blocks met1 to met4 over the whole block and leaves met5 open, where the supply straps stand as the pins ``VDD`` and ``VSS``.
 
 Clocks
 ------
@@ -34,7 +38,7 @@ Clocks
 Supplies
 --------
 
-The block has ``vccd1`` and ``vssd1``. Connect them at both ends of every met5 strap on the west and east edges. The block's static drop budget assumes these feed points. Signals use met1 to met4 only, so the chip may route over the block on met5 between the straps.
+The block has one supply, ``VDD``, and one ground, ``VSS``, which also feed the SRAMs' ``vccd1`` and ``vssd1`` inside it. Connect them at both ends of every met5 strap on the west and east edges. The block's static drop budget assumes these feed points. Signals use met1 to met4 only, so the chip may route over the block on met5 between the straps.
 
 DRAM controller
 ---------------

@@ -23,7 +23,7 @@ $(eval $(call stage,finish,$(BUILD)/eco/eco.odb,$(BUILD)/finish/final.odb))
 $(foreach name,cts global_route detail_route eco finish,$(BUILD)/$(name).inputs): $(BACKEND_SETTINGS)
 $(BUILD)/detail_route.inputs: $(BUILD)/global_route/global_route.guide
 $(BUILD)/global_route/global_route.guide: $(BUILD)/global_route/global_route.odb
-$(BUILD)/finish/final.def: $(BUILD)/finish/final.odb
+$(BUILD)/finish/final.def $(BUILD)/finish/final.v $(BUILD)/finish/final.pg.v: $(BUILD)/finish/final.odb
 
 cts: $(BUILD)/cts/cts.odb
 route: $(BUILD)/detail_route/detail_route.odb
