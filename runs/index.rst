@@ -146,3 +146,13 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - 0 router, 0 DRC
      - 1,048,025
      - r13_make_signoff_pass.rst
+   * - R14
+     - bd1cf80
+     - timed capture pulses, extracted idle power, hand-off views on the layout of R13
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r14_timed_capture_views.rst
