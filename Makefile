@@ -96,6 +96,12 @@ include tools/power.mk
 
 FORCE:
 
+# Deliberate test faults for the sign-off's fault runs, which plant them in a copy of the build
+# FAULT_SCRIPT damages the database FAULT_DATABASE in place.
+.PHONY: fault-database
+fault-database:
+	LAYOUT_BUILD=$(BUILD) FAULT_DATABASE=$(FAULT_DATABASE) $(PNR_RUN) $(FAULT_SCRIPT)
+
 # Continuous integration
 .PHONY: ci
 ci:

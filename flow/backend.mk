@@ -56,5 +56,9 @@ clock-report: $(CLOCK_DB)
 	    done; \
 	done; \
 	( echo "mode corner domain clock sinks insertion_ns earliest_ns skew_ns state"; tr '\t' ' ' < $(CLOCK_REPORT) ) | column -t; \
+	awk -F '\t' -v status=$$status '$$9 ~ /^over/ { over++ } \
+	    END { if (over) printf "clock-report: FAIL: %d of %d rows over the limits\n", over, NR; \
+	        else if (status) printf "clock-report: FAIL: a session failed, %d rows reported\n", NR; \
+	        else printf "clock-report: pass: %d rows within the limits\n", NR }' $(CLOCK_REPORT); \
 	exit $$status
 $(BUILD)/eco/eco.def: $(BUILD)/eco/eco.odb

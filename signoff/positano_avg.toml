@@ -132,6 +132,90 @@ to = ["u_cfg_regs.*"]
 modes = ["capture"]
 reason = "the cfg registers take core values only at the cfg capture pulse, which the tester gives after the two fast pulses"
 
+# Own checks, each shown failing on a built file that a fault script in faults/ damages
+# Layout stages named with -o are taken as built, so that make rebuilds nothing in the fault's copy.
+
+# Scan chains crossed
+[[fault]]
+name = "crossed_scan_chains"
+build = "python3 faults/cross_scan_chains.py build/flow/finish/final.v"
+command = "make scan-shift NETLIST=build/flow/finish/final.v"
+says = "chain 3 starts at port scan_in[7], not scan_in[3]"
+needs = ["build/flow/finish/final.v"]
+
+# Scan flop on the raw clock
+[[fault]]
+name = "raw_clock_scan_flop"
+build = "python3 faults/raw_clock_flop.py build/flow/finish/final.v"
+command = "make scan-shift NETLIST=build/flow/finish/final.v"
+says = "scan_shift: FAIL: 1 of 16 chains mismatch"
+needs = ["build/flow/finish/final.v"]
+
+# Control output without reset
+[[fault]]
+name = "unreset_control_output"
+build = "python3 faults/unreset_control_output.py build/flow/finish/final.v"
+command = "make four-state NETLIST=build/flow/finish/final.v"
+says = "reset_x: FAIL: 1 control outputs unknown"
+needs = ["build/flow/finish/final.v"]
+
+# Controller gate open through shift
+[[fault]]
+name = "controller_gate_open"
+build = "python3 faults/open_controller_gate.py build/flow/finish/final.v"
+command = "make capture-pulses NETLIST=build/flow/finish/final.v"
+says = "capture: FAIL: 50 of 50 sequences wrong"
+needs = ["build/flow/finish/final.v"]
+
+# Delay cell in a clock branch
+[[fault]]
+name = "delayed_clock_branch"
+build = "make fault-database FAULT_SCRIPT=faults/delayed_clock_branch.tcl FAULT_DATABASE=build/flow/finish/final.odb"
+command = "make -o build/flow/finish/final.odb clock-report CLOCK_DB=build/flow/finish/final.odb"
+says = "rows over the limits"
+needs = ["build/flow/finish/final.odb"]
+
+# Early SRAM read clock
+[[fault]]
+name = "early_sram_clock"
+build = "make fault-database FAULT_SCRIPT=faults/early_sram_clock.tcl FAULT_DATABASE=build/flow/finish/final.odb"
+command = "make -o build/flow/finish/final.odb sram-read-hold CLOCK_DB=build/flow/finish/final.odb"
+says = "over 9 sessions: FAIL"
+needs = ["build/flow/finish/final.odb"]
+
+# Cell in a column gap
+[[fault]]
+name = "cell_in_column_gap"
+build = "python3 faults/cell_in_column_gap.py build/flow/detail_place/placed.def"
+command = "make -o build/flow/detail_place/placed.def check-floorplan"
+says = "check_floorplan: FAIL keepouts"
+needs = ["build/flow/detail_place/placed.def"]
+
+# Negative slack after routing
+[[fault]]
+name = "negative_route_slack"
+build = "python3 faults/negative_route_slack.py build/flow/logs/eco.log"
+command = "scripts/route_slack.sh build/flow/logs/eco.log signoff/pending"
+says = "route_slack: FAIL: negative slack at 1 corners"
+
+# Placed cell without layout
+# The GDS is removed first, so that the merge runs on the clean copy too.
+[[fault]]
+name = "cell_without_layout"
+build = "python3 faults/fake_antenna_diode.py build/flow/finish/final.def"
+command = "rm -f build/flow/gds/positano_avg.gds && make -o build/flow/finish/final.def gds"
+says = "gds_merge: no layout for 1 cells"
+needs = ["build/flow/finish/final.def"]
+
+# Root clock gate that never closes
+[[fault]]
+name = "ungated_weighting"
+build = "python3 faults/ungated_weighting.py build/flow/finish/final.def"
+command = "make -o build/flow/finish/final.def idle-power POWER_DEF=build/flow/finish/final.def"
+says = "limit 12%: FAIL"
+needs = ["build/flow/finish/final.def"]
+release = true
+
 [power]
 # The supply points below are written by flow/pdn.tcl (pdn_sources.toml) for the current outline
 sources.VDD = [

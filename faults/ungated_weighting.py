@@ -1,0 +1,31 @@
+#!/usr/bin/env python3
+# Deliberate test fault: root clock gate that never closes
+# Plants a deliberate test fault in the finished DEF: the weighting unit's root clock gate takes its
+# enable from the core clock controller's gate enable, which stays high outside test mode, so the
+# weighting unit keeps its clock through every idle interval.
+
+import re
+import sys
+
+path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/finish/final.def"
+pin = " ( u_cg_weighting.u_cell GATE )"
+target = "_018713_"
+with open(path) as handle:
+    text = handle.read()
+
+# Take the gate pin off its net
+start = text.index("\nNETS ")
+at = text.find(pin, start)
+if at < 0:
+    sys.exit(f"fault: {pin.strip()} not found in {path}")
+source = re.search(r"- (\S+)", text[text.rfind("\n", 0, at):at]).group(1)
+text = text[:at] + text[at + len(pin):]
+
+# Join it to the controller's gate enable net
+found = re.compile(r"^\s*- " + re.escape(target) + r" ", re.M).search(text, start)
+if not found or "( u_occ_core.u_clock_gate.u_cell GATE )" not in text[found.end():text.index("\n", found.end())]:
+    sys.exit(f"fault: net {target} is not the core controller's gate enable in {path}")
+text = text[:found.end() - 1] + pin + text[found.end() - 1:]
+with open(path, "w") as handle:
+    handle.write(text)
+print(f"fault: u_cg_weighting.u_cell GATE moved from net {source} to {target}")

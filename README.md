@@ -46,6 +46,7 @@ The build needs the machine's EDA installation: the sky130A PDK with its SRAM ma
 | `make scan-shift`, `make four-state`, `make capture-pulses` | netlist simulations of the scan chains, the reset X states and the capture pulses |
 | `make idle-power`, `make sram-read-hold` | idle-power ratio, and SRAM read-data hold at every mode and corner |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan and scan targets on the placed design |
+| `signoff run signoff/positano_avg.toml --only faults` | each own check run again on a built file that a script in `faults/` damages, where it must fail |
 | `make equivalence` | the routed netlist proved equal to the RTL |
 | `make ci` | the CI checks, which `.ci/run` runs |
 
