@@ -203,6 +203,8 @@ Handshakes
 
 Every valid/ready port transfers a word on a rising edge of its clock at which both are high. A valid that is high stays high, with its data unchanged, until the transfer. A ready may rise and fall freely. The valid and ready outputs of the block are 0 while the logic behind them is in reset or clock-gated, so no port accepts or offers a transfer then.
 
+Out of reset, the AXI response outputs change only together with a handshake output. ``axi_rdata`` and ``axi_rresp`` change only at an edge after which ``axi_arready`` or ``axi_rvalid`` is high, and ``axi_bresp`` only at an edge after which ``axi_awready`` or ``axi_bvalid`` is high. Between accesses they keep the last response.
+
 DRAM ports
 ----------
 

@@ -191,6 +191,8 @@ Latency
 
 A bin reaches its event decision exactly 7 core cycles after the resampler's output register: 2 cycles for the buffer read and alignment, 3 for the weighting, and 2 for the compare. That leaves one cycle of the 8-cycle limit, and an RTL assertion checks it on every bin.
 
+At the ports the latency shows between the write request of a burst and the event record of the burst's first bin. The writer offers the request 2 cycles after that bin leaves the resampler's output register, provided that no request is waiting and fewer than two accepted bursts still have beats to send. The event path offers a record 2 cycles after its decision, provided that ``evt_ready`` has not been low while ``evt_valid`` was high since ``evt_valid`` was last low. The record is then offered exactly 7 cycles after the write request, and the testbench checks this on every such record.
+
 Idle
 ----
 

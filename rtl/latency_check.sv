@@ -5,6 +5,7 @@ module latency_check #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        rs_valid,
     input  logic [31:0] rs_p,
     input  logic        dec_valid,
@@ -15,9 +16,9 @@ module latency_check #(
 
     assign bin_mask = ~(19'h7_FFFF << (5'd11 + 5'(dec_record[63:60])));
 
-    // Check that every bin leaving the resampler reaches the decision register exactly LATENCY cycles later
+    // Check in functional mode that every bin leaving the resampler reaches the decision register exactly LATENCY cycles later
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && !test_mode) begin
             assert (dec_valid == $past(rs_valid, LATENCY));
             assert (!dec_valid || dec_record[18:0] == (19'($past(rs_p, LATENCY)) & bin_mask));
         end

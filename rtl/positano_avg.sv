@@ -515,6 +515,7 @@ module positano_avg #(
         .clk             (clk_rev_buffer),
         .clk_free        (clk_core_root),
         .rst_n           (rst_core_sync_n),
+        .test_mode       (test_mode),
         .gate_en         (gate_en[GATE_REV_BUFFER]),
         .macro_enable    (macro_enable),
         .rs_valid        (rs_valid),
@@ -713,6 +714,7 @@ module positano_avg #(
     latency_check u_latency_check (
         .clk        (clk_resampler),
         .rst_n      (core_ready),
+        .test_mode  (test_mode),
         .rs_valid   (rs_valid),
         .rs_p       (rs_p),
         .dec_valid  (dec_valid),

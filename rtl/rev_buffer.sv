@@ -7,6 +7,7 @@ module rev_buffer #(
     input  logic                  clk,
     input  logic                  clk_free,
     input  logic                  rst_n,
+    input  logic                  test_mode,
     input  logic                  gate_en,
     input  logic                  macro_enable,
 
@@ -98,7 +99,7 @@ module rev_buffer #(
     logic [3:0]          damage_next;
     logic [2:0]          use_prior;
     logic [1:0]          missing_add;
-    logic                in_reset;
+    logic                checks_off;
 
     // Read the bin's parity bank one cycle after the resampler output register
     assign read_select[0] = rs_valid & macro_enable & ~rs_p[0];
@@ -415,15 +416,16 @@ module rev_buffer #(
         .count (missing_count)
     );
 
-    assign in_reset = ~rst_n;
+    // Check in functional mode only
+    assign checks_off = ~rst_n | test_mode;
 
     // The 16-bin margin keeps a read and a write of one address apart
     for (genvar k = 0; k < 3; k++) begin : gen_collision_check
-        assert property (@(posedge clk) disable iff (in_reset)
+        assert property (@(posedge clk) disable iff (checks_off)
             !(rs_valid && macro_enable && write_select[k] && buf_wr_addr[9*k +: 9] == rs_p[9:1]));
     end
 
     // Every bin leaves exactly two cycles after it enters
-    assert property (@(posedge clk) disable iff (in_reset) al_valid == $past(rs_valid, 2));
+    assert property (@(posedge clk) disable iff (checks_off) al_valid == $past(rs_valid, 2));
 
 endmodule

@@ -320,12 +320,6 @@ module capture_tb;
         realtime core_phase;
 
         $timeformat(-9, 3, " ns", 0);
-`ifdef RTL_DESIGN
-        // Keep only the controllers' assertions: the others hold in functional mode and see scan data here
-        $assertoff(0, u_dut);
-        $asserton(0, u_dut.u_occ_core);
-        $asserton(0, u_dut.u_occ_smp);
-`endif
         void'($value$plusargs("sequences=%d", sequences));
         void'($value$plusargs("load_chains=%d", load_cycles));
         if ($value$plusargs("seed=%d", seed)) begin

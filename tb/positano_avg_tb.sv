@@ -13,6 +13,7 @@ module positano_avg_tb;
   localparam int AMBIGUOUS = 2;
   localparam int DATA_NORMAL = 0;
   localparam int DATA_FLAG = 1;
+  localparam int DATA_FULL = 2;
 
   // Options
   bit trace;
@@ -263,6 +264,7 @@ module positano_avg_tb;
     logic [63:0] h;
     logic [63:0] value;
     int top;
+    if (data_mode == DATA_FULL) return 64'hFFFF_FFFF_FFFF_FFFF;
     h = mix({32'(s), 32'h0} ^ data_salt);
     value[15:0] = 16'(span(h[15:0], 8192, 40000));
     value[31:16] = h[31:16];
@@ -830,6 +832,31 @@ module positano_avg_tb;
   logic was_ret_valid;
   logic [255:0] was_ret_data;
 
+  // Decision latency seen at the ports
+  localparam int RECORD_AFTER_REQUEST = 7;
+  longint request_offer [int];
+  bit request_on_time [int];
+  bit write_blocked [2];
+  bit event_path_clear;
+  longint latency_checks;
+
+  // Time the record of a burst's first bin against that burst's write request
+  function automatic void time_record(logic [63:0] word);
+    record_t record;
+    int key;
+    longint spacing;
+    record = unpack_record(word);
+    if (record.bin % BURST_BINS != 0) return;
+    key = int'({record.rev[1:0], 22'(8 * int'(record.bin))});
+    if (!request_offer.exists(key) || !request_on_time[key]) return;
+    spacing = core_cycle - request_offer[key];
+    if (spacing > 64) return;
+    latency_checks++;
+    if (spacing != RECORD_AFTER_REQUEST)
+      fail($sformatf("record of rev %0d bin %0d offered %0d cycles after its burst's write request, expected %0d",
+                     record.rev, record.bin, spacing, RECORD_AFTER_REQUEST));
+  endfunction
+
   function automatic void core_reset_seen();
     outstanding.delete();
     return_beat = 0;
@@ -851,6 +878,8 @@ module positano_avg_tb;
       was_wr_valid = 0;
       was_dat_valid = 0;
       ret_ready_low = 0;
+      write_blocked = '{1'b1, 1'b1};
+      event_path_clear = 1;
       return;
     end
     if (idle_expected && (evt_valid || dram_rd_req_valid || dram_rd_ret_ready || dram_wr_req_valid || dram_wr_dat_valid))
@@ -864,6 +893,13 @@ module positano_avg_tb;
     if (dram_rd_ret_valid && !dram_rd_ret_ready) ret_ready_low++;
     else ret_ready_low = 0;
     if (ret_ready_low == 3) fail("dram_rd_ret_ready held low for more than two cycles");
+
+    // Time records against write requests that did not wait for the port
+    if (dram_wr_req_valid && !was_wr_valid) begin
+      request_offer[int'(dram_wr_req_addr[23:0])] = core_cycle;
+      request_on_time[int'(dram_wr_req_addr[23:0])] = !write_blocked[0] && !write_blocked[1];
+    end
+    if (evt_valid && !was_evt_valid && event_path_clear) time_record(evt_data);
 
     // Count readiness of the write port
     if (dram_wr_req_ready && dram_wr_dat_ready) write_ready_run++;
@@ -900,6 +936,12 @@ module positano_avg_tb;
     was_wr_addr = dram_wr_req_addr;
     was_dat_valid = dram_wr_dat_valid && !dram_wr_dat_ready;
     was_dat_data = dram_wr_dat_data;
+
+    // Note a waiting write request, two bursts still sending, or a stalled event port
+    write_blocked[1] = write_blocked[0];
+    write_blocked[0] = (dram_wr_req_valid && !dram_wr_req_ready) || beat_queue.size() >= 2;
+    if (!evt_valid) event_path_clear = 1;
+    else if (!evt_ready) event_path_clear = 0;
   endfunction
 
   logic core_reset_before;
@@ -934,6 +976,9 @@ module positano_avg_tb;
   logic was_rvalid;
   logic [31:0] was_rdata;
   logic [1:0] was_rresp;
+  logic [1:0] last_bresp;
+  logic [31:0] last_rdata;
+  logic [1:0] last_rresp;
 
   always @(posedge clk_cfg) begin
     if (!rst_cfg_n) cfg_since_release = 0;
@@ -947,6 +992,8 @@ module positano_avg_tb;
       end
       else begin
         if (axi_awready != axi_wready) fail("axi_awready and axi_wready are not offered together");
+        if (axi_bresp != last_bresp && !axi_awready && !axi_bvalid) fail("axi_bresp changed between write responses");
+        if ((axi_rdata != last_rdata || axi_rresp != last_rresp) && !axi_arready && !axi_rvalid) fail("axi_rdata or axi_rresp changed between read responses");
         if (was_bvalid && (!axi_bvalid || axi_bresp != was_bresp)) fail("axi_bvalid fell or axi_bresp changed before the transfer");
         if (was_rvalid && (!axi_rvalid || axi_rdata != was_rdata || axi_rresp != was_rresp)) fail("axi_rvalid fell or the read data changed before the transfer");
         was_bvalid = axi_bvalid && !axi_bready;
@@ -955,6 +1002,9 @@ module positano_avg_tb;
         was_rdata = axi_rdata;
         was_rresp = axi_rresp;
       end
+      last_bresp = axi_bresp;
+      last_rdata = axi_rdata;
+      last_rresp = axi_rresp;
     end
   end
 
@@ -1874,6 +1924,7 @@ module positano_avg_tb;
     count_after = longint'(data);
     load_to = $realtime;
     $display("FIGURE bins_per_kcycle %0.2f", real'(count_after - count_before) * 1000.0 / real'(cycle_after - cycle_before));
+    if (latency_checks == 0) fail("no record was timed against its burst's write request");
     $display("FIGURE load_from_ns %0.1f", load_from);
     $display("FIGURE load_to_ns %0.1f", load_to);
 
@@ -2163,6 +2214,7 @@ module positano_avg_tb;
   task automatic test_grid();
     logic [1:0] resp;
     int runs_before;
+    logic [15:0] near_one [4];
     power_on();
     configure(0, 0, 2500, 5);
     spindle_start(0, 17.0 / 16.0 * 0.9, 1700);
@@ -2207,6 +2259,28 @@ module positano_avg_tb;
     require_priors(1);
     wait_position(3, 1600);
     finish_run("full-scale weights");
+
+    // Full-scale data and weights just below 1.0 leave each sum's fraction a few LSBs above zero, so that
+    // a bit lost in a low column of the weighting tree changes the sum. One channel at a time has a weight,
+    // and with the slowest baseline its sum shows in every record of the revolution.
+    note("full-scale data, weights just below 1.0");
+    write_reg(REG_BASE_SHIFT, 32'd15);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int d = 0; d < 4; d++) write_reg(REG_WEIGHT + 12'(16 * c + 4 * d), 32'd0);
+      write_reg(REG_THRESH + 12'(4 * c), 32'd0);
+    end
+    data_mode = DATA_FULL;
+    near_one = '{16'h3FFF, 16'h3FFA, 16'h3FF8, 16'h3FF6};
+    spindle_start(0, 17.0 / 16.0 * 0.9, 1700);
+    arm_run();
+    for (int r = 1; r <= 4 * CHANNELS; r++) begin
+      wait_position(r - 1, 1000);
+      if (r > 1) write_reg(REG_WEIGHT + 12'(16 * ((r - 2) % CHANNELS)), 32'd0);
+      write_reg(REG_WEIGHT + 12'(16 * ((r - 1) % CHANNELS)), 32'(near_one[(r - 1) / CHANNELS]));
+    end
+    wait_position(4 * CHANNELS, 600);
+    finish_run("full-scale data");
+    data_mode = DATA_NORMAL;
   endtask
 
   // Event back-pressure and overflow
@@ -2336,6 +2410,11 @@ module positano_avg_tb;
       write_reg(unmapped[i], 32'hFFFF_FFFF);
       check_reg(unmapped[i]);
     end
+
+    // Follow the error responses with table accesses, whose responses wait for the table
+    check_reg(REG_LINE_TABLE + 12'h20);
+    write_reg(REG_LINE_TABLE + 12'h24, 32'h1234_5678);
+    check_reg(REG_LINE_TABLE + 12'h24);
     write_reg(REG_ID, 32'h0);
     check_reg(REG_ID);
     write_reg(REG_STATUS, 32'hFFFF_FFFF);
@@ -2774,6 +2853,9 @@ module positano_avg_tb;
     event_settle = 0;
     write_ready_run = 0;
     ret_ready_low = 0;
+    write_blocked = '{1'b1, 1'b1};
+    event_path_clear = 1;
+    latency_checks = 0;
     foreach (expected_count[i]) begin
       expected_count[i] = 0;
       count_slack[i] = 0;
@@ -2815,6 +2897,7 @@ module positano_avg_tb;
     join_none
     run_test();
     wait_checked();
+    note($sformatf("%0d records timed against their write requests", latency_checks));
     if (failures == 0) begin
       note($sformatf("test %s finished after %0d core cycles", test_name, core_cycle));
       $display("BENCH PASS");
