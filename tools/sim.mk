@@ -67,7 +67,7 @@ capture-pulses-rtl:
 	$(call need_files,$(DESIGN) $(RTL_FILES) $(NETLIST_MODELS) tb/capture_tb.sv,capture)
 	@mkdir -p $(NETSIM)/rtl
 	printf 'assign occ_core_clock = u_dut.u_occ_core.clk_out;\nassign occ_smp_clock = u_dut.u_occ_smp.clk_out;\n' > $(NETSIM)/rtl/occ_clocks.svh
-	$(SIM_RUN) -DFUNCTIONAL -DUNIT_DELAY=\#1 -DRTL_DESIGN $(NETLIST_MODELS) $(RTL_FILES) -I $(NETSIM)/rtl tb/capture_tb.sv --top capture_tb +sequences=$(CAPTURE_SEQUENCES) 2>&1 \
+	$(SIM_RUN) -DFUNCTIONAL -DUNIT_DELAY=\#1 $(NETLIST_MODELS) $(RTL_FILES) -I $(NETSIM)/rtl tb/capture_tb.sv --top capture_tb +sequences=$(CAPTURE_SEQUENCES) 2>&1 \
 	    | tee $(NETSIM)/rtl/capture.log | grep -v 'port without net type'; status=$${PIPESTATUS[0]}; \
 	    grep -q '^capture: PASS' $(NETSIM)/rtl/capture.log || status=1; exit $$status
 
