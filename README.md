@@ -69,11 +69,12 @@ The RTL is frozen. After the freeze, every RTL change cites a report, a review f
 
 - Setup slack at ss is +0.093 ns in func and capture after the timing ECO, and the clock tree has 0.22 ns of insertion margin (4.283 ns) and 0.058 ns of skew margin (0.542 ns, clk_core at ss).
 - Global routing leaves 39 to 122 crowded gcells (85 in R13), at the table's north-west corner, where its port-0 control pins face the 5 um west margin, and in the table gap; detailed routing clears them, and the stage accepts up to 150.
-- The idle-power figure uses placement estimates of the routed database's parasitics, not an extracted SPEF, and counts no glitch power.
-- Surviving mutants (R10), analysed but without a better test: 96 (`threshold.sv:127`, decision valid stuck at 1) is equivalent, since a decision event always comes with its valid; 94 (`prefetch.sv:370`, beat half stuck at 1) differs only for a return beat that the DRAM rules forbid; 16 (bit 29 of the 32-bit gap counter stuck at 0) shows only after 2^29 filler bins, about 5 s of operation and hours of simulation, and no register presets the counter; 9 (weighting clock gate input inverted) moves the weighting stages to falling edges, which only the RTL latency assertion sees, and the mutant runs leave assertions out; 100 (`cfg_regs.sv:356`) writes the same OKAY a few cycles early and looks equivalent, unproved.
-- Functional assertions in `latency_check`, `rev_buffer` and `smp_fifo` fire in test mode (the capture bench switches them off, and the bench asserts all resets together in test mode); they are not yet disabled by `test_mode` in the RTL.
-- Unreachable or very long branches found by the coverage review: the default arms of `cfg_regs.sv:369` and `rev_at_least` (`prefetch.sv:67`, `rev_buffer.sv:73`), the resync arms of `prefetch.sv:216`, the walk wrap at p = 2^32 and the 2^24-cycle idle time-out; they stay in the RTL.
+- The idle-power figure counts no glitch power. `make signoff` takes its wires from the sign-off run's typical SPEF (10.5% in R14, against 10.6% with placement estimates in R13).
+- Three mutants survive the bench in `signoff run --only mutants` (29 of 30 and 18 of 20 caught), and no short test can catch them. Mutant 96 (`threshold.sv:127`, decision valid stuck at 1) is equivalent: the threshold unit registers the event flag only for a valid bin, in the same stage and reset as the valid bit, and the event path reads the valid bit only together with that flag. Mutant 94 (`prefetch.sv:370`, beat half stuck at 1) keeps the second beat of a group whose first beat fell outside the keep window. No legal return shows it, because a group is requested inside the window and the window only moves forward until the group's second beat arrives. Mutant 16 (bit 29 of the 32-bit gap counter stuck at 0) shows only after 2^29 filler bins, at least 5.05 s of operation and hours of simulation, and no register presets the counter.
+- Unreachable or very long branches found by the coverage review: the default arms of `cfg_regs.sv:369` and `rev_at_least` (`prefetch.sv:67`, `rev_buffer.sv:74`), the resync arms of `prefetch.sv:216`, the walk wrap at p = 2^32 and the 2^24-cycle idle time-out; they stay in the RTL.
 - The synthesized count is 62,445 cells at CHANNELS = 4, the largest value the requirements accept, against an estimate of about 90,000.
 - DRC runs with the SRAMs as black boxes and without density; no own check stands in for those parts.
-- The netlist simulations (scan shift, four-state reset, capture pulses) run the kit's cell models without delays, so a glitch at a clock mux from real skew, the hazard of review row R6, cannot show; the four-state run has no traffic on any port.
+- The scan-shift and four-state simulations run the kit's cell models without delays, and the four-state run has no traffic on any port. The capture pulses also run with the routed delays at each corner (`make capture-pulses-timed`, R14), but with one fixed set of delays per corner and no on-chip variation, and a pulse narrower than a cell's delay is filtered by the models rather than shown.
 - The clock report and the flow's own timing extract with the platform's nominal rules at every corner; sign-off extracts with the slow and fast rules and agreed within about 0.05 ns on the runs above.
+- The hand-off timing views carry no on-chip variation derate, since the model writer ignores derates, and leave out the block's exceptions with `-to` or `-through`; the chip applies its own derates. The hand-off check reads only the GDS header.
+- The idle-power fault runs only with `--release`, and has been seen to fail by hand only, since `--only` cannot be combined with `--release`.
