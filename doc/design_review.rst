@@ -41,7 +41,7 @@ The plan was reviewed by readers who had no part in it and who had only the requ
      - The controller gate's test enable on scan_en passed at-speed pulses when scan_en rose, and a handshake mux never switches with scan_clk held low.
      - high
      - The controller gate's test enable is tied low, the mux is plain, and the programming notes give the hold times.
-     - RTL assertions in the controllers; bench ``test=clocks`` (test-mode captures); ``make capture-pulses`` on the routed netlist, 50 sequences, two pulses per capture and none in shift (runs record R10).
+     - RTL assertions in the controllers; bench ``test=clocks`` (test-mode captures); ``make capture-pulses`` on the routed netlist, 50 sequences, two pulses per capture and none in shift (runs record R10); ``make capture-pulses-timed`` with the routed delays at ss, tt and ff, at both controller outputs and six leaf clock pins (runs record R14).
    * - R7
      - Tapping the macro clocks early broke the skew limit and raced the read data going invalid.
      - high
