@@ -115,7 +115,7 @@ OWN_CHECK_FILES = CLOCK_DB=$(BUILD)/finish/final.odb NETLIST=$(FINAL_NETLIST) PO
     TIMED_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 SIGNOFF_OUT := build/signoff/positano_avg
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := clock-report scan-shift four-state capture-pulses capture-pulses-timed idle-power sram-read-hold
+OWN_CHECKS := clock-report scan-shift four-state capture-pulses capture-pulses-timed idle-power sram-read-hold grid-current
 .PHONY: signoff
 signoff: $(GDS)
 	@mkdir -p $(LOGS)
@@ -129,6 +129,20 @@ signoff: $(GDS)
 	    tail -2 $(LOGS)/signoff_$$check.log; \
 	done; \
 	exit $$status
+
+# Current density of the supply grid, from the sign-off run's static IR currents
+GRID_CURRENT_DEF = $(BUILD)/finish/final.def
+GRID_CURRENT_FILES = $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
+.PHONY: grid-current
+grid-current:
+	@for file in $(GRID_CURRENT_FILES); do \
+	    test -f $$file || { echo "grid-current: FAIL: $$file is missing, so run the sign-off's ir step into SIGNOFF_OUT first"; exit 1; }; \
+	done
+	@for file in $(GRID_CURRENT_DEF) $(word 1,$(VIEWS)); do \
+	    test -f $$file || { echo "grid-current: FAIL: $$file is missing"; exit 1; }; \
+	done
+	python3 scripts/grid_current.py --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --macro-lef $(word 1,$(VIEWS)) \
+	    --def $(GRID_CURRENT_DEF) $(GRID_CURRENT_FILES)
 
 # Views for chip integration, from the routed design and the sign-off run's parasitics
 include tools/handoff.mk
