@@ -156,3 +156,13 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - 
      - 
      - r14_timed_capture_views.rst
+   * - R15
+     - 0367f49
+     - make signoff, SIGNOFF PASS (faults 9 of 9); grid current density fails at 11 via4s
+     - +0.093
+     - 0
+     - +0.083 (ff)
+     - 85 crowded gcells
+     - 0 router, 0 DRC
+     - 1,048,025
+     - r15_make_signoff_faults.rst

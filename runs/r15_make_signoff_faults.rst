@@ -3,7 +3,7 @@ R15 make signoff with planted faults and the new bench checks
 
 ``make signoff SIGNOFF_FLAGS=--record`` at commit 0367f49, on the layout of R13. Since R13 the RTL disables two functional assertions in test mode (the synthesized netlist is unchanged, so no layout stage ran again), the bench checks the port-level latency and the AXI response hold, the configuration plants ten faults in copies of the project, and ``make signoff`` also runs the timed capture pulses and takes the typical SPEF for idle power.
 
-Verdict: ``SIGNOFF PASS``, 30 checks passed, frozen, rebuilt, levels and record not applicable. Every own check passes. The run took 80 minutes, 55 of them in the sign-off command.
+Verdict: ``SIGNOFF PASS``, 30 checks passed, frozen, rebuilt, levels and record not applicable. Every own check passes. The run took 80 minutes, 61 of them in the sign-off command and 18 in the own checks.
 
 .. list-table::
    :header-rows: 1
