@@ -38,7 +38,7 @@ Clocks
 Supplies
 --------
 
-The block has one supply, ``VDD``, and one ground, ``VSS``, which also feed the SRAMs' ``vccd1`` and ``vssd1`` inside it. Connect them at both ends of every met5 strap on the west and east edges. The block's static drop budget assumes these feed points. Signals use met1 to met4 only, so the chip may route over the block on met5 between the straps, which are 4.8 um wide with 8.8 um between a VDD and a VSS strap.
+The block has one supply, ``VDD``, and one ground, ``VSS``, which also feed the SRAMs' ``vccd1`` and ``vssd1`` inside it. Connect them at both ends of every met5 strap on the west and east edges. The block's static drop budget assumes these feed points. Signals use met1 to met4 only, so the chip may route over the block on met5 between the straps.
 
 DRAM controller
 ---------------

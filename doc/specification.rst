@@ -334,5 +334,3 @@ The outline was fixed at RTL freeze from the cell area that the floorplan measur
 The core is 0.1% larger than the sum, because its width is set by the table, its 80 um gap and the three columns, and the south band steps by the 6.9 um grid of the macro edges.
 
 Signals route on met1 to met4. The grid has met1 rails, met4 vertical and met5 horizontal straps, and a macro grid that crosses each macro's supply pins on met5. The supplies enter at both ends of every met5 strap on the west and east edges. Static drop stays within 3% per rail with 6 mW per macro.
-
-The met4 straps are 1.6 um wide at a 27.14 um pitch, and the met5 straps 4.8 um wide at a 27.2 um pitch, so that each via4 onto a met4 strap or an SRAM supply pin has three cuts. With 1.6 um met5 straps each such via4 had one cut, and next to the edge feeds the SRAMs' outer supply pins drew up to 5 mA through it, twice the technology LEF's DC limit of 2.49 mA per cut. ``make grid-current`` holds every wire and via of the grid to those limits, with the currents of the sign-off's static drop analysis.

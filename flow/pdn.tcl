@@ -17,7 +17,7 @@ set_voltage_domain -power $power_net -ground $ground_net
 define_pdn_grid -name core -pins $strap_layer_horizontal
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer_vertical -width $strap_width -pitch $vertical_strap_pitch -offset $vertical_strap_offset
-add_pdn_stripe -grid core -layer $strap_layer_horizontal -width $horizontal_strap_width -pitch $horizontal_strap_pitch -offset $horizontal_strap_offset
+add_pdn_stripe -grid core -layer $strap_layer_horizontal -width $strap_width -pitch $horizontal_strap_pitch -offset $horizontal_strap_offset
 add_pdn_connect -grid core -layers [list met1 $strap_layer_vertical]
 add_pdn_connect -grid core -layers [list $strap_layer_vertical $strap_layer_horizontal]
 

@@ -84,9 +84,6 @@ set rail_width 0.48
 set strap_layer_vertical met4
 set strap_layer_horizontal met5
 set strap_width 1.6
-# Widen the met5 straps to give each via4 onto a met4 strap or SRAM pin three cuts
-# A single cut beside the edge feeds carried up to twice its DC current limit.
-set horizontal_strap_width 4.8
 set vertical_strap_pitch 27.14
 set vertical_strap_offset 13.57
 set horizontal_strap_pitch 27.2
