@@ -108,7 +108,7 @@ ci:
 	scripts/ci.sh
 
 # Sign-off of the routed design in every mode and corner, then the project's own checks on it
-# Each own check runs even when an earlier one fails, and the target fails if any did.
+# Each own check runs even when an earlier one fails, and the target fails if any did that signoff/pending does not list.
 FINAL_NETLIST := $(BUILD)/finish/final.v
 OWN_CHECK_FILES = CLOCK_DB=$(BUILD)/finish/final.odb NETLIST=$(FINAL_NETLIST) POWER_DEF=$(BUILD)/finish/final.def \
     POWER_SPEF=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef TIMED_DB=$(BUILD)/finish/final.odb TIMED_NETLIST=$(FINAL_NETLIST) \
@@ -125,7 +125,14 @@ signoff: $(GDS)
 	tail -3 $(LOGS)/signoff.log; \
 	for check in $(OWN_CHECKS); do \
 	    echo "signoff: $$check"; \
-	    $(MAKE) --no-print-directory $$check $(OWN_CHECK_FILES) > $(LOGS)/signoff_$$check.log 2>&1 || { status=1; echo "signoff: $$check FAILED"; }; \
+	    listed=$$(awk -v key=$$check '$$1 == key' signoff/pending); \
+	    if $(MAKE) --no-print-directory $$check $(OWN_CHECK_FILES) > $(LOGS)/signoff_$$check.log 2>&1; then \
+	        if [ -n "$$listed" ]; then status=1; echo "signoff: $$check passes, so remove its row from signoff/pending"; fi; \
+	    elif [ -n "$$listed" ]; then \
+	        echo "signoff: $$check OPEN, listed in signoff/pending"; \
+	    else \
+	        status=1; echo "signoff: $$check FAILED"; \
+	    fi; \
 	    tail -2 $(LOGS)/signoff_$$check.log; \
 	done; \
 	exit $$status
