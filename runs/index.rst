@@ -166,3 +166,13 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - 0 router, 0 DRC
      - 1,048,025
      - r15_make_signoff_faults.rst
+   * - R16
+     - 29fdca5
+     - make signoff with 4.8 um met5 straps, SIGNOFF FAIL (drc ct.1_b, slew, clock report); reverted
+     - +0.050
+     - 0
+     - +0.082 (ff)
+     - 83 crowded gcells
+     - 0 router, 20 ct.1_b
+     - 1,050,850
+     - r16_wide_met5.rst
