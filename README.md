@@ -4,11 +4,11 @@ Positano-AVG is the stacked-revolution signal averager of an unpatterned-wafer i
 
 ![Routed layout: the line table macro in the south-west, twelve buffer macros in three slot columns in the east, cell-free gaps between the columns carrying the write data, pins on the west, south and north edges](runs/routed_layout.png)
 
-**Status: signed off.** `make signoff` at commit 10fd504 (runs record R13) gave SIGNOFF PASS: the routed full-size design passes all 29 applicable sign-off checks in the three modes (func, shift, capture) at the slow, typical and fast corners, and every one of the project's own checks (clock insertion and skew, scan shift, four-state reset, capture pulses, idle power, SRAM read-data hold) passes. The RTL is frozen and the outline is fixed from its cell area. The picture is the routed layout of R13 (`scripts/layout_image.tcl`, supply nets not drawn).
+**Status: signed off by the sign-off command, one own check open.** `make signoff` at commit 0367f49 (runs record R15) gave SIGNOFF PASS: the routed full-size design passes all 30 applicable sign-off checks in the three modes (func, shift, capture) at the slow, typical and fast corners, including the nine faults planted in copies of the project. Later commits leave the design, its layout and the sign-off configuration as they were. The project's own checks pass, except the supply grid's current density, which was added after R15 and is listed in `signoff/pending`: 11 single-cut via4s next to the edge feeds carry up to 2.02 times their DC limit. The RTL is frozen and the outline is fixed from its cell area. The picture is the routed layout of R13, which R15 keeps (`scripts/layout_image.tcl`, supply nets not drawn).
 
 ## Targets and results
 
-Figures come from `make signoff` at commit `10fd504` (runs record R13) unless the row names another source. The design is one flat level, so the sign-off timing is the flat timing of the whole block.
+Figures come from `make signoff` at commit `10fd504` (runs record R13) or `0367f49` (R15), on the same layout, unless the row names another source. The design is one flat level, so the sign-off timing is the flat timing of the whole block.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -21,13 +21,15 @@ Figures come from `make signoff` at commit `10fd504` (runs record R13) unless th
 | Scan | 16 chains of at most 1,200 | 16 chains, 17,386 scan flip-flops, longest 1,152; shift simulation of every chain on the routed netlist passes | R13 `make scan-shift` |
 | Routing | no overflow, no router violation | 85 crowded gcells after global routing, 0 router and 0 antenna violations after detailed routing | R13 |
 | Clock insertion delay, skew | 4.5 ns, 0.6 ns per domain | 4.283 ns, 0.542 ns (clk_core, func and capture, ss); every mode and corner within | R13 `make clock-report` |
-| Idle power ratio | at most 12% | 10.6% (23.2 of 219.9 mW, placement parasitics) | R13 `make idle-power` |
+| Idle power ratio | at most 12% | 10.5% (23.05 of 218.93 mW, typical SPEF) | R15 `make idle-power` |
 | Static IR drop | 3% per rail | 1.01% (18.2 mV) | R13 sign-off |
-| Capture pulses | two per controller per capture, none in shift | 50 sequences on the routed netlist: exactly two each, none in shift | R13 `make capture-pulses` |
+| Grid current density | the technology LEF's DC limits | 2.02 times the limit at 11 single-cut via4s, all else below 0.6; open, listed in `signoff/pending` | R15, `make grid-current` |
+| Capture pulses | two per controller per capture, none in shift | 50 sequences on the routed netlist: exactly two each, none in shift, without delays and with the routed delays at ss, tt and ff | R15 `make capture-pulses`, `make capture-pulses-timed` |
 | Control outputs after reset | never unknown | 10 outputs known in every sample after each reset | R13 `make four-state` |
 | SRAM read-data hold | no negative margin | +0.258 ns worst | R13 `make sram-read-hold` |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | sign-off coverage, bench commit |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | R13 sign-off |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | R15 sign-off |
+| Own checks seen to fail | each on a damaged input | 9 of 9 planted faults caught (the idle-power fault runs only at a release) | R15 sign-off faults |
 | DRC | clean | clean (the SRAMs taken as black boxes, density not checked) | R13 sign-off |
 
 ## Building
@@ -44,7 +46,10 @@ The build needs the machine's EDA installation: the sky130A PDK with its SRAM ma
 | `make signoff` | the whole build, `signoff run` in every mode and corner, then the project's own checks below |
 | `make clock-report` | insertion delay and skew of every clock tree in each mode at each corner |
 | `make scan-shift`, `make four-state`, `make capture-pulses` | netlist simulations of the scan chains, the reset X states and the capture pulses |
+| `make capture-pulses-timed` | the capture pulses with the routed delays at each corner, from the sign-off run's SPEF |
 | `make idle-power`, `make sram-read-hold` | idle-power ratio, and SRAM read-data hold at every mode and corner |
+| `make grid-current` | DC current density of every grid wire and via, from the sign-off run's static currents |
+| `make handoff` | the views for chip integration in `build/handoff/`, after `make signoff` (the integration guide's Views section) |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan and scan targets on the placed design |
 | `signoff run signoff/positano_avg.toml --only faults` | each own check run again on a built file that a script in `faults/` damages, where it must fail |
 | `make equivalence` | the routed netlist proved equal to the RTL |
@@ -52,7 +57,7 @@ The build needs the machine's EDA installation: the sky130A PDK with its SRAM ma
 
 Each layout stage saves its database in `build/flow/` and runs again only when the content of its inputs changes. Link `build/` to a folder outside the checkout if you want results to survive a new checkout.
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants,coverage`, the flow at full size through detailed routing and the timing ECO (failing on a router or antenna violation, and on negative routed slack that `signoff/pending` does not list), `signoff run --early` on the placed design, the floorplan check and the equivalence proof of the routed netlist against the RTL, and ends with a line of passed and failed checks. A rehearsal of `.ci/run` in a fresh clone of commit 8ebcb50 with an empty HOME took 15 minutes (7 passed, 0 failed).
+The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants,coverage`, the flow at full size through detailed routing and the timing ECO (failing on a router or antenna violation, and on negative routed slack that `signoff/pending` does not list), `signoff run --early` on the placed design, the floorplan check and the equivalence proof of the routed netlist against the RTL, and ends with a line of passed and failed checks. A rehearsal of `.ci/run` in a fresh clone of commit 4bcbc13 with an empty HOME took 19 minutes beside a sign-off run (7 passed, 0 failed).
 
 The RTL is frozen. After the freeze, every RTL change cites a report, a review finding or a failing test.
 
@@ -67,6 +72,7 @@ The RTL is frozen. After the freeze, every RTL change cites a report, a review f
 
 ## Open items
 
+- The supply grid's current density: 11 single-cut via4s, where the SRAMs' outer met4 supply pins cross the 1.6 um met5 straps beside the edge feeds, carry up to 5.03 mA against the technology LEF's 2.49 mA per cut (R15). 4.8 um met5 straps give three cuts and a worst of 0.74 of the limit, and halve the drop (R16), but that layout broke ct.1_b at 20 places and the slew limit at 4 pins, and stopped the clock report, so it is not kept yet. The limit is the LEF's average at 90 C, and the slow corner runs at 100 C.
 - Setup slack at ss is +0.093 ns in func and capture after the timing ECO, and the clock tree has 0.22 ns of insertion margin (4.283 ns) and 0.058 ns of skew margin (0.542 ns, clk_core at ss).
 - Global routing leaves 39 to 122 crowded gcells (85 in R13), at the table's north-west corner, where its port-0 control pins face the 5 um west margin, and in the table gap; detailed routing clears them, and the stage accepts up to 150.
 - The idle-power figure counts no glitch power. `make signoff` takes its wires from the sign-off run's typical SPEF (10.5% in R14, against 10.6% with placement estimates in R13).
