@@ -176,3 +176,13 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - 0 router, 20 ct.1_b
      - 1,050,850
      - r16_wide_met5.rst
+   * - R17
+     - 8846d97
+     - make signoff, SIGNOFF PASS; grid current density open (listed)
+     - +0.093
+     - 0
+     - +0.083 (ff)
+     - 85 crowded gcells
+     - 0 router, 0 DRC
+     - 1,048,025
+     - r17_make_signoff_final.rst

@@ -4,11 +4,11 @@ Positano-AVG is the stacked-revolution signal averager of an unpatterned-wafer i
 
 ![Routed layout: the line table macro in the south-west, twelve buffer macros in three slot columns in the east, cell-free gaps between the columns carrying the write data, pins on the west, south and north edges](runs/routed_layout.png)
 
-**Status: signed off by the sign-off command, one own check open.** `make signoff` at commit 0367f49 (runs record R15) gave SIGNOFF PASS: the routed full-size design passes all 30 applicable sign-off checks in the three modes (func, shift, capture) at the slow, typical and fast corners, including the nine faults planted in copies of the project. Later commits leave the design, its layout and the sign-off configuration as they were. The project's own checks pass, except the supply grid's current density, which was added after R15 and is listed in `signoff/pending`: 11 single-cut via4s next to the edge feeds carry up to 2.02 times their DC limit. The RTL is frozen and the outline is fixed from its cell area. The picture is the routed layout of R13, which R15 keeps (`scripts/layout_image.tcl`, supply nets not drawn).
+**Status: signed off by the sign-off command, one own check open.** `make signoff` at commit 8846d97 (runs record R17) gave SIGNOFF PASS: the routed full-size design passes all 30 applicable sign-off checks in the three modes (func, shift, capture) at the slow, typical and fast corners, including the nine faults planted in copies of the project. The project's own checks pass, except the supply grid's current density, which is listed in `signoff/pending`: 11 single-cut via4s next to the edge feeds carry up to 2.02 times their DC limit. Later commits change only the run records and this file. The RTL is frozen and the outline is fixed from its cell area. The picture is the routed layout of R13, which R15 and R17 keep (`scripts/layout_image.tcl`, supply nets not drawn).
 
 ## Targets and results
 
-Figures come from `make signoff` at commit `10fd504` (runs record R13) or `0367f49` (R15), on the same layout, unless the row names another source. The design is one flat level, so the sign-off timing is the flat timing of the whole block.
+Figures come from `make signoff` at commit `10fd504` (runs record R13), `0367f49` (R15) or `8846d97` (R17), all on the same layout and with equal sign-off figures, unless the row names another source. The design is one flat level, so the sign-off timing is the flat timing of the whole block.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -23,7 +23,7 @@ Figures come from `make signoff` at commit `10fd504` (runs record R13) or `0367f
 | Clock insertion delay, skew | 4.5 ns, 0.6 ns per domain | 4.283 ns, 0.542 ns (clk_core, func and capture, ss); every mode and corner within | R13 `make clock-report` |
 | Idle power ratio | at most 12% | 10.5% (23.05 of 218.93 mW, typical SPEF) | R15 `make idle-power` |
 | Static IR drop | 3% per rail | 1.01% (18.2 mV) | R13 sign-off |
-| Grid current density | the technology LEF's DC limits | 2.02 times the limit at 11 single-cut via4s, all else below 0.6; open, listed in `signoff/pending` | R15, `make grid-current` |
+| Grid current density | the technology LEF's DC limits | 2.02 times the limit at 11 single-cut via4s, all else below 0.6; open, listed in `signoff/pending` | R17 `make grid-current` |
 | Capture pulses | two per controller per capture, none in shift | 50 sequences on the routed netlist: exactly two each, none in shift, without delays and with the routed delays at ss, tt and ff | R15 `make capture-pulses`, `make capture-pulses-timed` |
 | Control outputs after reset | never unknown | 10 outputs known in every sample after each reset | R13 `make four-state` |
 | SRAM read-data hold | no negative margin | +0.258 ns worst | R13 `make sram-read-hold` |
@@ -57,7 +57,7 @@ The build needs the machine's EDA installation: the sky130A PDK with its SRAM ma
 
 Each layout stage saves its database in `build/flow/` and runs again only when the content of its inputs changes. Link `build/` to a folder outside the checkout if you want results to survive a new checkout.
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants,coverage`, the flow at full size through detailed routing and the timing ECO (failing on a router or antenna violation, and on negative routed slack that `signoff/pending` does not list), `signoff run --early` on the placed design, the floorplan check and the equivalence proof of the routed netlist against the RTL, and ends with a line of passed and failed checks. A rehearsal of `.ci/run` in a fresh clone of commit 4bcbc13 with an empty HOME took 19 minutes beside a sign-off run (7 passed, 0 failed).
+The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants,coverage`, the flow at full size through detailed routing and the timing ECO (failing on a router or antenna violation, and on negative routed slack that `signoff/pending` does not list), `signoff run --early` on the placed design, the floorplan check and the equivalence proof of the routed netlist against the RTL, and ends with a line of passed and failed checks. A rehearsal of `.ci/run` in a fresh clone of commit 5300c8b with an empty HOME took 22 minutes beside a sign-off run (7 passed, 0 failed).
 
 The RTL is frozen. After the freeze, every RTL change cites a report, a review finding or a failing test.
 
