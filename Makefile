@@ -110,7 +110,7 @@ ci:
 # Sign-off of the routed design in every mode and corner, then the project's own checks on it
 # Each own check runs even when an earlier one fails, and the target fails if any did that signoff/pending does not list.
 FINAL_NETLIST := $(BUILD)/finish/final.v
-OWN_CHECK_FILES = CLOCK_DB=$(BUILD)/finish/final.odb NETLIST=$(FINAL_NETLIST) POWER_DEF=$(BUILD)/finish/final.def \
+OWN_CHECK_FILES = CLOCK_DB=$(BUILD)/finish/final.odb CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics NETLIST=$(FINAL_NETLIST) POWER_DEF=$(BUILD)/finish/final.def \
     POWER_SPEF=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef TIMED_DB=$(BUILD)/finish/final.odb TIMED_NETLIST=$(FINAL_NETLIST) \
     TIMED_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 SIGNOFF_OUT := build/signoff/positano_avg

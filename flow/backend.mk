@@ -68,21 +68,31 @@ congestion-image: $(CONGESTION_DEF)
 	@grep '^congestion_image:' $(LOGS)/congestion_image.log
 
 # Insertion delay and skew of every clock tree, in each mode at each corner, one session apiece
+# The wires come from the sign-off run's SPEF of each corner. An unrouted database can be timed on placement
+# estimates with CLOCK_SPEF_DIR left empty.
+CLOCK_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 clock-report: $(CLOCK_DB)
 	@mkdir -p $(LOGS)
 	@rm -f $(CLOCK_REPORT)
-	@status=0; \
+	@touch $(CLOCK_REPORT)
+	@status=0; failed=0; \
 	for mode in func shift capture; do \
 	    for corner in slow fast typical; do \
+	        log=$(LOGS)/clocks_$${mode}_$${corner}.log; \
 	        echo "clock-report: $$mode at $$corner"; \
-	        LAYOUT_BUILD=$(BUILD) STAGE_INPUT=$(CLOCK_DB) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_REPORT_FILE=$(CLOCK_REPORT) \
-	            $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clocks_$${mode}_$${corner}.log 2>&1 || status=1; \
+	        LAYOUT_BUILD=$(BUILD) STAGE_INPUT=$(CLOCK_DB) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
+	            CLOCK_REPORT_FILE=$(CLOCK_REPORT) $(PNR_RUN) scripts/clock_report.tcl > $$log 2>&1 || status=1; \
+	        grep '^clock_report: ' $$log | grep -v '^clock_report: limits '; \
+	        if grep -q '^clock_report: FAIL' $$log || ! grep -q '^clock_report: limits ' $$log; then \
+	            failed=$$((failed + 1)); status=1; grep -q '^clock_report: ' $$log || tail -3 $$log; \
+	        fi; \
 	    done; \
 	done; \
 	( echo "mode corner domain clock sinks insertion_ns earliest_ns skew_ns state"; tr '\t' ' ' < $(CLOCK_REPORT) ) | column -t; \
-	awk -F '\t' -v status=$$status '$$9 ~ /^over/ { over++ } \
+	awk -F '\t' -v status=$$status -v failed=$$failed '$$9 ~ /^over/ { over++ } \
 	    END { if (over) printf "clock-report: FAIL: %d of %d rows over the limits\n", over, NR; \
-	        else if (status) printf "clock-report: FAIL: a session failed, %d rows reported\n", NR; \
-	        else printf "clock-report: pass: %d rows within the limits\n", NR }' $(CLOCK_REPORT); \
-	exit $$status
+	        if (failed) printf "clock-report: FAIL: %d of 9 sessions failed, %d rows reported\n", failed, NR; \
+	        else if (status && !over) printf "clock-report: FAIL: a session failed, %d rows reported\n", NR; \
+	        if (!status && !over) printf "clock-report: pass: %d rows within the limits\n", NR; \
+	        exit status || over }' $(CLOCK_REPORT)
 $(BUILD)/eco/eco.def: $(BUILD)/eco/eco.odb

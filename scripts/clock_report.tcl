@@ -1,12 +1,38 @@
 # Clock insertion delay and skew
 
 # Inputs: STAGE_INPUT (database), CLOCK_MODE (func, shift or capture), CLOCK_CORNER (slow, fast or
-# typical), and CLOCK_REPORT_FILE, to which the rows are appended. One session times one corner alone.
+# typical), CLOCK_SPEF_DIR (the sign-off run's parasitics folder, with one SPEF per corner named after
+# its cell library corner) and CLOCK_REPORT_FILE, to which the rows are appended. One session times one
+# corner alone. An unrouted database may be timed on placement estimates by leaving CLOCK_SPEF_DIR empty.
 source flow/settings.tcl
 source flow/settings_backend.tcl
 set_thread_count $threads
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
+set spef_dir [expr {[info exists ::env(CLOCK_SPEF_DIR)] ? $::env(CLOCK_SPEF_DIR) : ""}]
+
+proc fail {message} {
+    puts "clock_report: FAIL: $message"
+    exit 1
+}
+
+# Whether a net reaches a cell input or an output port
+proc loaded {net} {
+    foreach term [$net getITerms] { if {[$term isInputSignal]} { return 1 } }
+    foreach port [$net getBTerms] { if {[$port getIoType] eq "OUTPUT"} { return 1 } }
+    return 0
+}
+
+# Stop on a missing input
+if {![info exists corner_lib($corner)]} { fail "no corner $corner" }
+set spef ""
+if {$spef_dir ne ""} {
+    set spef $spef_dir/[string map {sky130_fd_sc_hd__ {}} [file rootname [file tail $corner_lib($corner)]]].spef
+}
+foreach file [list $::env(STAGE_INPUT) constraints/$mode.sdc {*}$spef] {
+    if {![file exists $file]} { fail "$file is missing" }
+}
+
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
@@ -16,21 +42,72 @@ read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 set block [ord::get_db_block]
 
-# Take parasitics from the wires where the design is routed, else from the placement
+# Take parasitics from the sign-off run's SPEF, or from the placement where the design is unrouted
+# The router's own extraction is not used, since its nominal rules read less insertion delay than the
+# sign-off extraction that the trees are balanced to.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
-if {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set mismatched 0
+if {$spef ne ""} {
+    # Keep the warnings of reading, which name what the SPEF holds and the database lacks
+    utl::teeStringBegin
+    set error [catch {read_spef $spef} message]
+    set printed [split [utl::teeStringEnd] "\n"]
+    if {$error} { fail "$spef does not read: $message" }
+    set unknown [lsearch -all -inline -regexp $printed {^\[(WARNING|ERROR)}]
+
+    # List the drivers whose nets lack parasitics, and keep the nets that reach a load
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set drivers {}
+    set counted 0
+    foreach line [split $annotation "\n"] {
+        if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count]} {
+            incr counted $count
+        } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+            lappend drivers $name
+        } elseif {[string trim $line] ne ""} {
+            fail "unread line in the annotation report: $line"
+        }
+    }
+    if {[llength $drivers] != $counted} { fail "the annotation report lists [llength $drivers] of $counted drivers" }
+    set bare {}
+    foreach name $drivers {
+        # A port is a pin of the timer's top instance, but no instance pin of the database
+        set pin [sta::find_pin $name]
+        set term [expr {$pin ne "NULL" ? [sta::sta_to_db_pin $pin] : "NULL"}]
+        if {$term eq "NULL"} { set term [$block findBTerm $name] }
+        if {$term eq "NULL"} { fail "the annotation report names $name, which the database lacks" }
+        set net [$term getNet]
+        if {$net eq "NULL"} continue
+        if {[loaded $net]} { dict set bare [$net getName] 1 }
+    }
+    set bare [dict keys $bare]
+    set mismatched [expr {[llength $bare] + [llength $unknown]}]
+    set loaded 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} { incr loaded [loaded $net] }
+    }
+    puts "clock_report: $mode at $corner, parasitics from $spef, [llength $bare] of $loaded loaded nets without them,\
+        [llength $unknown] warnings on reading"
+    if {[llength $bare]} {
+        puts "clock_report: FAIL: [llength $bare] loaded nets of [file tail $::env(STAGE_INPUT)] have no parasitics\
+            in [file tail $spef], among them [join [lrange $bare 0 4] {, }]"
+    }
+    if {[llength $unknown]} {
+        puts "clock_report: FAIL: [llength $unknown] warnings on reading [file tail $spef], the first: [lindex $unknown 0]"
+    }
+} elseif {$routed} {
+    fail "[file tail $::env(STAGE_INPUT)] is routed, so CLOCK_SPEF_DIR must name the sign-off run's parasitics"
 } else {
+    source $platform/setRC.tcl
     estimate_parasitics -placement
+    puts "clock_report: $mode at $corner, parasitics from placement estimates, since the design is unrouted and no SPEF is given"
 }
 sta::worst_slack -max
-puts "clock_report: $mode at $corner, [expr {$routed ? {extracted} : {placement}}] parasitics"
 
 proc driver {net} {
     foreach term [$net getITerms] { if {[$term isOutputSignal]} { return $term } }
@@ -197,4 +274,4 @@ if {[info exists ::env(CLOCK_REPORT_FILE)]} {
     close $report
 }
 puts "clock_report: limits $limit_insertion_ns ns insertion, $limit_skew_ns ns skew; $over over"
-exit [expr {$over > 0}]
+exit [expr {$over > 0 || $mismatched > 0}]

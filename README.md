@@ -46,7 +46,7 @@ The build needs the machine's EDA installation: the sky130A PDK with its SRAM ma
 | `make cts`, `make route`, `make eco`, `make finish` | clock trees, global and detailed routing, timing ECO on the routed design, fill |
 | `make gds` | merged GDS in `build/flow/gds/` and a picture of the layout |
 | `make signoff` | the whole build, `signoff run` in every mode and corner, then the project's own checks below |
-| `make clock-report` | insertion delay and skew of every clock tree in each mode at each corner |
+| `make clock-report` | insertion delay and skew of every clock tree in each mode at each corner, from the sign-off run's SPEF |
 | `make scan-shift`, `make four-state`, `make capture-pulses` | netlist simulations of the scan chains, the reset X states and the capture pulses |
 | `make capture-pulses-timed` | the capture pulses with the routed delays at each corner, from the sign-off run's SPEF |
 | `make idle-power`, `make sram-read-hold` | idle-power ratio, and SRAM read-data hold at every mode and corner |
@@ -86,7 +86,7 @@ The RTL is frozen. After the freeze, every RTL change cites a report, a review f
 - The synthesized count is 62,445 cells at CHANNELS = 4, the largest value that the specification accepts. The estimate of about 90,000 cells is not reached, and no logic is added to reach it. The specification's ceiling is 125,000 cells, twice the planned size as corrected to 62,458 cells (runs records R05 and R07).
 - DRC runs with the SRAMs as black boxes and without density; no own check stands in for those parts.
 - The scan-shift and four-state simulations run the kit's cell models without delays, and the four-state run has no traffic on any port. The capture pulses also run with the routed delays at each corner (`make capture-pulses-timed`), but with one fixed set of delays per corner and no on-chip variation, and a pulse narrower than a cell's delay is filtered by the models rather than shown.
-- The clock report and the flow's own timing reports extract with the platform's nominal rules at every corner, and the timing ECO repairs slew and setup on the slow rules; sign-off extracts with the slow and fast rules, and its setup at ss was 0.04 ns above the ECO's nominal figure in R23.
+- The flow's own timing reports extract with the platform's nominal rules at every corner, and the timing ECO repairs slew and setup on the slow rules. Sign-off extracts with the slow and fast rules, and its setup at ss was 0.04 ns above the ECO's nominal figure in R23. The clock report reads the sign-off run's SPEF of each corner, so it runs after the sign-off run. It fails on a loaded net that the SPEF leaves out, but does not prove that the SPEF was extracted from the same routing.
 - The hand-off timing views carry no on-chip variation derate, since the model writer ignores derates, and leave out the block's exceptions with `-to` or `-through`; the chip applies its own derates. Their arcs through the SRAMs use the typical-only macro view at every corner and are estimates. The hand-off check reads only the GDS header.
 - The idle-power fault runs only with `--release`, since `--only` cannot be combined with it.
 
