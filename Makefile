@@ -94,6 +94,9 @@ include tools/sim.mk
 # Idle power and SRAM read-data hold
 include tools/power.mk
 
+# Power by unit and class, from the sign-off's table and the idle-power windows
+include power_breakdown.mk
+
 FORCE:
 
 # Deliberate test faults for the sign-off's fault runs, which plant them in a copy of the build

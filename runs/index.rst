@@ -246,3 +246,13 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - 0 router, 0 DRC
      - 1,049,320
      - r23_release_run.rst
+   * - R24
+     - f208b57
+     - power breakdown of the R23 build (make power-breakdown): sign-off table and both idle-power windows by unit and class, enable registers and a clock gate estimate
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r24_power_breakdown.rst

@@ -2,7 +2,8 @@
 
 # Inputs: POWER_DATABASE (.odb or .def), POWER_SPEF (empty for placement parasitics), POWER_LOAD_ACTIVITY
 # and POWER_IDLE_ACTIVITY (SAIF of the netlist written from that database), POWER_SCOPE (the design's
-# instance in the testbench, as the SAIF names it) and POWER_REPORT.
+# instance in the testbench, as the SAIF names it) and POWER_REPORT. POWER_INSTANCE_TABLES, if set, names
+# a folder for each window's power of every instance (load_instances.tsv, idle_instances.tsv).
 source flow/settings.tcl
 source flow/settings_backend.tcl
 set idle_limit 0.12
@@ -22,6 +23,8 @@ set activity(idle) $::env(POWER_IDLE_ACTIVITY)
 foreach path [list $database $activity(load) $activity(idle) {*}$spef] {
     if {![file exists $path]} { fail "$path is missing" }
 }
+set tables [expr {[info exists ::env(POWER_INSTANCE_TABLES)] ? $::env(POWER_INSTANCE_TABLES) : ""}]
+if {$tables ne "" && ![file isdirectory $tables]} { fail "$tables is no folder" }
 
 # Typical corner
 read_lef $tech_lef
@@ -187,6 +190,19 @@ proc window_power {window} {
     return $cells
 }
 
+# Power of every instance in one window, in W, with the columns of the sign-off's power table
+proc write_instances {window path} {
+    set corner [sta::cmd_corner]
+    set table [open $path w]
+    puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    foreach inst [sta::network_leaf_instances] {
+        set name [string map {\\ {}} [get_full_name $inst]]
+        puts $table [join [list $name [get_property $inst ref_name] {*}[sta::instance_power $inst $corner]] \t]
+    }
+    close $table
+    puts "idle_power: $window window: power of every instance in [file tail $path]"
+}
+
 # Power of each window
 foreach window {load idle} {
     puts "idle_power: reading the $window activity [file tail $activity($window)]"
@@ -196,6 +212,7 @@ foreach window {load idle} {
     }
     puts "idle_power: $window window of [format %.1f [expr {$span_ns / 1e3}]] us with the clocks running, $annotated nets annotated, $unknown_nets of them unknown (X) for part of it"
     set power($window) [window_power $window]
+    if {$tables ne ""} { write_instances $window [file join $tables ${window}_instances.tsv] }
 }
 if {$power(load) <= 0.0} { fail "no power in the sustained window" }
 

@@ -50,6 +50,7 @@ The build needs the machine's EDA installation: the sky130A PDK with its SRAM ma
 | `make scan-shift`, `make four-state`, `make capture-pulses` | netlist simulations of the scan chains, the reset X states and the capture pulses |
 | `make capture-pulses-timed` | the capture pulses with the routed delays at each corner, from the sign-off run's SPEF |
 | `make idle-power`, `make sram-read-hold` | idle-power ratio, and SRAM read-data hold at every mode and corner |
+| `make power-breakdown` | standard-cell power by unit and class from the sign-off's power table and both idle-power windows, the enable registers and a clock gate estimate, in `build/power_breakdown/` |
 | `make grid-current` | DC current density of every grid wire and via, from the sign-off run's static currents |
 | `make handoff` | the views for chip integration in `build/handoff/`, after `make signoff` (the integration guide's Views section) |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan and scan targets on the placed design |
