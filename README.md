@@ -21,7 +21,7 @@ Figures come from the release run at commit `f208b57` (runs record R23) unless t
 | Macro area | at least 3.698 mm2 | 3.699 mm2 (13 macros) | R23 sign-off |
 | Scan | 16 chains of at most 1,200 | 16 chains, 17,386 scan flip-flops, longest 1,152; shift simulation of every chain on the routed netlist passes | R23 `make scan-shift` |
 | Routing | no overflow, no router violation | 8 crowded gcells after global routing (open), 0 router and 0 antenna violations after detailed routing | R23 |
-| Clock insertion delay, skew | 4.5 ns, 0.6 ns per domain | 4.271 ns, 0.485 ns (clk_core, func and capture, ss); every mode and corner within; the macro clock pins among the sinks are estimates, on the SRAMs' typical view | R23 `make clock-report` |
+| Clock insertion delay, skew | 4.5 ns, 0.6 ns per domain | 4.469 ns, 0.503 ns (clk_core, func and capture, ss) on the sign-off run's SPEF; every mode and corner within; the macro clock pins among the sinks are estimates, on the SRAMs' typical view | `make clock-report` on the R23 build, as the report reads the sign-off extraction since commit 0d34538 (4.271 ns and 0.485 ns by the nominal rules in R23) |
 | Clock slew | the specification's 150 ps at tt | 136 ps worst, at `u_event_out.evt_data[14]`; no pin over | R23 sign-off clocks |
 | Idle power ratio | at most 12% | 10.5% (23.03 of 218.57 mW, typical SPEF); the planted idle-power fault fails the check | R23 `make idle-power`, sign-off faults |
 | Static IR drop | 3% per rail | 0.89% (16.0 mV) on VDD, 0.61% on VSS; estimate, since the SRAMs' power comes from their typical view with 6 mW per macro added | R23 sign-off |
@@ -80,7 +80,7 @@ The RTL is frozen. After the freeze, every RTL change cites a report, a review f
 - The bound that the functional and capture modes put on the paths between the chain ends and the scan ports is timed only by the timing ECO (`constraints/scan_ports.sdc`). The layout constraints of the earlier stages time the scan ports on scan_clk, which is exclusive with the functional clocks, so placement and the clock tree stage do not see those paths. Given to every stage, the bound raised the crowded gcells after global routing to 51 (R22), and a cure for that would be tried next. The worst setup path at ss, +0.195 ns from `u_event_out.storage[23][17]`, the last register of chain 1, to `scan_out[1]`, is one of them.
 - Hold at ff is +0.043 ns in shift, from the tester-driven `axi_rready` to `u_cfg_regs.axi_rvalid` (R23), against +0.083 ns in R17. A hold margin of its own for the tester-driven ports in the flow's hold repair would be tried next. In func and capture hold is +0.090 ns, into the scan input of the table's read capture register `u_corr_table.tbl_rdata[22]`.
 - The timing ECO sizes cells for setup on the slow-rule extraction at both corners, and does not repair hold after it. Sign-off judges hold after the ECO, and it passes in R23.
-- The sign-off's rtl check proves 16,667 of 17,400 registers and rests 733 compare points, all in the resampler's multipliers and one event data bit, on 20,000 random cycles (R23).
+- The sign-off's rtl check does not prove every compare point, and rests the rest on 64 random runs of 20,000 cycles. In the release run R23 it proved 16,667 of 17,400 registers and rested 733 of 53,201 compare points, all in the resampler's multipliers and one event data bit, in a check of 1,437 s. A clean `make signoff` of commit 5334c8a, the same design, rested 120 of 53,201 with 17,280 registers proved. The count follows the time that the proof gets in each run, so it is quoted with its run.
 - The idle-power figure counts no glitch power. `make signoff` takes its wires from the sign-off run's typical SPEF.
 - Three mutants survive the bench in `signoff run --only mutants` (29 of 30 and 18 of 20 caught), and no short test can catch them. Mutant 96 (`threshold.sv:127`, decision valid stuck at 1) is equivalent: the threshold unit registers the event flag only for a valid bin, in the same stage and reset as the valid bit, and the event path reads the valid bit only together with that flag. Mutant 94 (`prefetch.sv:370`, beat half stuck at 1) keeps the second beat of a group whose first beat fell outside the keep window. No legal return shows it, because a group is requested inside the window and the window only moves forward until the group's second beat arrives. Mutant 16 (bit 29 of the 32-bit gap counter stuck at 0) shows only after 2^29 filler bins, at least 5.05 s of operation and hours of simulation, and no register presets the counter.
 - Unreachable or very long branches found by the coverage review: the default arms of `cfg_regs.sv:369` and `rev_at_least` (`prefetch.sv:67`, `rev_buffer.sv:74`), the resync arms of `prefetch.sv:216`, the walk wrap at p = 2^32 and the 2^24-cycle idle time-out; they stay in the RTL.
