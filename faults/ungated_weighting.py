@@ -9,7 +9,7 @@ import sys
 
 path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/finish/final.def"
 pin = " ( u_cg_weighting.u_cell GATE )"
-target = "_018713_"
+controller = "( u_occ_core.u_clock_gate.u_cell GATE )"
 with open(path) as handle:
     text = handle.read()
 
@@ -21,10 +21,12 @@ if at < 0:
 source = re.search(r"- (\S+)", text[text.rfind("\n", 0, at):at]).group(1)
 text = text[:at] + text[at + len(pin):]
 
-# Join it to the controller's gate enable net
-found = re.compile(r"^\s*- " + re.escape(target) + r" ", re.M).search(text, start)
-if not found or "( u_occ_core.u_clock_gate.u_cell GATE )" not in text[found.end():text.index("\n", found.end())]:
-    sys.exit(f"fault: net {target} is not the core controller's gate enable in {path}")
+# Join it to the net of the controller's gate enable, found by that pin
+at = text.find(controller, start)
+if at < 0:
+    sys.exit(f"fault: {controller} not found in {path}")
+found = list(re.compile(r"^\s*- (\S+) ", re.M).finditer(text, start, at))[-1]
+target = found.group(1)
 text = text[:found.end() - 1] + pin + text[found.end() - 1:]
 with open(path, "w") as handle:
     handle.write(text)

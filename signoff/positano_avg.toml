@@ -23,6 +23,12 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# Release 1.1 goal: full-load power by the sign-off power step at tt with the workload's activity
+# The SRAMs' share is their typical view and the 6 mW a macro assumed, so the cut falls on the standard cells.
+[[goal]]
+figure = "power_mw"
+max = 280
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
