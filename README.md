@@ -4,7 +4,9 @@ Positano-AVG is the stacked-revolution signal averager of an unpatterned-wafer i
 
 ![Routed layout: the line table macro in the south-west, twelve buffer macros in three slot columns in the east, cell-free gaps between the columns carrying the write data, pins on the west, south and north edges](runs/routed_layout.png)
 
-**Status: release 1.0, signed off.** The release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit f208b57 with an empty build folder (runs record R23), gave SIGNOFF PASS with 31 checks passing in the three modes (func, shift, capture) at the slow, typical and fast corners, the release bars and the idle-power fault included, and every own check passed on the same build. `signoff/pending` and `tb/pending` are empty. `make handoff` wrote and read back every view from that build. The RTL is frozen and the outline is fixed from its cell area. The picture is the routed layout of R23 (`scripts/layout_image.tcl`, supply nets not drawn).
+**Status: release 1.0, signed off.** The release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit f208b57 with an empty build folder (runs record R23), gave SIGNOFF PASS with 31 checks passing in the three modes (func, shift, capture) at the slow, typical and fast corners, the release bars and the idle-power fault included, and every own check passed on the same build. `make handoff` wrote and read back every view from that build. The RTL is frozen and the outline is fixed from its cell area. The picture is the routed layout of R23 (`scripts/layout_image.tcl`, supply nets not drawn).
+
+**Release 1.1, in progress: full-load power.** The sign-off configuration now holds the goal of at most 280 mW of full-load power (`power_mw`, 306.4 mW in R23), which `signoff/pending` lists as open until it is met. No whole run has been made of this commit. The build of this commit is release 1.0's design. Record R24 gives 1.0's power by unit and class, and R25 the first attempt at the goal: leaf clock gates in every unit, which cut the standard cells' load-window power from 218.6 mW to about 187.5 mW by the clock tree stage's estimate, but whose layout misses the clock insertion limit and the global route's bound of 8 crowded gcells, so it is not in this build.
 
 ## Targets and results
 
@@ -76,6 +78,8 @@ The RTL is frozen. After the freeze, every RTL change cites a report, a review f
 
 ## Open items
 
+- The goal of release 1.1, at most 280 mW of full-load power, is open (`signoff/pending`, R25). The leaf clock gates of R25 need a clock tree with fewer stages to the far corner, since the gated trees read 4.82 ns of insertion by the global route's estimate, and a placement around the table macro that keeps its passages within their tracks when the netlist changes: the 1.0 RTL with only the clock muxes resized left 1,226 crowded gcells after global routing, and 38 with the DRAM port registers held at their pins.
+- Enable faults planted in the gated RTL of R25 showed functions that the bench never checks, and that release 1.0's RTL has as well: the clear of the event drop counter, the flush of the sample FIFO's read pointer, the clear of the interpolator's bins-left count, the settings copy's enable and the end of a dropped burst in the writer. The bench is locked, so these rest on the equivalence proof.
 - Global routing leaves 8 crowded gcells, each one track over, six where the row gap above slot 1's lowest macro opens into the column gap west of it and two in the row gap under slot 1's top macro (R22). The stage fails on more than that count, and the goal of none is not met. Detailed routing clears them.
 - The bound that the functional and capture modes put on the paths between the chain ends and the scan ports is timed only by the timing ECO (`constraints/scan_ports.sdc`). The layout constraints of the earlier stages time the scan ports on scan_clk, which is exclusive with the functional clocks, so placement and the clock tree stage do not see those paths. Given to every stage, the bound raised the crowded gcells after global routing to 51 (R22), and a cure for that would be tried next. The worst setup path at ss, +0.195 ns from `u_event_out.storage[23][17]`, the last register of chain 1, to `scan_out[1]`, is one of them.
 - Hold at ff is +0.043 ns in shift, from the tester-driven `axi_rready` to `u_cfg_regs.axi_rvalid` (R23), against +0.083 ns in R17. A hold margin of its own for the tester-driven ports in the flow's hold repair would be tried next. In func and capture hold is +0.090 ns, into the scan input of the table's read capture register `u_corr_table.tbl_rdata[22]`.
