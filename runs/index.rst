@@ -258,7 +258,7 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - r24_power_breakdown.rst
    * - R25
      - 0d34538 and trial changes
-     - leaf clock gates in every unit, first attempt, to global routing in trial builds: 198 gates; in the last version, clk_core leaves at 4.298 to 4.670 ns by the tree stage's estimate and 4.817 ns latest by the global route's; not routed in detail
+     - leaf clock gates in every unit, first attempt, to global routing in trial builds: 198 gates; in the ninth version, clk_core leaves at 4.298 to 4.670 ns by the tree stage's estimate and 4.817 ns latest by the global route's; not routed in detail
      - +0.140
      - 
      - +0.100 (ff)

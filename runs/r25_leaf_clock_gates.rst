@@ -58,7 +58,7 @@ Clock tree
 
 The tree stage treats a gate inside a unit as a leaf gate, apart from the root gates that the top names (``u_cg_*``). It clusters the gate's registers as the tree clusters any sinks, copies the gate for each cluster beside it, with its enable and test enable, and hangs each copy in the region's tree. A register that legalization leaves far from its leaf is handed only to a copy of its own gate. The gate passes no inverted clock, so a tree driver above leaf gates is a buffer where an inverter would invert.
 
-The sdlclkp_4 gate drives a clock slew of 150 ps at tt only up to about 45 fF, so a gate that drives its registers alone takes at most 10 of them within 60 um. The registers of a storage word lie in bit order along the read muxes, so the copies were many. Eight versions were built and judged at the clock tree stage (insertion by the stage's placement estimate at ss) and at global routing.
+The sdlclkp_4 gate drives a clock slew of 150 ps at tt only up to about 45 fF, so a gate that drives its registers alone takes at most 10 of them within 60 um. The registers of a storage word lie in bit order along the read muxes, so the copies were many. Ten versions were built and judged at the clock tree stage (insertion by the stage's placement estimate at ss) and at global routing.
 
 .. list-table::
    :header-rows: 1
@@ -118,8 +118,13 @@ The sdlclkp_4 gate drives a clock slew of 150 ps at tt only up to about 45 fF, s
      - 4.298 to 4.670
      - 70, 42
      - +0.140
+   * - Clock pins back at the north-west, DRAM pins 2% of the edge further east, off the foot of the table's east gap
+     - 750
+     - 4.545 to 4.925
+     - 50, 26
+     - -0.655
 
-All versions also take the controllers' clock muxes as mux2_8, which by itself cut the latest leaf before balancing from 4.484 to 4.272 ns. The sign-off extraction read 0.16 ns more than the stage's estimate on R23 (4.469 against 4.312 ns). The global route's parasitics with the slow extraction rules put the latest clk_core sink of the last version at 4.817 ns, against 4.567 ns on R23's global route, so none of the gated versions is likely to hold 4.5 ns at sign-off.
+All versions also take the controllers' clock muxes as mux2_8, which by itself cut the latest leaf before balancing from 4.484 to 4.272 ns. The sign-off extraction read 0.16 ns more than the stage's estimate on R23 (4.469 against 4.312 ns). The global route's parasitics with the slow extraction rules put the latest clk_core sink of the version before the last at 4.817 ns, against 4.567 ns on R23's global route, so none of the gated versions is likely to hold 4.5 ns at sign-off.
 
 The 1.0 RTL with only the mux2_8 change and the root inverters, in the same flow, gave 3.970 to 4.338 ns and 1,226 crowded gcells after the repairs, and with the DRAM port registers held at their pins 3.858 to 4.228 ns and 38 crowded gcells, with setup at +0.224 ns after global routing. R23's 8 crowded gcells are therefore not a margin that a changed netlist keeps.
 
@@ -129,7 +134,7 @@ Causes
 - A gate with its registers is slower than a leaf buffer with its own (about 0.5 ns against 0.25 ns at ss), and a gate with a clkbuf_16 behind it is about as slow as a tree stage and a leaf together. Where the latest branch of a region ends on gates, the domain's insertion grows by that difference, and the balancing pads every earlier branch to it. The versions with copies beside small clusters put 1,000 to 1,500 delay cells into the tree.
 - The latest branch runs from the clock pin at the north-west corner to the prefetch and buffer registers in the south-east. Clock pins at the middle of the north edge shortened it by 0.06 to 0.18 ns, but moved the crowding to the south band and the west strip.
 - The first leaf time that the balancing targets read up to 0.37 ns later than the same branch after the stage (4.960 against 4.591 ns in the version with clkbuf_16 behind the copies), and the cause was not traced. Delay cells are never taken out, so early branches end padded past the settled latest branch, there by 0.135 ns.
-- With the gates, the global placement of the bin writer moved its FIFO and its 64 write data registers 380 to 600 um north of their pins at the south edge. Their wires then ran through the table's east gap, and 59 of the 307 nets in its crowded gcells came from ``u_bin_writer.dram_wr_dat_data``. The same move showed with the 1.0 RTL and only the mux2_8 change (1,226 crowded gcells), so the placement is near a tipping point that release 1.0 happened to miss. Holding the DRAM ports' registers at their pins during placement kept the writer in the south band in every version since, as the architecture places it (FIFO registers at 706, 555 um on average in the last version, against 845, 484 in R23).
+- With the gates, the global placement of the bin writer moved its FIFO and its 64 write data registers 380 to 600 um north of their pins at the south edge. Their wires then ran through the table's east gap, and 59 of the 307 nets in its crowded gcells came from ``u_bin_writer.dram_wr_dat_data``. The same move showed with the 1.0 RTL, the mux2_8 change and the root inverters (1,226 crowded gcells, FIFO registers at 604, 1,791 um on average), so the placement is near a tipping point that release 1.0 happened to miss. Holding the DRAM ports' registers at their pins during placement kept the writer in the south band in the versions where it was measured, as the architecture places it (FIFO registers at 706, 555 um on average in the ninth version, against 845, 484 in R23).
 - With the registers held, the crowding left is in the table's west passage (the table's address and data from ``u_cfg_regs``), at both ends of its east gap and at the foot of the gap beside the held write data registers.
 
 Power at the clock tree stage
@@ -155,18 +160,20 @@ The idle-power check was run on the clock tree stage's layout of the version wit
      - 1.9
      - 9.5
      - 16.6
-   * - Load window, R23 (routed, sign-off SPEF)
-     - 102.7
-     - 63.3
-     - 52.5
-     - 218.6
-   * - Idle window, R23 (routed, sign-off SPEF)
+   * - Load window, R23's clock tree stage
+     - 103.0
+     - 61.5
+     - 54.3
+     - 218.8
+   * - Idle window, R23's clock tree stage
      - 12.9
-     - 1.9
-     - 8.3
-     - 23.0
+     - 1.8
+     - 8.5
+     - 23.2
 
-The gated ratio is 8.8% against 10.5%. The two rows of each window rest on different parasitics, so the difference is an estimate of the saving, not a measure of it. The sequential power falls by 39 mW and the clock power rises by 10 mW, the gates' own clock pins and the tree's delay cells among it.
+The R23 rows come from the same check on R23's clock tree stage, with the same placement parasitics, and are within 0.3 mW of that build's routed figures (218.6 and 23.0 mW). At that stage the gates cut the load window by 31.3 mW (14%) and the idle window by 6.6 mW, and the ratio falls from 10.6% to 8.8%. The sequential power falls by 39 mW and the clock power rises by 8 mW, the gates' own clock pins and the tree's delay cells among it. The prefetch's gates were not in this version, and R24 estimates up to 46.6 mW for gating every group that pays.
+
+The SRAMs' timing view charges the same energy for each clock edge whether the port is selected or not, so the selects save nothing by the view. The workload selects each buffer port in half of the cycles and the table's ports in none and a quarter, so gates on the macros' clock pins would cut the view's 76.8 mW in the load window by about 41 mW. That figure rests on the view alone, and the goal's cut is to come from the standard cells, so it is not counted here.
 
 Review of the clocking change
 -----------------------------

@@ -6,7 +6,7 @@ Positano-AVG is the stacked-revolution signal averager of an unpatterned-wafer i
 
 **Status: release 1.0, signed off.** The release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit f208b57 with an empty build folder (runs record R23), gave SIGNOFF PASS with 31 checks passing in the three modes (func, shift, capture) at the slow, typical and fast corners, the release bars and the idle-power fault included, and every own check passed on the same build. `make handoff` wrote and read back every view from that build. The RTL is frozen and the outline is fixed from its cell area. The picture is the routed layout of R23 (`scripts/layout_image.tcl`, supply nets not drawn).
 
-**Release 1.1, in progress: full-load power.** The sign-off configuration now holds the goal of at most 280 mW of full-load power (`power_mw`, 306.4 mW in R23), which `signoff/pending` lists as open until it is met. No whole run has been made of this commit. The build of this commit is release 1.0's design. Record R24 gives 1.0's power by unit and class, and R25 the first attempt at the goal: leaf clock gates in every unit, which cut the standard cells' load-window power from 218.6 mW to about 187.5 mW by the clock tree stage's estimate, but whose layout misses the clock insertion limit and the global route's bound of 8 crowded gcells, so it is not in this build.
+**Release 1.1, in progress: full-load power.** The sign-off configuration now holds the goal of at most 280 mW of full-load power (`power_mw`, 306.4 mW in R23), which `signoff/pending` lists as open until it is met. No whole run has been made of this commit. The build of this commit is release 1.0's design. Record R24 gives 1.0's power by unit and class, and R25 the first attempt at the goal: leaf clock gates in every unit, which cut the standard cells' load-window power from 218.8 mW to 187.5 mW, both at the clock tree stage with placement parasitics, but whose layout misses the clock insertion limit and the global route's bound of 8 crowded gcells, so it is not in this build.
 
 ## Targets and results
 
