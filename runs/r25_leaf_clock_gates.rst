@@ -58,7 +58,7 @@ Clock tree
 
 The tree stage treats a gate inside a unit as a leaf gate, apart from the root gates that the top names (``u_cg_*``). It clusters the gate's registers as the tree clusters any sinks, copies the gate for each cluster beside it, with its enable and test enable, and hangs each copy in the region's tree. A register that legalization leaves far from its leaf is handed only to a copy of its own gate. The gate passes no inverted clock, so a tree driver above leaf gates is a buffer where an inverter would invert.
 
-The sdlclkp_4 gate drives a clock slew of 150 ps at tt only up to about 45 fF, so a gate that drives its registers alone takes at most 10 of them within 60 um. The registers of a storage word lie in bit order along the read muxes, so the copies were many. Ten versions were built and judged at the clock tree stage (insertion by the stage's placement estimate at ss) and at global routing.
+The sdlclkp_4 gate drives a clock slew of 150 ps at tt only up to about 45 fF, so a gate that drives its registers alone takes at most 10 of them within 60 um. The registers of a storage word lie in bit order along the read muxes, so the copies were many. Twelve versions were built and judged at the clock tree stage (insertion by the stage's placement estimate at ss) and at global routing.
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +123,16 @@ The sdlclkp_4 gate drives a clock slew of 150 ps at tt only up to about 45 fF, s
      - 4.545 to 4.925
      - 50, 26
      - -0.655
+   * - DRAM pins back, placement density 0.65 in place of 0.75, as the global router's warning advises
+     - 789
+     - 4.325 to 4.664
+     - 67, 63
+     - -0.904
+   * - Density back at 0.75, the clkbuf_16 version's placement with repeaters every 600 um on the tree's long legs in place of 1,200
+     - 781
+     - 4.523 to 4.894
+     - 63, 60
+     - +0.185
 
 All versions also take the controllers' clock muxes as mux2_8, which by itself cut the latest leaf before balancing from 4.484 to 4.272 ns. The sign-off extraction read 0.16 ns more than the stage's estimate on R23 (4.469 against 4.312 ns). The global route's parasitics with the slow extraction rules put the latest clk_core sink of the version before the last at 4.817 ns, against 4.567 ns on R23's global route, so none of the gated versions is likely to hold 4.5 ns at sign-off.
 
