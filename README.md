@@ -78,7 +78,7 @@ The RTL is frozen. After the freeze, every RTL change cites a report, a review f
 
 ## Open items
 
-- The goal of release 1.1, at most 280 mW of full-load power, is open (`signoff/pending`, R25). The leaf clock gates of R25 need a clock tree with fewer stages to the far corner, since the gated trees read 4.82 ns of insertion by the global route's estimate, and a placement around the table macro that keeps its passages within their tracks when the netlist changes: the 1.0 RTL with only the clock muxes resized left 1,226 crowded gcells after global routing, and 38 with the DRAM port registers held at their pins.
+- The goal of release 1.1, at most 280 mW of full-load power, is open (`signoff/pending`, R25). The leaf clock gates of R25 need the far corner's units (prefetch, buffer, table) left ungated or a faster tree there, since the fully gated trees read 4.82 ns of insertion by the global route's estimate and the partly gated one 4.18 ns by the tree stage's, and a placement around the table macro that keeps its passages within their tracks when the netlist changes: the 1.0 RTL with only the clock muxes resized left 1,226 crowded gcells after global routing, and 38 with the DRAM port registers held at their pins.
 - Enable faults planted in the gated RTL of R25 showed functions that the bench never checks, and that release 1.0's RTL has as well: the clear of the event drop counter, the flush of the sample FIFO's read pointer, the clear of the interpolator's bins-left count, the settings copy's enable and the end of a dropped burst in the writer. The bench is locked, so these rest on the equivalence proof.
 - Global routing leaves 8 crowded gcells, each one track over, six where the row gap above slot 1's lowest macro opens into the column gap west of it and two in the row gap under slot 1's top macro (R22). The stage fails on more than that count, and the goal of none is not met. Detailed routing clears them.
 - The bound that the functional and capture modes put on the paths between the chain ends and the scan ports is timed only by the timing ECO (`constraints/scan_ports.sdc`). The layout constraints of the earlier stages time the scan ports on scan_clk, which is exclusive with the functional clocks, so placement and the clock tree stage do not see those paths. Given to every stage, the bound raised the crowded gcells after global routing to 51 (R22), and a cure for that would be tried next. The worst setup path at ss, +0.195 ns from `u_event_out.storage[23][17]`, the last register of chain 1, to `scan_out[1]`, is one of them.
