@@ -58,7 +58,7 @@ Clock tree
 
 The tree stage treats a gate inside a unit as a leaf gate, apart from the root gates that the top names (``u_cg_*``). It clusters the gate's registers as the tree clusters any sinks, copies the gate for each cluster beside it, with its enable and test enable, and hangs each copy in the region's tree. A register that legalization leaves far from its leaf is handed only to a copy of its own gate. The gate passes no inverted clock, so a tree driver above leaf gates is a buffer where an inverter would invert.
 
-The sdlclkp_4 gate drives a clock slew of 150 ps at tt only up to about 45 fF, so a gate that drives its registers alone takes at most 10 of them within 60 um. The registers of a storage word lie in bit order along the read muxes, so the copies were many. Thirteen versions were built and judged at the clock tree stage (insertion by the stage's placement estimate at ss) and at global routing.
+The sdlclkp_4 gate drives a clock slew of 150 ps at tt only up to about 45 fF, so a gate that drives its registers alone takes at most 10 of them within 60 um. The registers of a storage word lie in bit order along the read muxes, so the copies were many. Fifteen versions were built and judged at the clock tree stage (insertion by the stage's placement estimate at ss) and at global routing.
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +138,16 @@ The sdlclkp_4 gate drives a clock slew of 150 ps at tt only up to about 45 fF, s
      - 3.814 to 4.181
      - 775, 786
      - -1.647
+   * - The same with the registers of every port held 15 um inside their pins
+     - 596
+     - 3.940 to 4.312
+     - 737, 746
+     - -5.041
+   * - Every unit gated, clkbuf_16 behind the copies, the registers of every port held 15 um inside their pins
+     - 803
+     - 4.531 to 4.901
+     - 39, 45
+     - -0.252
 
 All versions also take the controllers' clock muxes as mux2_8, which by itself cut the latest leaf before balancing from 4.484 to 4.272 ns. The sign-off extraction read 0.16 ns more than the stage's estimate on R23 (4.469 against 4.312 ns). The global route's parasitics with the slow extraction rules put the latest clk_core sink of the version before the last at 4.817 ns, against 4.567 ns on R23's global route, so none of the gated versions is likely to hold 4.5 ns at sign-off.
 
@@ -150,7 +160,7 @@ Causes
 - The latest branch runs from the clock pin at the north-west corner to the prefetch and buffer registers in the south-east. Clock pins at the middle of the north edge shortened it by 0.06 to 0.18 ns, but moved the crowding to the south band and the west strip.
 - The first leaf time that the balancing targets read up to 0.37 ns later than the same branch after the stage (4.960 against 4.591 ns in the version with clkbuf_16 behind the copies), and the cause was not traced. Delay cells are never taken out, so early branches end padded past the settled latest branch, there by 0.135 ns.
 - With the gates, the global placement of the bin writer moved its FIFO and its 64 write data registers 380 to 600 um north of their pins at the south edge. Their wires then ran through the table's east gap, and 59 of the 307 nets in its crowded gcells came from ``u_bin_writer.dram_wr_dat_data``. The same move showed with the 1.0 RTL, the mux2_8 change and the root inverters (1,226 crowded gcells, FIFO registers at 604, 1,791 um on average), so the placement is near a tipping point that release 1.0 happened to miss. Holding the DRAM ports' registers at their pins during placement kept the writer in the south band in the versions where it was measured, as the architecture places it (FIFO registers at 706, 555 um on average in the ninth version, against 845, 484 in R23).
-- The insertion limit binds on the gates of the far corner alone. With the prefetch, buffer and table left ungated, the clk_core leaves came to 3.814 to 4.181 ns, below R23's, but that placement put the resampler beside the table and the interpolator 700 um north of its place in R23, and left 786 crowded gcells at the table and along the south edge, where the 256 held return-data registers stand in a row.
+- The insertion limit binds on the gates of the far corner alone. With the prefetch, buffer and table left ungated, the clk_core leaves came to 3.814 to 4.181 ns, below R23's, but that placement put the resampler beside the table and the interpolator 700 um north of its place in R23, and left 786 crowded gcells at the table and along the south edge, where the 256 held return-data registers stand in a row. Holding every port's registers 15 um inside their pins put the interpolator back beside its pins, but 355 of the 746 crowded gcells then lay where its pins and registers meet the mouth of the table's west passage.
 - With the registers held, the crowding left is in the table's west passage (the table's address and data from ``u_cfg_regs``), at both ends of its east gap and at the foot of the gap beside the held write data registers.
 
 Power at the clock tree stage
