@@ -266,3 +266,13 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - 
      - 700,443 (synthesis)
      - r25_leaf_clock_gates.rst
+   * - R26
+     - 4ef9973 and trial changes
+     - the far corner's clock gates at the root of the tree, the tree stage's estimate set to the sign-off's extraction rules, a tree for the SRAM clock pins and two inverters behind the core mux: clk_core 4.360 ns at the latest sink after the tree stage, load window 162.5 mW there; 18 trial layouts at global routing, 21 to 4,296 crowded gcells; the figures in this row are the best trial's (write port on the west edge, seed 2); not routed in detail
+     - -0.400
+     - 
+     - 
+     - 79 crowded gcells
+     - 
+     - 
+     - r26_region_gates.rst
