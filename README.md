@@ -6,7 +6,7 @@ Positano-AVG is the stacked-revolution signal averager of an unpatterned-wafer i
 
 **Status: release 1.0, signed off.** The release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit f208b57 with an empty build folder (runs record R23), gave SIGNOFF PASS with 31 checks passing in the three modes (func, shift, capture) at the slow, typical and fast corners, the release bars and the idle-power fault included, and every own check passed on the same build. `make handoff` wrote and read back every view from that build. The RTL is frozen and the outline is fixed from its cell area. The picture is the routed layout of R23 (`scripts/layout_image.tcl`, supply nets not drawn).
 
-**Release 1.1, in progress: full-load power.** The sign-off configuration now holds the goal of at most 280 mW of full-load power (`power_mw`, 306.4 mW in R23), which `signoff/pending` lists as open until it is met. No whole run has been made of this commit. The build of this commit is release 1.0's design. Record R24 gives 1.0's power by unit and class. R25 and R26 are the first two attempts at the goal, both judged at global routing in trial builds and neither in this build. R26's design, with leaf clock gates in the units and the far corner's gates at the root of the tree, cuts the standard cells' load-window power from 218.8 to 162.5 mW and holds clk_core's insertion at 4.360 ns, both at the clock tree stage, but none of its 18 trial layouts routed within 8 crowded gcells after global routing (21 to 4,296), and its gate enables missed setup by 0.474 ns after the tree stage. It is kept on the branch `wip-gating`.
+**Release 1.1, in progress: full-load power.** The sign-off configuration holds the goal of at most 280 mW of full-load power (`power_mw`, 306.4 mW in R23), which `signoff/pending` lists as open on this build. The build of this commit is release 1.0's design. Release 1.1's design is on the branch `r11`: leaf clock gates in the units, the far corner's gates at the root of the tree and the table macro in the north-west corner (runs records R24 to R27). Its record run at commit dfc1704 (R27) gave `power_mw` 251.7 mW, 29 sign-off checks passing and one fault that could not run, since fixed (`--only faults` 9 of 9), and every own check of `make signoff` passing. It is not on main because the project's equivalence proof of its routed netlist, which CI runs, ends inconclusive: the clock tree stage's copies of the leaf gates find no partner in the reference. The release run of 1.1 has not been made.
 
 ## Targets and results
 
@@ -78,7 +78,7 @@ The RTL is frozen. After the freeze, every RTL change cites a report, a review f
 
 ## Open items
 
-- The goal of release 1.1, at most 280 mW of full-load power, is open (`signoff/pending`, R25, R26). R26's gated design holds power (162.5 mW in the load window at the tree stage, about 264 mW of `power_mw` by scaling) and clock insertion, but not the bound of 8 crowded gcells after global routing: over 18 trial layouts the count ranged from 21 to 4,296, and a placement seed moved one configuration from tens to thousands as often as any change did. The layouts that fail crowd the table macro's passages, chiefly its east gap when the placer splits the writer between the strip and the DRAM port registers at the south pins. Release 1.0's own count of 8 is at the edge of that spread: with R23's placement, a power recovery after the tree stage's repair or two more hold buffers took it to 14 and 15. The next attempt changes the floorplan around the table and is judged over three placement seeds. The region gates' enables, which now cross the die to the gates beside the mux, need a shorter logic depth or timing before the tree.
+- The goal of release 1.1, at most 280 mW of full-load power, is open on this build (`signoff/pending`). The design on the branch `r11` meets it (251.7 mW in R27) and every other target of release 1.0 but the project's equivalence proof of its routed netlist, which ends inconclusive with the clock tree stage's copies of the leaf gates (R27); that proof, the merge and the release run of 1.1 come next. R25 and R26 record the first two attempts, with the table macro in the south-west, where 18 trial layouts of the gated netlist left 21 to 4,296 crowded gcells after global routing.
 - Enable faults planted in the gated RTL of R25 showed functions that the bench never checks, and that release 1.0's RTL has as well: the clear of the event drop counter, the flush of the sample FIFO's read pointer, the clear of the interpolator's bins-left count, the settings copy's enable and the end of a dropped burst in the writer. The bench is locked, so these rest on the equivalence proof.
 - Global routing leaves 8 crowded gcells, each one track over, six where the row gap above slot 1's lowest macro opens into the column gap west of it and two in the row gap under slot 1's top macro (R22). The stage fails on more than that count, and the goal of none is not met. Detailed routing clears them.
 - The bound that the functional and capture modes put on the paths between the chain ends and the scan ports is timed only by the timing ECO (`constraints/scan_ports.sdc`). The layout constraints of the earlier stages time the scan ports on scan_clk, which is exclusive with the functional clocks, so placement and the clock tree stage do not see those paths. Given to every stage, the bound raised the crowded gcells after global routing to 51 (R22), and a cure for that would be tried next. The worst setup path at ss, +0.195 ns from `u_event_out.storage[23][17]`, the last register of chain 1, to `scan_out[1]`, is one of them.
