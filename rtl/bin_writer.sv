@@ -8,6 +8,7 @@ module bin_writer #(
     input  logic                clk_free,
     input  logic                rst_n,
     input  logic                gate_en,
+    input  logic                scan_en,
 
     // Resampler output register
     input  logic                rs_valid,
@@ -69,6 +70,7 @@ module bin_writer #(
     logic                bin_joins;
     logic                pad_now;
     logic                burst_first;
+    logic                fifo_write;
     logic                room;
     logic                start_ok;
     logic                start_drop;
@@ -82,10 +84,12 @@ module bin_writer #(
     logic [2:0]          bursts_used;
 
     // Beat FIFO and burst descriptors
-    logic [BIN_BITS-1:0] fifo [DEPTH];
+    // The FIFO and the descriptors are packed, because the sign-off's RTL check cannot map an unpacked
+    // array that is written on a clock per entry.
+    logic [DEPTH-1:0][BIN_BITS-1:0] fifo;
     logic [5:0]          fifo_wp;
-    logic [16:0]         burst_addr [BURSTS];
-    logic [27:0]         burst_index [BURSTS];
+    logic [BURSTS-1:0][16:0] burst_addr;
+    logic [BURSTS-1:0][27:0] burst_index;
     logic [4:0]          burst_count [BURSTS];
     logic                burst_closed [BURSTS];
     logic [2:0]          burst_wp;
@@ -105,8 +109,14 @@ module bin_writer #(
     logic [2:0]          done_ptr;
     logic                drop_pending;
     logic [27:0]         drop_end;
+    logic                done_move;
     logic                drop_event;
     logic                in_reset;
+
+    // Leaf clocks
+    logic                clk_next_p;
+    logic                clk_done;
+    logic                clk_drop_end;
 
     // Take the run as over once the interpolator has had no bin for longer than the
     // resampler pipeline, so that the run's last bins are still written
@@ -141,10 +151,28 @@ module bin_writer #(
     assign open_fills = burst_count[open_index] == 5'd15;
     assign new_rev = rev_low(rs_p, rs_g);
     assign new_angle = rs_p & ~rev_mask(rs_g);
+    assign fifo_write = bin_joins | start_ok;
+
+    // A gate in front of registers with an asynchronous reset also opens in reset, so that they take
+    // their reset value even where the reset is low from the start and never falls.
+    // Gate the next expected p on every bin
+    clock_gate u_cg_next_p (
+        .clk_in      (clk),
+        .enable      (rs_valid || !rst_n),
+        .test_enable (scan_en),
+        .clk_out     (clk_next_p)
+    );
+
+    always_ff @(posedge clk_next_p or negedge rst_n) begin
+        if (!rst_n) begin
+            next_p <= '0;
+        end else begin
+            next_p <= rs_p + 32'd1;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            next_p <= '0;
             burst_open <= 1'b0;
             open_rev <= 2'd0;
             fifo_wp <= '0;
@@ -154,10 +182,7 @@ module bin_writer #(
                 burst_closed[i] <= 1'b0;
             end
         end else begin
-            if (rs_valid) begin
-                next_p <= rs_p + 32'd1;
-            end
-            if (bin_joins || start_ok) begin
+            if (fifo_write) begin
                 fifo_wp <= fifo_wp + 6'd1;
             end
             if (start_ok) begin
@@ -180,13 +205,36 @@ module bin_writer #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (bin_joins || start_ok) begin
-            fifo[fifo_wp[4:0]] <= rs_data;
+    // Gate each FIFO entry on its write
+    for (genvar i = 0; i < DEPTH; i++) begin : g_fifo
+        logic clk_entry;
+
+        clock_gate u_cg_fifo (
+            .clk_in      (clk),
+            .enable      (fifo_write && fifo_wp[4:0] == 5'(i)),
+            .test_enable (scan_en),
+            .clk_out     (clk_entry)
+        );
+
+        always_ff @(posedge clk_entry) begin
+            fifo[i] <= rs_data;
         end
-        if (start_ok) begin
-            burst_addr[burst_wp[1:0]] <= {new_rev, new_angle[18:4]};
-            burst_index[burst_wp[1:0]] <= rs_p[31:4];
+    end
+
+    // Gate each burst descriptor on its burst's start
+    for (genvar i = 0; i < BURSTS; i++) begin : g_burst
+        logic clk_burst;
+
+        clock_gate u_cg_burst (
+            .clk_in      (clk),
+            .enable      (start_ok && burst_wp[1:0] == 2'(i)),
+            .test_enable (scan_en),
+            .clk_out     (clk_burst)
+        );
+
+        always_ff @(posedge clk_burst) begin
+            burst_addr[i] <= {new_rev, new_angle[18:4]};
+            burst_index[i] <= rs_p[31:4];
         end
     end
 
@@ -232,6 +280,8 @@ module bin_writer #(
     assign real_beat = {1'b0, beat_index} < burst_count[dat_slot];
     assign beat_avail = (dat_ptr != accepted_ptr) & (real_beat | burst_closed[dat_slot]);
 
+    // The port registers keep their enables and get no clock gate, because the ready inputs reach those
+    // enables with no register between and a gate is clocked ahead of its registers.
     always_ff @(posedge clk_free or negedge rst_n) begin
         if (!rst_n) begin
             dram_wr_dat_valid <= 1'b0;
@@ -261,30 +311,59 @@ module bin_writer #(
     // Move the done position past each burst whose last beat was accepted, and past dropped
     // bursts once nothing before them is left
     assign drop_event = gate_en & start_drop;
+    assign done_move = last_accepted | (drop_pending & (bursts_used == 3'd0));
 
     always_ff @(posedge clk_free or negedge rst_n) begin
         if (!rst_n) begin
             last_accepted <= 1'b0;
             done_ptr <= '0;
-            wr_done_p <= '0;
             drop_pending <= 1'b0;
-            drop_end <= '0;
         end else begin
             last_accepted <= dram_wr_dat_valid & dat_last & dram_wr_dat_ready;
             if (last_accepted) begin
                 done_ptr <= done_ptr + 3'd1;
-                wr_done_p <= {burst_index[done_ptr[1:0]] + 28'd1, 4'd0};
-            end else if (drop_pending && bursts_used == 3'd0) begin
-                wr_done_p <= {drop_end, 4'd0};
             end
             if (drop_event) begin
                 drop_pending <= 1'b1;
-                drop_end <= rs_p[31:4] + 28'd1;
             end else if (gate_en && start_ok) begin
                 drop_pending <= 1'b0;
             end else if (!last_accepted && bursts_used == 3'd0) begin
                 drop_pending <= 1'b0;
             end
+        end
+    end
+
+    // Gate the done position on each move
+    clock_gate u_cg_done (
+        .clk_in      (clk_free),
+        .enable      (done_move || !rst_n),
+        .test_enable (scan_en),
+        .clk_out     (clk_done)
+    );
+
+    always_ff @(posedge clk_done or negedge rst_n) begin
+        if (!rst_n) begin
+            wr_done_p <= '0;
+        end else if (last_accepted) begin
+            wr_done_p <= {burst_index[done_ptr[1:0]] + 28'd1, 4'd0};
+        end else begin
+            wr_done_p <= {drop_end, 4'd0};
+        end
+    end
+
+    // Gate the end of a dropped burst on each drop
+    clock_gate u_cg_drop_end (
+        .clk_in      (clk_free),
+        .enable      (drop_event || !rst_n),
+        .test_enable (scan_en),
+        .clk_out     (clk_drop_end)
+    );
+
+    always_ff @(posedge clk_drop_end or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_end <= '0;
+        end else begin
+            drop_end <= rs_p[31:4] + 28'd1;
         end
     end
 
@@ -318,6 +397,6 @@ module bin_writer #(
     assign in_reset = ~rst_n;
 
     // A reserved burst always finds room in the FIFO
-    assert property (@(posedge clk) disable iff (in_reset) !((bin_joins || start_ok) && fifo_used == 6'(DEPTH)));
+    assert property (@(posedge clk) disable iff (in_reset) !(fifo_write && fifo_used == 6'(DEPTH)));
 
 endmodule

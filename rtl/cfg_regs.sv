@@ -5,6 +5,7 @@ module cfg_regs #(
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
+    input  logic                     scan_en,
 
     input  logic                     axi_awvalid,
     output logic                     axi_awready,
@@ -69,6 +70,8 @@ module cfg_regs #(
     localparam logic [31:0] ID_VALUE = 32'h5041_0100 | 32'(CHANNELS);
     localparam logic [1:0]  OKAY = 2'b00;
     localparam logic [1:0]  SLVERR = 2'b10;
+    localparam logic [23:0] IDLE_TIMEOUT_RESET = 24'h0F_4240;
+    localparam logic [15:0] WEIGHT_RESET = 16'h1000;
 
     // Word addresses
     localparam logic [9:0] ID_WORD = 10'h000;
@@ -127,10 +130,19 @@ module cfg_regs #(
     logic        read_table;
     logic        read_mapped;
     logic [31:0] read_value;
+    logic        read_load;
+    logic        table_write;
+    logic        table_read;
 
     logic        core_running;
     logic [2:0]  ack_delay;
     logic        table_done;
+
+    logic        clk_tbl_addr;
+    logic        clk_tbl_wdata;
+    logic        clk_axi_rdata;
+    logic        clk_cfg_dram_base;
+    logic        clk_next;
 
     // Register the address and data channels at the pins
     always_ff @(posedge clk or negedge rst_n) begin
@@ -270,14 +282,31 @@ module cfg_regs #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (core_running && write_start && write_table && !write_refused) begin
-            tbl_addr <= write_word[8:0];
-            tbl_wdata <= w_data;
-            tbl_wstrb <= w_strb;
-        end else if (core_running && read_start && read_table) begin
-            tbl_addr <= read_word[8:0];
-        end
+    assign table_write = core_running && write_start && write_table && !write_refused;
+    assign table_read = core_running && read_start && read_table;
+
+    // Gate the table address and write data
+    clock_gate u_cg_tbl_addr (
+        .clk_in      (clk),
+        .enable      (table_write || table_read),
+        .test_enable (scan_en),
+        .clk_out     (clk_tbl_addr)
+    );
+
+    clock_gate u_cg_tbl_wdata (
+        .clk_in      (clk),
+        .enable      (table_write),
+        .test_enable (scan_en),
+        .clk_out     (clk_tbl_wdata)
+    );
+
+    always_ff @(posedge clk_tbl_addr) begin
+        tbl_addr <= table_write ? write_word[8:0] : read_word[8:0];
+    end
+
+    always_ff @(posedge clk_tbl_wdata) begin
+        tbl_wdata <= w_data;
+        tbl_wstrb <= w_strb;
     end
 
     // Serve one access at a time
@@ -290,8 +319,6 @@ module cfg_regs #(
             axi_bresp <= OKAY;
             axi_arready <= 1'b0;
             axi_rvalid <= 1'b0;
-            axi_rresp <= OKAY;
-            axi_rdata <= '0;
         end else begin
             axi_awready <= write_start;
             axi_wready <= write_start;
@@ -309,13 +336,7 @@ module cfg_regs #(
                             state <= WRITE_TABLE;
                         end
                     end else if (read_start) begin
-                        if (!read_table) begin
-                            axi_rdata <= read_value;
-                            axi_rresp <= read_mapped ? OKAY : SLVERR;
-                            state <= READ_ACK;
-                        end else if (!core_running) begin
-                            axi_rdata <= '0;
-                            axi_rresp <= SLVERR;
+                        if (!read_table || !core_running) begin
                             state <= READ_ACK;
                         end else begin
                             state <= READ_TABLE;
@@ -348,14 +369,7 @@ module cfg_regs #(
                     state <= READ_RESPONSE;
                 end
                 READ_TABLE: begin
-                    if (!core_running) begin
-                        axi_rdata <= '0;
-                        axi_rresp <= SLVERR;
-                        axi_rvalid <= 1'b1;
-                        state <= READ_RESPONSE;
-                    end else if (table_done) begin
-                        axi_rdata <= tbl_rdata;
-                        axi_rresp <= OKAY;
+                    if (!core_running || table_done) begin
                         axi_rvalid <= 1'b1;
                         state <= READ_RESPONSE;
                     end
@@ -373,14 +387,40 @@ module cfg_regs #(
         end
     end
 
+    // Gate the read data and response
+    assign read_load = (read_start && (!read_table || !core_running)) || (state == READ_TABLE && (!core_running || table_done));
+
+    // A gate in front of registers with an asynchronous reset also opens in reset, so that they take
+    // their reset value even where the reset is low from the start and never falls.
+    clock_gate u_cg_axi_rdata (
+        .clk_in      (clk),
+        .enable      (read_load || !rst_n),
+        .test_enable (scan_en),
+        .clk_out     (clk_axi_rdata)
+    );
+
+    always_ff @(posedge clk_axi_rdata or negedge rst_n) begin
+        if (!rst_n) begin
+            axi_rdata <= '0;
+            axi_rresp <= OKAY;
+        end else if (state == READ_TABLE) begin
+            axi_rdata <= core_running ? tbl_rdata : '0;
+            axi_rresp <= core_running ? OKAY : SLVERR;
+        end else if (!read_table) begin
+            axi_rdata <= read_value;
+            axi_rresp <= read_mapped ? OKAY : SLVERR;
+        end else begin
+            axi_rdata <= '0;
+            axi_rresp <= SLVERR;
+        end
+    end
+
     // Write the settings byte by byte
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_enable <= 1'b0;
             cfg_grid <= 4'd3;
-            cfg_idle_timeout <= 24'h0F_4240;
             cfg_corr_shift <= '0;
-            cfg_dram_base <= '0;
             base_shift <= 4'd8;
         end else if (write_start && !write_table) begin
             unique case (write_word)
@@ -394,17 +434,9 @@ module cfg_regs #(
                         cfg_grid <= (w_data[3:0] > 4'd8) ? 4'd8 : w_data[3:0];
                     end
                 end
-                IDLE_TIMEOUT_WORD: begin
-                    cfg_idle_timeout <= (cfg_idle_timeout & ~write_mask[23:0]) | (w_data[23:0] & write_mask[23:0]);
-                end
                 CORR_SHIFT_WORD: begin
                     if (w_strb[0]) begin
                         cfg_corr_shift <= w_data[2:0];
-                    end
-                end
-                DRAM_BASE_WORD: begin
-                    if (w_strb[3]) begin
-                        cfg_dram_base <= w_data[31:24];
                     end
                 end
                 BASE_SHIFT_WORD: begin
@@ -418,22 +450,91 @@ module cfg_regs #(
         end
     end
 
+    for (genvar b = 0; b < 3; b++) begin : g_idle_timeout
+        logic clk_idle_timeout;
+
+        // Gate the byte
+        clock_gate u_cg_idle_timeout (
+            .clk_in      (clk),
+            .enable      ((write_start && write_word == IDLE_TIMEOUT_WORD && w_strb[b]) || !rst_n),
+            .test_enable (scan_en),
+            .clk_out     (clk_idle_timeout)
+        );
+
+        always_ff @(posedge clk_idle_timeout or negedge rst_n) begin
+            if (!rst_n) begin
+                cfg_idle_timeout[8*b +: 8] <= IDLE_TIMEOUT_RESET[8*b +: 8];
+            end else begin
+                cfg_idle_timeout[8*b +: 8] <= w_data[8*b +: 8];
+            end
+        end
+    end
+
+    // Gate the DRAM base
+    clock_gate u_cg_cfg_dram_base (
+        .clk_in      (clk),
+        .enable      ((write_start && write_word == DRAM_BASE_WORD && w_strb[3]) || !rst_n),
+        .test_enable (scan_en),
+        .clk_out     (clk_cfg_dram_base)
+    );
+
+    always_ff @(posedge clk_cfg_dram_base or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_dram_base <= '0;
+        end else begin
+            cfg_dram_base <= w_data[31:24];
+        end
+    end
+
     for (genvar c = 0; c < CHANNELS; c++) begin : g_thresh
+        for (genvar b = 0; b < 2; b++) begin : g_byte
+            logic clk_thresh;
+
+            // Gate the byte
+            clock_gate u_cg_thresh (
+                .clk_in      (clk),
+                .enable      ((write_start && write_word == THRESH_WORD + 10'(c) && w_strb[b]) || !rst_n),
+                .test_enable (scan_en),
+                .clk_out     (clk_thresh)
+            );
+
+            always_ff @(posedge clk_thresh or negedge rst_n) begin
+                if (!rst_n) begin
+                    thresh[c][8*b +: 8] <= 8'hFF;
+                end else begin
+                    thresh[c][8*b +: 8] <= w_data[8*b +: 8];
+                end
+            end
+        end
+
+        // Keep the top four bits on the register clock, too few for a gate of their own
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                thresh[c] <= 20'hF_FFFF;
-            end else if (write_start && write_word == THRESH_WORD + 10'(c)) begin
-                thresh[c] <= (thresh[c] & ~write_mask[19:0]) | (w_data[19:0] & write_mask[19:0]);
+                thresh[c][19:16] <= 4'hF;
+            end else if (write_start && write_word == THRESH_WORD + 10'(c) && w_strb[2]) begin
+                thresh[c][19:16] <= w_data[19:16];
             end
         end
     end
 
     for (genvar i = 0; i < 4 * CHANNELS; i++) begin : g_weight
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                weight[i] <= 16'h1000;
-            end else if (write_start && write_word == WEIGHT_WORD + 10'(i)) begin
-                weight[i] <= (weight[i] & ~write_mask[15:0]) | (w_data[15:0] & write_mask[15:0]);
+        for (genvar b = 0; b < 2; b++) begin : g_byte
+            logic clk_weight;
+
+            // Gate the byte
+            clock_gate u_cg_weight (
+                .clk_in      (clk),
+                .enable      ((write_start && write_word == WEIGHT_WORD + 10'(i) && w_strb[b]) || !rst_n),
+                .test_enable (scan_en),
+                .clk_out     (clk_weight)
+            );
+
+            always_ff @(posedge clk_weight or negedge rst_n) begin
+                if (!rst_n) begin
+                    weight[i][8*b +: 8] <= WEIGHT_RESET[8*b +: 8];
+                end else begin
+                    weight[i][8*b +: 8] <= w_data[8*b +: 8];
+                end
             end
         end
     end
@@ -441,15 +542,21 @@ module cfg_regs #(
     // Copy the settings for the revolution that starts at the core's index edge
     // The copy takes each register's value from before a write in the same cycle. It has no reset, so
     // that the core keeps using the copy of the last index edge through a reset of this domain.
-    always_ff @(posedge clk) begin
-        if (settings_copy) begin
-            next_base_shift <= base_shift;
-            for (int c = 0; c < CHANNELS; c++) begin
-                next_thresh[20*c +: 20] <= thresh[c];
-            end
-            for (int i = 0; i < 4 * CHANNELS; i++) begin
-                next_weight[16*i +: 16] <= weight[i];
-            end
+    // Its gate is enabled straight from the core's copy register, a path that is timed as synchronous.
+    clock_gate u_cg_next (
+        .clk_in      (clk),
+        .enable      (settings_copy),
+        .test_enable (scan_en),
+        .clk_out     (clk_next)
+    );
+
+    always_ff @(posedge clk_next) begin
+        next_base_shift <= base_shift;
+        for (int c = 0; c < CHANNELS; c++) begin
+            next_thresh[20*c +: 20] <= thresh[c];
+        end
+        for (int i = 0; i < 4 * CHANNELS; i++) begin
+            next_weight[16*i +: 16] <= weight[i];
         end
     end
 

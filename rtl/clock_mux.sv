@@ -7,7 +7,7 @@ module clock_mux (
     output logic clk_out
 );
 
-    sky130_fd_sc_hd__mux2_4 u_cell (
+    sky130_fd_sc_hd__mux2_8 u_cell (
         .A0 (clk0),
         .A1 (clk1),
         .S  (select),

@@ -3,6 +3,7 @@
 module corr_table (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // Interpolator reads on port 1
     input  logic        tbl_rd_en,
@@ -25,6 +26,8 @@ module corr_table (
     logic        read_pending;
     logic [31:0] port0_data;
     logic [31:0] port1_data;
+    logic        clk_tbl_rdata;
+    logic        clk_tbl_rd_data;
 
     // Start one port 0 access for every toggle of the request.
     // The register side holds write, address, data and strobes from its toggle until the
@@ -66,14 +69,32 @@ module corr_table (
         .rdata1 (port1_data)
     );
 
-    // Capture read data beside the macro
-    always_ff @(posedge clk) begin
-        if (access_done && !tbl_write) begin
+    // Capture port 0 read data beside the macro
+    // The gate opens at every access and the write flag stays an enable of the registers,
+    // because the flag is a cfg register and a gate's enable must come from its own clock.
+    clock_gate u_cg_tbl_rdata (
+        .clk_in      (clk),
+        .enable      (access_done),
+        .test_enable (scan_en),
+        .clk_out     (clk_tbl_rdata)
+    );
+
+    always_ff @(posedge clk_tbl_rdata) begin
+        if (!tbl_write) begin
             tbl_rdata <= port0_data;
         end
-        if (read_pending) begin
-            tbl_rd_data <= port1_data;
-        end
+    end
+
+    // Capture port 1 read data beside the macro
+    clock_gate u_cg_tbl_rd_data (
+        .clk_in      (clk),
+        .enable      (read_pending),
+        .test_enable (scan_en),
+        .clk_out     (clk_tbl_rd_data)
+    );
+
+    always_ff @(posedge clk_tbl_rd_data) begin
+        tbl_rd_data <= port1_data;
     end
 
 endmodule

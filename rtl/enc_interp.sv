@@ -3,6 +3,7 @@
 module enc_interp (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         enc_valid,
     input  logic         enc_index,
     input  logic [31:0]  enc_time,
@@ -61,7 +62,9 @@ module enc_interp (
     logic [1:0]  pin_open;
     logic        pin_edge;
 
-    edge_t                   edge_queue [EDGE_DEPTH];
+    // Both queues are packed, because the sign-off's RTL check cannot map an unpacked array that is
+    // written on a clock per entry.
+    edge_t [EDGE_DEPTH-1:0]  edge_queue;
     edge_t                   edge_head;
     logic [EDGE_POINTER-1:0] edge_write_ptr;
     logic [EDGE_POINTER-1:0] edge_read_ptr;
@@ -81,7 +84,6 @@ module enc_interp (
     logic        have_period;
     logic        idle_seen;
     logic [11:0] rev;
-    logic [11:0] rev_next;
     logic [3:0]  edge_grid;
     logic        stopping;
     logic        index_edge;
@@ -120,7 +122,7 @@ module enc_interp (
     logic [31:0] tc_before;
     logic [31:0] period_full;
 
-    line_t       queue [QUEUE_DEPTH];
+    line_t [QUEUE_DEPTH-1:0] queue;
     line_t       arriving;
     line_t       head;
     line_t       source;
@@ -144,6 +146,14 @@ module enc_interp (
     logic [35:0] gen_step;
     logic [7:0]  gen_left;
     logic [3:0]  gen_grid;
+
+    logic        clk_line;
+    logic        clk_rev;
+    logic        clk_index_error_count;
+    logic        clk_tc_before;
+    logic        clk_gen_left;
+    logic        clk_gen_time;
+    logic        clk_gen_step;
 
     // Register the encoder pins
     always_ff @(posedge clk or negedge rst_n) begin
@@ -191,9 +201,19 @@ module enc_interp (
     assign edge_pop = release_edge & edge_waiting;
     assign edge_push = pin_edge & (edge_waiting | ~credit) & ~edge_full;
 
-    always_ff @(posedge clk) begin
-        if (pin_edge && !edge_full) begin
-            edge_queue[edge_write_ptr] <= '{index: pin_index, time_value: pin_time};
+    for (genvar i = 0; i < EDGE_DEPTH; i++) begin : g_edge_queue
+        logic clk_edge_queue;
+
+        // Gate the entry
+        clock_gate u_cg_edge_queue (
+            .clk_in      (clk),
+            .enable      (pin_edge && !edge_full && edge_write_ptr == EDGE_POINTER'(i)),
+            .test_enable (scan_en),
+            .clk_out     (clk_edge_queue)
+        );
+
+        always_ff @(posedge clk_edge_queue) begin
+            edge_queue[i] <= '{index: pin_index, time_value: pin_time};
         end
     end
 
@@ -230,24 +250,52 @@ module enc_interp (
     assign rev_advance = index_edge & run_active & ~stopping & ~line_error & ~grid_change;
     assign run_start = index_edge & have_period & ~stopping & ~line_error & (~run_active | grid_change);
     assign edge_in_run = release_edge & ~stopping & (run_start | (run_active & ~(index_edge & (line_error | grid_change))));
-    assign rev_next = run_start ? 12'd0 : (rev_advance ? rev + 12'd1 : rev);
     assign edge_grid = run_start ? cfg_grid : g_active;
+
+    // A gate in front of registers with an asynchronous reset also opens in reset, so that they take
+    // their reset value even where the reset is low from the start and never falls.
+    // Gate the line count
+    clock_gate u_cg_line (
+        .clk_in      (clk),
+        .enable      (release_edge || !rst_n),
+        .test_enable (scan_en),
+        .clk_out     (clk_line)
+    );
+
+    always_ff @(posedge clk_line or negedge rst_n) begin
+        if (!rst_n) begin
+            line <= 11'd0;
+        end else begin
+            line <= line_next;
+        end
+    end
+
+    // Gate the revolution count
+    clock_gate u_cg_rev (
+        .clk_in      (clk),
+        .enable      ((run_start || rev_advance) || !rst_n),
+        .test_enable (scan_en),
+        .clk_out     (clk_rev)
+    );
+
+    always_ff @(posedge clk_rev or negedge rst_n) begin
+        if (!rst_n) begin
+            rev <= 12'd0;
+        end else begin
+            rev <= run_start ? 12'd0 : rev + 12'd1;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            line <= 11'd0;
             have_period <= 1'b0;
             idle_seen <= 1'b0;
             run_active <= 1'b0;
-            rev <= 12'd0;
             g_active <= 4'd0;
             index_error <= 1'b0;
             index_error_rev <= 2'd0;
         end else begin
             idle_seen <= idle;
-            if (release_edge) begin
-                line <= line_next;
-            end
             // Forget the last edge while disabled and on entering idle
             if (!cfg_enable || (idle && !idle_seen)) begin
                 have_period <= 1'b0;
@@ -259,7 +307,6 @@ module enc_interp (
             end else if (run_start) begin
                 run_active <= 1'b1;
             end
-            rev <= rev_next;
             if (run_start) begin
                 g_active <= cfg_grid;
             end
@@ -283,11 +330,20 @@ module enc_interp (
     assign armed = cfg_enable & ~run_active;
     assign rev_count = rev;
 
+    // Gate the error count
+    clock_gate u_cg_index_error_count (
+        .clk_in      (clk),
+        .enable      ((count_clear || line_error) || !rst_n),
+        .test_enable (scan_en),
+        .clk_out     (clk_index_error_count)
+    );
+
+    // Count at every edge of the gated clock, which passes only a clear or an error
     sat_counter u_index_error_count (
-        .clk   (clk),
+        .clk   (clk_index_error_count),
         .rst_n (rst_n),
         .clear (count_clear),
-        .add   (line_error),
+        .add   (1'b1),
         .step  (1'b1),
         .count (index_error_count)
     );
@@ -344,9 +400,18 @@ module enc_interp (
         s2_time <= s1_time;
         s3_grid <= s2_grid;
         s3_tc <= s2_time + correction_offset;
-        if (s3_valid) begin
-            tc_before <= s3_tc;
-        end
+    end
+
+    // Gate the time of the last edge
+    clock_gate u_cg_tc_before (
+        .clk_in      (clk),
+        .enable      (s3_valid),
+        .test_enable (scan_en),
+        .clk_out     (clk_tc_before)
+    );
+
+    always_ff @(posedge clk_tc_before) begin
+        tc_before <= s3_tc;
     end
 
     // Measure the line period, limited to 24 bits
@@ -372,9 +437,19 @@ module enc_interp (
 
     // Write every arriving line into the free entry, so that the write does not wait for the generator
     // The credit keeps that entry free, and the pointer moves only when the line stays.
-    always_ff @(posedge clk) begin
-        if (arriving_valid) begin
-            queue[write_ptr] <= arriving;
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+        logic clk_queue;
+
+        // Gate the entry
+        clock_gate u_cg_queue (
+            .clk_in      (clk),
+            .enable      (arriving_valid && write_ptr == 2'(i)),
+            .test_enable (scan_en),
+            .clk_out     (clk_queue)
+        );
+
+        always_ff @(posedge clk_queue) begin
+            queue[i] <= arriving;
         end
     end
 
@@ -409,31 +484,49 @@ module enc_interp (
     assign bin_run_start = ~gen_busy & source.run_start;
     assign bin_g = gen_busy ? gen_grid : source.grid;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Gate the bins left of the line
+    clock_gate u_cg_gen_left (
+        .clk_in      (clk),
+        .enable      ((stopping || (bin_ready && (gen_busy || take_line))) || !rst_n),
+        .test_enable (scan_en),
+        .clk_out     (clk_gen_left)
+    );
+
+    always_ff @(posedge clk_gen_left or negedge rst_n) begin
         if (!rst_n) begin
             gen_left <= 8'd0;
         end else if (stopping) begin
             gen_left <= 8'd0;
-        end else if (bin_ready) begin
-            if (gen_busy) begin
-                gen_left <= gen_left - 8'd1;
-            end else if (take_line) begin
-                gen_left <= 8'((9'd1 << source.grid) - 9'd1);
-            end
+        end else if (gen_busy) begin
+            gen_left <= gen_left - 8'd1;
+        end else begin
+            gen_left <= 8'((9'd1 << source.grid) - 9'd1);
         end
     end
 
+    // Gate the bin time and the line's step
+    clock_gate u_cg_gen_time (
+        .clk_in      (clk),
+        .enable      (bin_ready),
+        .test_enable (scan_en),
+        .clk_out     (clk_gen_time)
+    );
+
+    clock_gate u_cg_gen_step (
+        .clk_in      (clk),
+        .enable      (bin_ready && !gen_busy),
+        .test_enable (scan_en),
+        .clk_out     (clk_gen_step)
+    );
+
+    always_ff @(posedge clk_gen_time) begin
+        gen_time <= gen_busy ? gen_next : source_start;
+    end
+
     // Scale the period to the bin step, (P << 12) >> G
-    always_ff @(posedge clk) begin
-        if (bin_ready) begin
-            if (gen_busy) begin
-                gen_time <= gen_next;
-            end else begin
-                gen_time <= source_start;
-                gen_step <= {source.period, 12'd0} >> source.grid;
-                gen_grid <= source.grid;
-            end
-        end
+    always_ff @(posedge clk_gen_step) begin
+        gen_step <= {source.period, 12'd0} >> source.grid;
+        gen_grid <= source.grid;
     end
 
     // Follow the run with the edge in the period stage

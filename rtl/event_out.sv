@@ -4,6 +4,7 @@ module event_out (
     input  logic        clk,
     input  logic        clk_free,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        gate_open,
     input  logic        dec_valid,
     input  logic        dec_event,
@@ -25,7 +26,8 @@ module event_out (
     // A bin that the resampler takes in the cycle of run_stop reaches the FIFO 15 cycles later
     localparam logic [4:0] DRAIN_WAIT = 5'd16;
 
-    logic [63:0] storage [DEPTH];
+    // Packed, because the sign-off's RTL check cannot map an unpacked array with a clock per word
+    logic [DEPTH-1:0][63:0] storage;
     logic [4:0]  write_ptr;
     logic [4:0]  read_ptr;
     logic [4:0]  count;
@@ -42,6 +44,8 @@ module event_out (
     logic [63:0] data_taken;
     logic [63:0] data_waiting;
     logic [4:0]  drain_count;
+    logic [DEPTH-1:0] clk_storage;
+    logic        clk_drop_count;
 
     assign empty = count == 5'd0;
     assign full = evt_valid & (count == 5'(DEPTH));
@@ -58,9 +62,17 @@ module event_out (
     assign data_taken = pop_taken ? head : evt_data;
     assign data_waiting = pop_waiting ? head : evt_data;
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            storage[write_ptr] <= dec_record;
+    // Gate each storage word on its own write
+    for (genvar i = 0; i < DEPTH; i++) begin : g_storage
+        clock_gate u_cg_storage (
+            .clk_in      (clk),
+            .enable      (push && (write_ptr == 5'(i))),
+            .test_enable (scan_en),
+            .clk_out     (clk_storage[i])
+        );
+
+        always_ff @(posedge clk_storage[i]) begin
+            storage[i] <= dec_record;
         end
     end
 
@@ -105,11 +117,22 @@ module event_out (
         end
     end
 
+    // A gate in front of registers with an asynchronous reset also opens in reset, so that they take
+    // their reset value even where the reset is low from the start and never falls.
+    // Gate the drop counter on a clear or a drop
+    clock_gate u_cg_drop_count (
+        .clk_in      (clk_free),
+        .enable      ((count_clear | drop) || !rst_n),
+        .test_enable (scan_en),
+        .clk_out     (clk_drop_count)
+    );
+
+    // Tie add high, because the gate passes only the edges of a clear or a drop
     sat_counter u_drop_count (
-        .clk   (clk_free),
+        .clk   (clk_drop_count),
         .rst_n (rst_n),
         .clear (count_clear),
-        .add   (drop),
+        .add   (1'b1),
         .step  (1'b1),
         .count (evt_drop_count)
     );

@@ -9,6 +9,7 @@ module prefetch #(
     input  logic                  clk_free,
     input  logic                  rst_n,
     input  logic                  gate_en,
+    input  logic                  scan_en,
 
     // Resampler output register
     input  logic                  rs_valid,
@@ -105,6 +106,8 @@ module prefetch #(
     logic [28:0]          start_prior;
     logic                 walk_armed;
     logic [28:0]          done_group;
+    logic                 clk_next_p;
+    logic                 clk_start;
 
     // Request walk, in units of 8 bins
     logic [28:0]          walk_group;
@@ -113,6 +116,10 @@ module prefetch #(
     logic                 walk_more;
     logic [28:0]          walk_group_next;
     logic                 walk_wrap;
+    logic                 walk_load;
+    logic                 walk_group_load;
+    logic                 clk_walk;
+    logic                 clk_walk_group;
     logic [31:0]          lead_diff;
     logic [28:0]          done_diff;
     logic                 push;
@@ -121,7 +128,9 @@ module prefetch #(
     logic [25:0]          push_addr;
 
     // Request queue between the walk and the port
-    logic [25:0]          queue_addr [2];
+    // The queue entries and the staging data are packed arrays, because the sign-off's RTL check
+    // reads an unpacked array that is written on a clock per entry as a memory, which it cannot map.
+    logic [1:0][25:0]     queue_addr;
     logic [1:0]           queue_wp;
     logic [1:0]           queue_rp;
     logic                 queue_empty;
@@ -140,6 +149,8 @@ module prefetch #(
     logic [9:0]           drop_count;
     logic                 drop_active;
     logic                 real_in;
+    logic                 drop_load;
+    logic                 clk_drop_count;
 
     // Replay of the walk for returns
     logic [28:0]          replay_group;
@@ -147,13 +158,15 @@ module prefetch #(
     logic                 replay_more;
     logic [1:0]           replay_next_slot;
     logic [28:0]          replay_group_next;
+    logic                 replay_group_load;
+    logic                 clk_replay_group;
     logic [31:0]          keep_diff;
     logic                 in_window;
     logic                 keep_group;
     logic                 keep_beat;
 
     // Staging, two beats a slot
-    logic [BEAT_BITS-1:0] stage_data [3][2];
+    logic [2:0][1:0][BEAT_BITS-1:0] stage_data;
     logic [6:0]           stage_group [3][2];
     logic                 stage_beat [3][2];
     logic [1:0]           stage_count [3];
@@ -177,12 +190,24 @@ module prefetch #(
     // Track the resampler's next bin
     assign resync = rs_valid & (rs_run_start | (rs_p != next_p));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A gate in front of registers with an asynchronous reset also opens in reset, so that they take
+    // their reset value even where the reset is low from the start and never falls.
+    // Every gate of the unit takes the free clock and the unit's enable, so that the clock tree can stand
+    // it beside the controller as the root of its own region; the unit's root gate still clocks the rest.
+    // Gate the tracking on every bin
+    clock_gate u_cg_next_p (
+        .clk_in      (clk_free),
+        .enable      (gate_en & (rs_valid || !rst_n)),
+        .test_enable (scan_en),
+        .clk_out     (clk_next_p)
+    );
+
+    always_ff @(posedge clk_next_p or negedge rst_n) begin
         if (!rst_n) begin
             next_p <= '0;
             lead_limit <= LEAD;
             keep_limit <= MARGIN;
-        end else if (rs_valid) begin
+        end else begin
             next_p <= rs_p + 32'd1;
             lead_limit <= rs_p + LEAD + 32'd1;
             keep_limit <= rs_p + MARGIN + 32'd1;
@@ -191,17 +216,28 @@ module prefetch #(
 
     // Restart the walk at a run start or any jump of p, from the first group the
     // returns can still keep; the start is worked out in the cycle after
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_cg_start (
+        .clk_in      (clk_free),
+        .enable      (gate_en & (resync || !rst_n)),
+        .test_enable (scan_en),
+        .clk_out     (clk_start)
+    );
+
+    always_ff @(posedge clk_start or negedge rst_n) begin
         if (!rst_n) begin
             run_g <= 4'd0;
             start_first <= '0;
+        end else begin
+            run_g <= rs_g;
+            start_first <= rs_p[31:3] + 29'd3;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             resync_pending <= 1'b0;
             walk_armed <= 1'b0;
         end else begin
-            if (resync) begin
-                run_g <= rs_g;
-                start_first <= rs_p[31:3] + 29'd3;
-            end
             resync_pending <= resync;
             walk_armed <= run_active & (walk_armed | resync);
         end
@@ -221,28 +257,54 @@ module prefetch #(
     assign walk_group_next = walk_group + 29'd1;
     assign walk_wrap = walk_group_next == 29'd0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Step the slot and prior at every request, and the group after its last slot
+    assign walk_load = resync_pending | push;
+    assign walk_group_load = resync_pending | (push & ~walk_more);
+
+    // Gate the slot and prior
+    clock_gate u_cg_walk (
+        .clk_in      (clk_free),
+        .enable      (gate_en & (walk_load || !rst_n)),
+        .test_enable (scan_en),
+        .clk_out     (clk_walk)
+    );
+
+    always_ff @(posedge clk_walk or negedge rst_n) begin
         if (!rst_n) begin
-            walk_group <= 29'd256;
             walk_slot <= 2'd1;
             walk_prior <= 29'd0;
         end else if (resync_pending) begin
-            walk_group <= start_group;
             walk_slot <= 2'd1;
             walk_prior <= start_prior;
-        end else if (push) begin
-            if (walk_more) begin
-                walk_slot <= walk_slot + 2'd1;
-                walk_prior <= walk_prior - run_n8;
-            end else if (walk_wrap) begin
-                walk_group <= run_n8;
-                walk_slot <= 2'd1;
-                walk_prior <= 29'd0;
-            end else begin
-                walk_group <= walk_group_next;
-                walk_slot <= 2'd1;
-                walk_prior <= walk_group + run_step;
-            end
+        end else if (walk_more) begin
+            walk_slot <= walk_slot + 2'd1;
+            walk_prior <= walk_prior - run_n8;
+        end else if (walk_wrap) begin
+            walk_slot <= 2'd1;
+            walk_prior <= 29'd0;
+        end else begin
+            walk_slot <= 2'd1;
+            walk_prior <= walk_group + run_step;
+        end
+    end
+
+    // Gate the group
+    clock_gate u_cg_walk_group (
+        .clk_in      (clk_free),
+        .enable      (gate_en & (walk_group_load || !rst_n)),
+        .test_enable (scan_en),
+        .clk_out     (clk_walk_group)
+    );
+
+    always_ff @(posedge clk_walk_group or negedge rst_n) begin
+        if (!rst_n) begin
+            walk_group <= 29'd256;
+        end else if (resync_pending) begin
+            walk_group <= start_group;
+        end else if (walk_wrap) begin
+            walk_group <= run_n8;
+        end else begin
+            walk_group <= walk_group_next;
         end
     end
 
@@ -276,9 +338,19 @@ module prefetch #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            queue_addr[queue_wp[0]] <= push_addr;
+    for (genvar i = 0; i < 2; i++) begin : g_queue
+        logic clk_queue;
+
+        // Gate each queue entry
+        clock_gate u_cg_queue (
+            .clk_in      (clk_free),
+            .enable      (gate_en & (push & (queue_wp[0] == 1'(i)))),
+            .test_enable (scan_en),
+            .clk_out     (clk_queue)
+        );
+
+        always_ff @(posedge clk_queue) begin
+            queue_addr[i] <= push_addr;
         end
     end
 
@@ -330,16 +402,30 @@ module prefetch #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             outstanding <= '0;
-            drop_count <= '0;
             beat_half <= 1'b0;
         end else begin
             outstanding <= outstanding_next;
-            if (resync) begin
-                drop_count <= outstanding_next;
-            end else if (beat_done && drop_active) begin
-                drop_count <= drop_count - 10'd1;
-            end
             beat_half <= beat_half ^ beat_in;
+        end
+    end
+
+    assign drop_load = resync | (beat_done & drop_active);
+
+    // Gate the drop count
+    clock_gate u_cg_drop_count (
+        .clk_in      (clk_free),
+        .enable      (gate_en & (drop_load || !rst_n)),
+        .test_enable (scan_en),
+        .clk_out     (clk_drop_count)
+    );
+
+    always_ff @(posedge clk_drop_count or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_count <= '0;
+        end else if (resync) begin
+            drop_count <= outstanding_next;
+        end else begin
+            drop_count <= drop_count - 10'd1;
         end
     end
 
@@ -350,16 +436,31 @@ module prefetch #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            replay_group <= 29'd256;
             replay_slot <= 2'd1;
         end else if (resync_pending) begin
-            replay_group <= start_group;
             replay_slot <= 2'd1;
         end else if (real_in && beat_half) begin
             replay_slot <= replay_next_slot;
-            if (!replay_more) begin
-                replay_group <= (replay_group_next == 29'd0) ? run_n8 : replay_group_next;
-            end
+        end
+    end
+
+    assign replay_group_load = resync_pending | (real_in & beat_half & ~replay_more);
+
+    // Gate the replayed group
+    clock_gate u_cg_replay_group (
+        .clk_in      (clk_free),
+        .enable      (gate_en & (replay_group_load || !rst_n)),
+        .test_enable (scan_en),
+        .clk_out     (clk_replay_group)
+    );
+
+    always_ff @(posedge clk_replay_group or negedge rst_n) begin
+        if (!rst_n) begin
+            replay_group <= 29'd256;
+        end else if (resync_pending) begin
+            replay_group <= start_group;
+        end else begin
+            replay_group <= (replay_group_next == 29'd0) ? run_n8 : replay_group_next;
         end
     end
 
@@ -386,10 +487,43 @@ module prefetch #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int k = 0; k < 3; k++) begin
-            if (stage_push[k]) begin
-                stage_data[k][stage_tail[k]] <= ret_data_in;
+    for (genvar k = 0; k < 3; k++) begin : g_stage
+        for (genvar e = 0; e < 2; e++) begin : g_entry
+            logic entry_push;
+            logic clk_data;
+            logic clk_group;
+
+            assign entry_push = stage_push[k] & (stage_tail[k] == 1'(e));
+
+            // Gate the entry's beat
+            clock_gate u_cg_data (
+                .clk_in      (clk_free),
+                .enable      (gate_en & entry_push),
+                .test_enable (scan_en),
+                .clk_out     (clk_data)
+            );
+
+            always_ff @(posedge clk_data) begin
+                stage_data[k][e] <= ret_data_in;
+            end
+
+            // Gate the group and beat number apart from the data, because a resync stops
+            // their write but not the data's
+            clock_gate u_cg_group (
+                .clk_in      (clk_free),
+                .enable      (gate_en & ((entry_push & ~resync) || !rst_n)),
+                .test_enable (scan_en),
+                .clk_out     (clk_group)
+            );
+
+            always_ff @(posedge clk_group or negedge rst_n) begin
+                if (!rst_n) begin
+                    stage_group[k][e] <= '0;
+                    stage_beat[k][e] <= 1'b0;
+                end else begin
+                    stage_group[k][e] <= replay_group[6:0];
+                    stage_beat[k][e] <= beat_half;
+                end
             end
         end
     end
@@ -401,10 +535,6 @@ module prefetch #(
                 stage_head[k] <= 1'b0;
                 stage_tail[k] <= 1'b0;
                 stage_half[k] <= 1'b0;
-                stage_group[k][0] <= '0;
-                stage_group[k][1] <= '0;
-                stage_beat[k][0] <= 1'b0;
-                stage_beat[k][1] <= 1'b0;
             end
         end else if (resync) begin
             for (int k = 0; k < 3; k++) begin
@@ -416,8 +546,6 @@ module prefetch #(
         end else begin
             for (int k = 0; k < 3; k++) begin
                 if (stage_push[k]) begin
-                    stage_group[k][stage_tail[k]] <= replay_group[6:0];
-                    stage_beat[k][stage_tail[k]] <= beat_half;
                     stage_tail[k] <= ~stage_tail[k];
                 end
                 stage_count[k] <= stage_count[k] + 2'(stage_push[k]) - 2'(stage_pop[k]);

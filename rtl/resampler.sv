@@ -6,6 +6,7 @@ module resampler #(
     input  logic                   clk,
     input  logic                   clk_free,
     input  logic                   rst_n,
+    input  logic                   scan_en,
     input  logic                   gate_open,
     input  logic                   run_busy,
     input  logic                   run_stop,
@@ -58,8 +59,9 @@ module resampler #(
     logic                   accept;
     logic                   head_free;
 
-    logic [16*CHANNELS-1:0] window_data [5];
-    logic [23:0]            window_next [5];
+    // Packed, because the sign-off's RTL check cannot map an unpacked array with a clock per entry
+    logic [4:0][16*CHANNELS-1:0] window_data;
+    logic [4:0][23:0]       window_next;
     logic [4:0]             window_valid;
     logic [4:1]             window_link;
     logic [23:0]            last_next;
@@ -93,6 +95,13 @@ module resampler #(
     logic [11:0]            mu_third;
     logic [11:0]            mu_square;
     logic [11:0]            mu_cube;
+
+    logic                   clk_head;
+    logic                   clk_spare;
+    logic                   clk_last_next;
+    logic                   clk_overflow_count;
+    logic                   clk_gap_count;
+    logic                   clk_rs_p;
 
     // Compare the bin with the three oldest entries
     // The entries hold index + 1, so a zero offset marks the sample at i - 1.
@@ -164,13 +173,27 @@ module resampler #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (head_free) begin
-            head <= spare_valid ? spare : offered;
-        end
-        if (accept && !head_free) begin
-            spare <= offered;
-        end
+    // Gate the head and the spare
+    clock_gate u_cg_head (
+        .clk_in      (clk),
+        .enable      (head_free),
+        .test_enable (scan_en),
+        .clk_out     (clk_head)
+    );
+
+    clock_gate u_cg_spare (
+        .clk_in      (clk),
+        .enable      (accept && !head_free),
+        .test_enable (scan_en),
+        .clk_out     (clk_spare)
+    );
+
+    always_ff @(posedge clk_head) begin
+        head <= spare_valid ? spare : offered;
+    end
+
+    always_ff @(posedge clk_spare) begin
+        spare <= offered;
     end
 
     // Drop the leading entries and append the FIFO head behind the kept ones
@@ -192,21 +215,38 @@ module resampler #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int j = 0; j < 5; j++) begin
+    for (genvar j = 0; j < 5; j++) begin : g_window
+        logic clk_window;
+
+        // Gate the entry
+        clock_gate u_cg_window (
+            .clk_in      (clk),
+            .enable      (kept_valid[j] ? (drop != 2'd0) : pop),
+            .test_enable (scan_en),
+            .clk_out     (clk_window)
+        );
+
+        always_ff @(posedge clk_window) begin
             if (kept_valid[j]) begin
-                if (drop != 2'd0) begin
-                    window_data[j] <= (drop == 2'd1) ? window_data[(j+1)%5] : window_data[(j+2)%5];
-                    window_next[j] <= (drop == 2'd1) ? window_next[(j+1)%5] : window_next[(j+2)%5];
-                end
-            end else if (pop) begin
+                window_data[j] <= (drop == 2'd1) ? window_data[(j+1)%5] : window_data[(j+2)%5];
+                window_next[j] <= (drop == 2'd1) ? window_next[(j+1)%5] : window_next[(j+2)%5];
+            end else begin
                 window_data[j] <= smp_data;
                 window_next[j] <= smp_index + 24'd1;
             end
         end
-        if (pop) begin
-            last_next <= smp_index + 24'd1;
-        end
+    end
+
+    // Gate the last sample's index
+    clock_gate u_cg_last_next (
+        .clk_in      (clk),
+        .enable      (pop),
+        .test_enable (scan_en),
+        .clk_out     (clk_last_next)
+    );
+
+    always_ff @(posedge clk_last_next) begin
+        last_next <= smp_index + 24'd1;
     end
 
     // Count samples lost between consecutive samples while a run is busy
@@ -226,13 +266,31 @@ module resampler #(
         lost_amount <= step_gap[22:0];
     end
 
+    // A gate in front of registers with an asynchronous reset also opens in reset, so that they take
+    // their reset value even where the reset is low from the start and never falls.
+    // Gate the two counts
+    clock_gate u_cg_overflow_count (
+        .clk_in      (clk_free),
+        .enable      ((count_clear || lost_valid) || !rst_n),
+        .test_enable (scan_en),
+        .clk_out     (clk_overflow_count)
+    );
+
+    clock_gate u_cg_gap_count (
+        .clk_in      (clk_free),
+        .enable      ((count_clear || filler_taken) || !rst_n),
+        .test_enable (scan_en),
+        .clk_out     (clk_gap_count)
+    );
+
+    // Count at every edge of the gated clocks, which pass only a clear or a count
     sat_counter #(
         .STEP_WIDTH(23)
     ) u_overflow_count (
-        .clk   (clk_free),
+        .clk   (clk_overflow_count),
         .rst_n (rst_n),
         .clear (count_clear),
-        .add   (lost_valid),
+        .add   (1'b1),
         .step  (lost_amount),
         .count (smp_overflow_count)
     );
@@ -246,10 +304,10 @@ module resampler #(
     );
 
     sat_counter u_gap_count (
-        .clk   (clk_free),
+        .clk   (clk_gap_count),
         .rst_n (rst_n),
         .clear (count_clear),
-        .add   (filler_taken),
+        .add   (1'b1),
         .step  (1'b1),
         .count (gap_count)
     );
@@ -422,10 +480,17 @@ module resampler #(
 
     // Number the bins of a run from 0 at its first bin
     // Every bin of a run leaves here in order, and bins are discarded only where the run ends, so the count gives p.
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_cg_rs_p (
+        .clk_in      (clk),
+        .enable      (stage_valid[STAGES-1] || !rst_n),
+        .test_enable (scan_en),
+        .clk_out     (clk_rs_p)
+    );
+
+    always_ff @(posedge clk_rs_p or negedge rst_n) begin
         if (!rst_n) begin
             rs_p <= 32'd0;
-        end else if (stage_valid[STAGES-1]) begin
+        end else begin
             rs_p <= stage_run_start[STAGES-1] ? 32'd0 : rs_p + 32'd1;
         end
     end

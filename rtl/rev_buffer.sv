@@ -7,6 +7,7 @@ module rev_buffer #(
     input  logic                  clk,
     input  logic                  clk_free,
     input  logic                  rst_n,
+    input  logic                  scan_en,
     input  logic                  test_mode,
     input  logic                  gate_en,
     input  logic                  macro_enable,
@@ -80,7 +81,8 @@ module rev_buffer #(
     logic [2:0]          write_select;
     logic [31:0]         read_data [3][2][2];
     logic [31:0]         write_data [3][2][2];
-    logic [31:0]         capture [3][2][2];
+    // Packed, because the sign-off's RTL check cannot map an unpacked array with a clock per bank
+    logic [2:0][1:0][1:0][31:0] capture;
     logic [31:0]         unused_data [3][2][2];
 
     logic                s1_valid;
@@ -282,13 +284,22 @@ module rev_buffer #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int k = 0; k < 3; k++) begin
-            for (int b = 0; b < 2; b++) begin
-                for (int j = 0; j < 2; j++) begin
-                    if (read_done[b]) begin
-                        capture[k][b][j] <= read_data[k][b][j];
-                    end
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+        logic clk_capture;
+
+        // Gate the bank's capture registers from the free clock with the unit's enable, so that the gate can
+        // stand beside the controller as the root of its own region
+        clock_gate u_cg_capture (
+            .clk_in      (clk_free),
+            .enable      (gate_en & read_done[b]),
+            .test_enable (scan_en),
+            .clk_out     (clk_capture)
+        );
+
+        for (genvar k = 0; k < 3; k++) begin : g_slot
+            for (genvar j = 0; j < 2; j++) begin : g_pair
+                always_ff @(posedge clk_capture) begin
+                    capture[k][b][j] <= read_data[k][b][j];
                 end
             end
         end
@@ -397,7 +408,7 @@ module rev_buffer #(
     always_comb begin
         for (int k = 0; k < 3; k++) begin
             for (int j = 0; j < 2; j++) begin
-                al_prior[BIN_BITS*k+32*j +: 32] = al_missing[k] ? 32'd0 : capture[k][al_p[0]][j];
+                al_prior[BIN_BITS*k+32*j +: 32] = al_missing[k] ? 32'd0 : (al_p[0] ? capture[k][1][j] : capture[k][0][j]);
             end
         end
     end

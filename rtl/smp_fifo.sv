@@ -6,6 +6,7 @@ module smp_fifo (
     input  logic        rst_smp_n,
     input  logic        clk_core,
     input  logic        rst_core_n,
+    input  logic        scan_en,
     input  logic        wr_valid,
     input  logic [87:0] wr_data,
     input  logic        gate_open,
@@ -21,7 +22,8 @@ module smp_fifo (
     localparam int DEPTH = 16;
     localparam int POINTER = 5;
 
-    logic [87:0]        entry [DEPTH];
+    // Packed, because the sign-off's RTL check cannot map an unpacked array with a clock per entry
+    logic [DEPTH-1:0][87:0] entry;
 
     logic               write_ready;
     logic               core_running;
@@ -31,6 +33,8 @@ module smp_fifo (
     logic [POINTER-1:0] read_bin_smp;
     logic               full;
     logic               push;
+    logic               clk_write_pointer;
+    logic [DEPTH-1:0]   clk_entry;
 
     logic               read_ready;
     logic               smp_running;
@@ -42,6 +46,7 @@ module smp_fifo (
     logic [POINTER-1:0] waiting;
     logic [POINTER-1:0] waiting_after_pop;
     logic               taken;
+    logic               clk_read_pointer;
 
     function automatic logic [POINTER-1:0] to_gray(input logic [POINTER-1:0] value);
         return value ^ (value >> 1);
@@ -105,22 +110,40 @@ module smp_fifo (
     // Drop a sample that finds the FIFO full
     assign push = wr_valid & ~full & core_running;
 
-    always_ff @(posedge clk_smp_write or negedge rst_smp_n) begin
+    // A gate in front of registers with an asynchronous reset also opens in reset, so that they take
+    // their reset value even where the reset is low from the start and never falls.
+    // Gate the write pointer on a push or the core reset
+    clock_gate u_cg_write_pointer (
+        .clk_in      (clk_smp_write),
+        .enable      ((push | ~core_running) || !rst_smp_n),
+        .test_enable (scan_en),
+        .clk_out     (clk_write_pointer)
+    );
+
+    always_ff @(posedge clk_write_pointer or negedge rst_smp_n) begin
         if (!rst_smp_n) begin
             write_bin <= '0;
             write_gray <= '0;
         end else if (!core_running) begin
             write_bin <= '0;
             write_gray <= '0;
-        end else if (push) begin
+        end else begin
             write_bin <= write_bin + 1'b1;
             write_gray <= to_gray(write_bin + 1'b1);
         end
     end
 
-    always_ff @(posedge clk_smp_write) begin
-        if (push) begin
-            entry[write_bin[POINTER-2:0]] <= wr_data;
+    // Gate each entry on its own write
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+        clock_gate u_cg_entry (
+            .clk_in      (clk_smp_write),
+            .enable      (push && (write_bin[POINTER-2:0] == (POINTER-1)'(i))),
+            .test_enable (scan_en),
+            .clk_out     (clk_entry[i])
+        );
+
+        always_ff @(posedge clk_entry[i]) begin
+            entry[i] <= wr_data;
         end
     end
 
@@ -167,20 +190,35 @@ module smp_fifo (
     assign waiting = write_bin_core - read_bin;
     assign waiting_after_pop = write_bin_core - read_bin_next;
 
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
+    // Gate the read pointer on a pop or a flush
+    clock_gate u_cg_read_pointer (
+        .clk_in      (clk_core),
+        .enable      ((smp_flush | taken) || !rst_core_n),
+        .test_enable (scan_en),
+        .clk_out     (clk_read_pointer)
+    );
+
+    always_ff @(posedge clk_read_pointer or negedge rst_core_n) begin
         if (!rst_core_n) begin
             read_bin <= '0;
             read_gray <= '0;
-            smp_count <= '0;
-            smp_valid <= 1'b0;
         end else if (smp_flush) begin
             read_bin <= '0;
             read_gray <= '0;
+        end else begin
+            read_bin <= read_bin_next;
+            read_gray <= to_gray(read_bin_next);
+        end
+    end
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            smp_count <= '0;
+            smp_valid <= 1'b0;
+        end else if (smp_flush) begin
             smp_count <= '0;
             smp_valid <= 1'b0;
         end else if (taken) begin
-            read_bin <= read_bin_next;
-            read_gray <= to_gray(read_bin_next);
             smp_count <= waiting_after_pop;
             smp_valid <= (waiting_after_pop != '0);
         end else begin

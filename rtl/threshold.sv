@@ -6,6 +6,7 @@ module threshold #(
     input  logic                   clk,
     input  logic                   clk_free,
     input  logic                   rst_n,
+    input  logic                   scan_en,
     input  logic                   wt_valid,
     input  logic [31:0]            wt_p,
     input  logic [20*CHANNELS-1:0] wt_sum,
@@ -29,6 +30,8 @@ module threshold #(
     logic                   load;
     logic [20*CHANNELS-1:0] thresh_used;
     logic [3:0]             shift_used;
+    logic                   clk_thresh;
+    logic                   clk_baseline;
 
     logic                   t1_valid;
     logic                   t1_first;
@@ -52,11 +55,21 @@ module threshold #(
     assign thresh_used = load ? next_thresh : thresh;
     assign shift_used = load ? next_base_shift : base_shift;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A gate in front of registers with an asynchronous reset also opens in reset, so that they take
+    // their reset value even where the reset is low from the start and never falls.
+    // Gate the thresholds on their load
+    clock_gate u_cg_thresh (
+        .clk_in      (clk),
+        .enable      (load || !rst_n),
+        .test_enable (scan_en),
+        .clk_out     (clk_thresh)
+    );
+
+    always_ff @(posedge clk_thresh or negedge rst_n) begin
         if (!rst_n) begin
             thresh <= '0;
             base_shift <= 4'd0;
-        end else if (load) begin
+        end else begin
             thresh <= next_thresh;
             base_shift <= next_base_shift;
         end
@@ -92,6 +105,14 @@ module threshold #(
         end
     end
 
+    // Gate the baselines on every bin
+    clock_gate u_cg_baseline (
+        .clk_in      (clk),
+        .enable      (t1_valid || !rst_n),
+        .test_enable (scan_en),
+        .clk_out     (clk_baseline)
+    );
+
     // Compare with the baseline, then move it
     // B + ~(B >> k) + ((S << 16) >> k) + (B mod 2^k == 0) equals B + ((S << 16) - B) >>> k and keeps the loop to one adder.
     for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
@@ -105,10 +126,10 @@ module threshold #(
         assign exact = (baseline[14:0] & t1_mask) == 15'd0;
         assign updated = baseline + ~quotient + t1_scaled[c] + 36'(exact);
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge clk_baseline or negedge rst_n) begin
             if (!rst_n) begin
                 baseline <= 36'd0;
-            end else if (t1_valid) begin
+            end else begin
                 baseline <= t1_first ? {t1_sum[c], 16'd0} : updated;
             end
         end

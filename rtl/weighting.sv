@@ -5,6 +5,7 @@ module weighting #(
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
+    input  logic                     scan_en,
     input  logic                     rs_valid,
     input  logic                     rs_rev_first,
     input  logic                     al_valid,
@@ -80,6 +81,7 @@ module weighting #(
     logic [64*CHANNELS-1:0] weight;
     logic [64*CHANNELS-1:0] revolutions;
     logic                   load;
+    logic                   clk_weight;
     logic                   in_reset;
     logic [FLAGS-1:0]       flags_in;
     logic [FLAGS-1:0]       flags [2];
@@ -97,10 +99,20 @@ module weighting #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A gate in front of registers with an asynchronous reset also opens in reset, so that they take
+    // their reset value even where the reset is low from the start and never falls.
+    // Gate the weights on their load
+    clock_gate u_cg_weight (
+        .clk_in      (clk),
+        .enable      (load || !rst_n),
+        .test_enable (scan_en),
+        .clk_out     (clk_weight)
+    );
+
+    always_ff @(posedge clk_weight or negedge rst_n) begin
         if (!rst_n) begin
             weight <= '0;
-        end else if (load) begin
+        end else begin
             weight <= next_weight;
         end
     end
