@@ -14,6 +14,9 @@ foreach corner $corners {
 read_db $::env(STAGE_INPUT)
 read_sdc $flow_sdc
 source $platform/setRC.tcl
+# Estimate wires by the slow extraction rules, as sign-off extracts them: on release 1.0's tree stage the
+# latest clk_core sink read 4.482 ns so, against 4.469 ns at sign-off and 4.284 ns by the wire model alone
+set_extraction_rules_file $slow_rc_rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
@@ -47,6 +50,18 @@ proc loads {net} {
 }
 proc is_clock_gate {term} {
     expr {[string match *dlclkp* [[[$term getInst] getMaster] getName]] && [[$term getMTerm] getName] eq "CLK"}
+}
+proc is_root_gate {term} {
+    expr {[is_clock_gate $term] && ([string match $::root_gate_pattern [[$term getInst] getName]] || [is_region_gate $term])}
+}
+proc is_region_gate {term} {
+    set name [[$term getInst] getName]
+    expr {[is_clock_gate $term] && [lsearch -exact [lmap pattern $::region_gate_patterns { string match $pattern $name }] 1] >= 0}
+}
+proc clock_input {inst} {
+    set term [$inst findITerm A]
+    if {$term eq "NULL"} { set term [$inst findITerm CLK] }
+    return $term
 }
 proc output_net {inst} {
     foreach term [$inst getITerms] { if {[$term isOutputSignal]} { return [$term getNet] } }
@@ -165,14 +180,15 @@ dict for {port domain} $domains {
 # The register is on the ungated branch and stands a few rows south of its gate, so that the enable has a
 # short wire while the gates alone crowd the mux. The mux then drives a short net, and the gates' clock
 # pins keep their slew. Each region tree starts at the mux, and no trunk runs ahead of the gates.
+# A region gate inside a unit moves alone: its enable is logic of the unit, which stays where it was placed.
 dict for {port domain} $domains {
     lassign [pin_xy [[lindex $domain 0] findITerm X]] mux_x mux_y
     foreach term [loads [lindex $domain 1]] {
-        if {![is_clock_gate $term]} continue
+        if {![is_root_gate $term]} continue
         set gate [$term getInst]
         set movers [list $gate]
         set input [$gate findITerm GATE]
-        while {[set source [driver [$input getNet]]] ne ""} {
+        while {![is_region_gate $term] && [set source [driver [$input getNet]]] ne ""} {
             set inst [$source getInst]
             lappend movers $inst
             if {[[$inst getMaster] isSequential] || [set input [$inst findITerm A]] eq "NULL"} break
@@ -225,6 +241,7 @@ proc input_cap {term} {
     get_property [lindex $pin 0] capacitance
 }
 set buffer_cap [get_property [lindex [get_lib_pins */$cts_tree_buffer/A] 0] capacitance]
+set gate_cap [get_property [lindex [get_lib_pins */$cts_gate_master/CLK] 0] capacitance]
 set leaf_cap [get_property [lindex [get_lib_pins */$cts_leaf_inverter/A] 0] capacitance]
 set leaf_cap [expr {max($leaf_cap, [get_property [lindex [get_lib_pins */$cts_leaf_buffer/A] 0] capacitance])}]
 set macro_leaf_cap [get_property [lindex [get_lib_pins */$cts_macro_leaf_inverter/A] 0] capacitance]
@@ -296,18 +313,48 @@ proc bisect {items} {
     }
     return $parts
 }
-proc split_tree {items} {
+proc split_tree {items {size ""} {span ""}} {
+    if {$size eq ""} { set size $::cts_leaf_size }
+    if {$span eq ""} { set span $::cts_leaf_span }
     set box [box_of $items]
     lassign $box west south east north
-    if {[llength $items] <= $::cts_leaf_size && [um [expr {max($east - $west, $north - $south)}]] <= $::cts_leaf_span || [llength $items] == 1} {
-        return [list leaf $box $items]
+    if {[llength $items] <= $size && [um [expr {max($east - $west, $north - $south)}]] <= $span || [llength $items] == 1} {
+        set gates [lsearch -all -inline -index 3 -exact $items gate]
+        if {[llength $gates] == 0} { return [list leaf $box $items] }
+
+        # Hand the leaf gates of a cluster up to the parent, with the plain sinks' leaf beside them
+        set sinks [lsearch -all -inline -index 3 -exact -not $items gate]
+        set leaf [expr {[llength $sinks] ? [list leaf [box_of $sinks] $sinks] : ""}]
+        return [list fan $box [lmap item $gates { list gate [box_of [list $item]] [list $item] }] $leaf]
     }
     lassign [bisect $items] low high
-    list node $box [split_tree $low] [split_tree $high]
+    open_fans $box [list [split_tree $low $size $span] [split_tree $high $size $span]]
+}
+
+# Drive leaf gates one level above the leaves of plain sinks
+# A leaf gate is about as slow as a tree stage and a leaf buffer together, so it hangs on the parent of
+# its cluster, and the cluster's plain sinks get a stage of their own in front of their leaf.
+proc open_fans {box parts} {
+    set children {}
+    set lifted {}
+    foreach part $parts {
+        if {[lindex $part 0] ne "fan"} {
+            lappend children $part
+            continue
+        }
+        lappend lifted {*}[lindex $part 2]
+        set leaf [lindex $part 3]
+        if {$leaf ne ""} { lappend children [list stage [lindex $leaf 1] $leaf] }
+    }
+    list node $box {*}$children {*}$lifted
 }
 proc descend {tree depth} {
-    if {$depth == 0 || [lindex $tree 0] eq "leaf"} { return [list $tree] }
-    concat [descend [lindex $tree 2] [expr {$depth - 1}]] [descend [lindex $tree 3] [expr {$depth - 1}]]
+    if {$depth == 0 || [lindex $tree 0] ne "node"} { return [list $tree] }
+    concat {*}[lmap child [lrange $tree 2 end] { descend $child [expr {$depth - 1}] }]
+}
+proc tree_leaves {tree} {
+    if {[lindex $tree 0] ne "node"} { return [list $tree] }
+    concat {*}[lmap child [lrange $tree 2 end] { tree_leaves $child }]
 }
 
 # Driver point of a subtree seen from its parent: the nearest point of the middle part of its box,
@@ -315,7 +362,8 @@ proc descend {tree depth} {
 # stands in the middle, where its own wires are shortest. A leaf driver stands in the middle.
 proc driver_point {from tree} {
     lassign [lindex $tree 1] west south east north
-    set share [expr {[lindex $tree 0] eq "leaf" ? 0.0 : $::cts_middle_share}]
+    if {[lindex $tree 0] eq "gate"} { return [lrange [lindex $tree 2 0] 0 1] }
+    set share [expr {[lindex $tree 0] in {leaf stage} ? 0.0 : $::cts_middle_share}]
     set x [expr {($west + $east) / 2.0}]
     set y [expr {($south + $north) / 2.0}]
     set half_width [expr {$share * ($east - $west) / 2.0}]
@@ -372,10 +420,26 @@ proc holds_macro {tree} {
 # Grow a region tree from the top down: the driver at a point takes the deepest split of its subtree,
 # up to cts_max_split_levels, whose children it drives within cts_max_load. Each driver is recorded
 # with its depth and the leaves below it, for the balance. Returns the driver's input and its leaves.
+proc inverts {master} {
+    expr {[[[ord::get_db] findMaster $master] findMTerm Y] ne "NULL"}
+}
 proc grow {point tree region depth inverted} {
-    global cts_leaf_buffer cts_leaf_inverter cts_tree_buffer cts_root_buffer cts_max_load cts_max_split_levels leaves nodes buffer_cap leaf_cap
+    global cts_leaf_buffer cts_leaf_inverter cts_tree_buffer cts_root_buffer cts_max_load cts_max_split_levels leaves nodes buffer_cap leaf_cap gate_cap
     set master [expr {$depth == 1 ? $cts_root_buffer : $cts_tree_buffer}]
-    set inverts [expr {[[[ord::get_db] findMaster $master] findMTerm Y] ne "NULL"}]
+    if {[lindex $tree 0] eq "gate"} {
+        set term [lindex $tree 2 0 2]
+        set gate [$term getInst]
+
+        # A gate takes the true clock: a parent that could not give it one gets an inverter in front
+        if {$inverted} {
+            set term [[clock_buffer $cts_leaf_inverter [list $term] [pin_xy $term]] findITerm A]
+            incr ::gate_inverters
+        }
+        set booster [dict get $::boosters [$gate getName]]
+        dict lappend leaves $region $booster
+        lappend nodes [list $depth $gate [list $booster]]
+        return [list $term [list $booster]]
+    }
     if {[lindex $tree 0] eq "leaf"} {
         set master [expr {$inverted ? $cts_leaf_inverter : $cts_leaf_buffer}]
         if {$inverted && [holds_macro $tree]} { set master $::cts_macro_leaf_inverter }
@@ -385,13 +449,24 @@ proc grow {point tree region depth inverted} {
         return [list [$leaf findITerm A] [list $leaf]]
     }
     for {set split $cts_max_split_levels} {$split >= 1} {incr split -1} {
-        set subtrees [descend $tree $split]
+        set subtrees [expr {[lindex $tree 0] eq "stage" ? [list [lindex $tree 2]] : [descend $tree $split]}]
         set children {}
         foreach subtree $subtrees {
-            lappend children [driver_point $point $subtree] [expr {[lindex $subtree 0] ne "leaf" ? $buffer_cap : [holds_macro $subtree] ? $::macro_leaf_cap : $leaf_cap}]
+            switch [lindex $subtree 0] {
+                gate { set cap $gate_cap }
+                leaf { set cap [expr {[holds_macro $subtree] ? $::macro_leaf_cap : $leaf_cap}] }
+                default { set cap $buffer_cap }
+            }
+            lappend children [driver_point $point $subtree] $cap
         }
         if {$split == 1 || [stage_load $point $children] <= $cts_max_load} break
     }
+
+    # A driver of leaf gates gives the true clock, as a buffer where an inverter would invert it
+    if {[lsearch -index 0 -exact $subtrees gate] >= 0 && ($inverted ^ [inverts $master])} {
+        set master $::cts_gate_parent_buffer
+    }
+    set inverts [inverts $master]
     set terms {}
     set below {}
     foreach subtree $subtrees {at cap} $children {
@@ -403,9 +478,85 @@ proc grow {point tree region depth inverted} {
     lappend nodes [list $depth $driver $below]
     list [$driver findITerm A] $below
 }
+
+# Copy a leaf gate for each cluster of its registers, each copy beside its cluster
+# A copy takes the gate's enable and test enable and, for now, its clock net. Returns the tree items.
+set gate_copies 0
+set gate_inverters 0
+set boosters {}
+proc gate_leaves {term} {
+    set gate [$term getInst]
+    set items [lmap sink [loads [output_net $gate]] { list {*}[pin_xy $sink] $sink sink }]
+    set found {}
+    foreach cluster [tree_leaves [split_tree $items $::cts_gate_leaf_size $::cts_gate_leaf_span]] {
+        set point [on_rows [center [lmap item [lindex $cluster 2] { lrange $item 0 1 }]]]
+        if {[llength $found] == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $::block [$gate getMaster] [$gate getName]_copy[llength $found]]
+            foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            set net [odb::dbNet_create $::block [$copy getName]_clock]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach item [lindex $cluster 2] {
+                set sink [lindex $item 2]
+                $sink disconnect
+                $sink connect $net
+            }
+            incr ::gate_copies
+        }
+        $copy setLocation {*}$point
+        $copy setPlacementStatus PLACED
+
+        # Drive the cluster through a strong buffer beside the gate, which has the drive for a full leaf
+        set booster [clock_buffer $::cts_gate_booster [loads [output_net $copy]] $point]
+        dict set ::boosters [$copy getName] $booster
+        lappend found [list {*}[pin_xy [$copy findITerm CLK]] [$copy findITerm CLK] gate]
+    }
+    return $found
+}
 proc build_region {sinks region point} {
-    set items [lmap sink $sinks { list {*}[pin_xy $sink] $sink }]
-    lindex [grow $point [split_tree $items] $region 1 0] 0
+    set items {}
+    foreach sink $sinks {
+        if {[is_clock_gate $sink]} {
+            lappend items {*}[gate_leaves $sink]
+        } else {
+            lappend items [list {*}[pin_xy $sink] $sink sink]
+        }
+    }
+    set tree [split_tree $items]
+    if {[lindex $tree 0] eq "fan"} { set tree [open_fans [lindex $tree 1] [list $tree]] }
+    lindex [grow $point $tree $region 1 0] 0
+}
+
+# Drive a controller's mux through a pair of strong inverters where it feeds many root gates
+# Into the 30 root and region gates of clk_core (0.27 pF) the mux2_8 alone gave a slew of 0.69 ns at ss,
+# and each gate then took 0.64 ns.
+dict for {port domain} $domains {
+    lassign $domain mux root_net
+    set terms [loads $root_net]
+    if {[llength [lmap term $terms { expr {[is_root_gate $term] ? $term : [continue]} }]] <= $cts_mux_fanout_limit} continue
+    set point [pin_xy [$mux findITerm X]]
+    set last [clock_buffer $cts_mux_driver $terms $point]
+    if {[inverts $cts_mux_driver]} {
+        set first [clock_buffer $cts_mux_driver [list [$last findITerm A]] $point]
+    }
+    dict set domains $port [list $mux [output_net $last]]
+    puts "cts: $port mux drives its [llength $terms] loads through [$last getName]"
+}
+
+# The SRAM clock pins of a region get a tree of their own beside the registers' tree, from the same
+# root. Among the registers a bisection reaches the macros, which stand apart in the east, only after
+# many splits, and their leaves came last in the domain by about 0.5 ns. Returns the registers' root.
+proc build_trees {sinks region point} {
+    set macros {}
+    set others {}
+    foreach sink $sinks {
+        if {[[[$sink getInst] getMaster] isBlock]} { lappend macros $sink } else { lappend others $sink }
+    }
+    if {[llength $macros] == 0 || [llength $others] == 0} { return [build_region $sinks $region $point] }
+    build_region $macros $region $point
+    build_region $others $region $point
 }
 
 # Build each domain: a tree under every root gate, and one for the ungated sinks from beside the mux
@@ -417,21 +568,22 @@ dict for {port domain} $domains {
     set mux_point [pin_xy [$mux findITerm X]]
     set ungated {}
     foreach term [loads $root_net] {
-        if {[is_clock_gate $term]} {
+        if {[is_root_gate $term]} {
             set gate [$term getInst]
-            build_region [loads [output_net $gate]] [$gate getName] [pin_xy [$gate findITerm GCLK]]
+            build_trees [loads [output_net $gate]] [$gate getName] [pin_xy [$gate findITerm GCLK]]
             dict lappend regions $port [$gate getName] $term
         } else {
             lappend ungated $term
         }
     }
     if {[llength $ungated]} {
-        set root [build_region $ungated $port.ungated $mux_point]
+        set root [build_trees $ungated $port.ungated $mux_point]
         dict lappend regions $port $port.ungated $root
     }
     set count [tcl::mathop::+ {*}[lmap {region term} [dict get $regions $port] { llength [dict get $leaves $region] }]]
     puts "cts: $port tree of [expr {[llength [dict get $regions $port]] / 2}] regions and $count leaves"
 }
+puts "cts: $gate_copies leaf gate copies, $gate_inverters leaf gates behind an inverter"
 
 # Drive scan_clk from its pin to the muxes
 # An inverter chain runs from the pin straight to a hub beside the muxes nearest the pin, and each
@@ -476,30 +628,44 @@ puts "cts: $clock_cells clock cells inserted"
 
 # Hand each register that legalization took far from its leaf to the nearest leaf of its region
 # A clock cell put over placed cells makes the legalizer give them new places, and it puts them where their
-# data nets are shortest, which can be hundreds of microns from the leaf that was cut for them.
+# data nets are shortest, which can be hundreds of microns from the leaf that was cut for them. A register
+# behind a leaf gate goes only to a copy of the same gate.
+proc leaf_kind {leaf} {
+    set source [driver [[clock_input $leaf] getNet]]
+    if {$source ne "" && [string match *dlclkp* [[[$source getInst] getMaster] getName]]} {
+        return [[[[$source getInst] findITerm GATE] getNet] getName]
+    }
+    return ""
+}
 set handed 0
 dict for {region members} $leaves {
     set outputs {}
     foreach leaf $members {
         foreach term [[output_net $leaf] getITerms] {
-            if {[$term isOutputSignal]} { lappend outputs [list $leaf [pin_xy $term]] }
+            if {[$term isOutputSignal]} { lappend outputs [list $leaf [pin_xy $term] [leaf_kind $leaf]] }
         }
     }
     foreach leaf $members {
         set net [output_net $leaf]
         set own [lindex [lsearch -index 0 -inline $outputs $leaf] 1]
+        set kind [leaf_kind $leaf]
+        set span [expr {$kind eq "" ? $cts_leaf_span : $cts_gate_leaf_span}]
+        set left [llength [loads $net]]
         foreach term [loads $net] {
+            if {$left == 1} break
             set at [pin_xy $term]
-            if {[um [distance $at $own]] <= $cts_leaf_span || [[[$term getInst] getMaster] isBlock]} continue
+            if {[um [distance $at $own]] <= $span || [[[$term getInst] getMaster] isBlock]} continue
             set nearest ""
             foreach output $outputs {
+                if {[lindex $output 2] ne $kind} continue
                 if {$nearest eq "" || [distance $at [lindex $output 1]] < [distance $at [lindex $nearest 1]]} { set nearest $output }
             }
             set to [lindex $nearest 0]
-            if {$to eq $leaf} continue
+            if {$to eq "" || $to eq $leaf} continue
             puts "cts: [[$term getInst] getName] stands [format %.0f [um [distance $at $own]]] um from its leaf [$leaf getName], now on [$to getName] at [format %.0f [um [distance $at [lindex $nearest 1]]]] um"
             $term disconnect
             $term connect [output_net $to]
+            incr left -1
             incr handed
         }
     }
@@ -574,9 +740,13 @@ foreach stage $stages {
             dict set leaf_times $name [late_arrival [dict get $probes $name] [dict get $domain_of $name]]
         }
         set latest {}
+        set latest_leaf {}
         dict for {name time} $leaf_times {
             set port [dict get $domain_of $name]
-            if {![dict exists $latest $port] || $time > [dict get $latest $port]} { dict set latest $port $time }
+            if {![dict exists $latest $port] || $time > [dict get $latest $port]} {
+                dict set latest $port $time
+                dict set latest_leaf $port $name
+            }
         }
         foreach {follower leader} $cts_balance_with {
             dict set latest $follower [expr {max([dict get $latest $follower], [dict get $latest $leader])}]
@@ -609,7 +779,7 @@ foreach stage $stages {
         } else {
             foreach node $nodes {
                 lassign $node depth driver below
-                if {$depth == $stage} { lappend groups [$driver findITerm A] [lmap leaf $below { $leaf getName }] }
+                if {$depth == $stage} { lappend groups [clock_input $driver] [lmap leaf $below { $leaf getName }] }
             }
         }
         foreach {term names} $groups {
@@ -629,6 +799,7 @@ foreach stage $stages {
         puts [format "cts: balance stage %s pass %d: %d delay cells; leaves from %.3f, median %.3f, 90%% %.3f, latest %s" $stage $pass $inserted \
             [lindex $times 0] [lindex $times [expr {$count / 2}]] [lindex $times [expr {$count * 9 / 10}]] \
             [join [lmap {port time} $latest { format "%s %.3f" $port $time }] {, }]]
+        puts "cts: latest leaves [join [lmap {port name} $latest_leaf { list $port $name }] {, }]"
         if {$inserted == 0} break
     }
 

@@ -17,6 +17,11 @@ set controller_pin_gap 4.0
 # Each root gate's enable register stands this many um south of its gate, so that only the gates crowd the mux
 set cts_enable_offset 20.0
 
+# Clock tree: a controller's mux that feeds more root gates than the limit drives them through a pair of
+# these inverters
+set cts_mux_driver sky130_fd_sc_hd__clkinv_16
+set cts_mux_fanout_limit 4
+
 # Clock tree: buffer at each functional clock port
 set cts_port_buffer sky130_fd_sc_hd__clkbuf_8
 
@@ -35,7 +40,7 @@ set cts_leaf_size 24
 set cts_leaf_span 150.0
 set cts_leaf_buffer sky130_fd_sc_hd__buf_16
 set cts_leaf_inverter sky130_fd_sc_hd__clkinv_8
-set cts_root_buffer sky130_fd_sc_hd__buf_16
+set cts_root_buffer sky130_fd_sc_hd__clkinv_16
 set cts_tree_buffer sky130_fd_sc_hd__clkinv_16
 set cts_repeater_buffer sky130_fd_sc_hd__clkinv_16
 # A macro's clock pin takes a stronger leaf inverter, for its slew at the typical corner
@@ -46,6 +51,16 @@ set cts_max_load 0.35
 set cts_max_split_levels 4
 set cts_middle_share 0.5
 set cts_split_least 0.1
+
+# Clock tree: leaf gates
+# A leaf gate is copied for each leaf's worth of its registers, and each copy drives its cluster through a
+# clock buffer beside it, because the gate alone holds the clock slew limit at the typical corner only up
+# to about 45 fF. A tree driver above leaf gates is a buffer where an inverter would give them the inverted clock.
+set cts_gate_master sky130_fd_sc_hd__sdlclkp_4
+set cts_gate_leaf_size 24
+set cts_gate_leaf_span 150.0
+set cts_gate_booster sky130_fd_sc_hd__clkbuf_16
+set cts_gate_parent_buffer sky130_fd_sc_hd__buf_16
 
 # Clock tree: balance at the slow corner
 # A subtree that comes earlier than the domain's latest leaf by more than the tolerance gets delay cells at
