@@ -149,7 +149,8 @@ foreach slot $buffer_columns column {0 1 2} {
 # Place the table macro in the south-west, level with the lowest buffer row. Its register port faces north
 # into the west strip, and its interpolator port faces the south band, where the read data is captured.
 set table_x [expr {$core_llx + $table_west_gap}]
-place_macro -macro_name [[lindex $table 0] getName] -location [list $table_x $first_row_y] -orientation MX -exact
+place_macro -macro_name [[lindex $table 0] getName] -location [list $table_x [expr {$first_row_y + $table_row * $row_pitch}]] \
+    -orientation $table_orient -exact
 [lindex $table 0] setPlacementStatus FIRM
 foreach inst $srams {
     set box [$inst getBBox]
@@ -165,10 +166,11 @@ set table_box [[lindex $table 0] getBBox]
 set gap_west [expr {[$table_box xMax] + round($macro_side_halo * $dbu)}]
 set gap_east [expr {[$table_box xMax] + round($table_east_halo * $dbu)}]
 set gap_north [expr {[$table_box yMax] + round($macro_halo * $dbu)}]
+set gap_south [expr {[$table_box yMin] - round($macro_halo * $dbu)}]
 set removed 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] >= $gap_west && [$box xMax] <= $gap_east && [$box yMax] <= $gap_north} {
+    if {[$box xMin] >= $gap_west && [$box xMax] <= $gap_east && [$box yMax] <= $gap_north && [$box yMin] >= $gap_south} {
         foreach inst [$block getInsts] {
             set spot [$inst getBBox]
             if {[$spot xMin] >= [$box xMin] && [$spot xMax] <= [$box xMax] && [$spot yMin] == [$box yMin]} { odb::dbInst_destroy $inst }

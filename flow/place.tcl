@@ -52,13 +52,13 @@ if {$channel_density > 0} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] && [string match $table_pattern [$inst getName]]} { set table_box [$inst getBBox] }
     }
-    lappend blockages [list [$core xMin] [$core yMin] [lindex $column_edges 1] [$table_box yMin]]
+    lappend blockages [list $buffer_west [$core yMin] [lindex $column_edges 1] $buffer_south]
     lappend blockages [list [$table_box xMax] [$table_box yMin] $buffer_west [$table_box yMax]]
 
     # Hold the mouth of the table's east gap thin, where its wires turn into the strip
     lassign $table_gap_mouth mouth_west mouth_north
-    lappend blockages [list [expr {[$table_box xMax] - round($mouth_west * $dbu)}] [$table_box yMax] $buffer_west \
-        [expr {[$table_box yMax] + round($mouth_north * $dbu)}]]
+    lappend blockages [list [expr {[$table_box xMax] - round($mouth_west * $dbu)}] [expr {[$table_box yMin] - round($mouth_north * $dbu)}] \
+        $buffer_west [$table_box yMin]]
 
     # Hold the south band thin at the foot of the column gaps west of slots 2 and 3 and under the west end
     # of the column east of each, where the return data from the south pins meets the write data that
@@ -76,7 +76,36 @@ if {$channel_density > 0} {
 global_placement -skip_io -density $place_density -random_seed $place_seed
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+# Stand the register of each DRAM port at its pin, and hold it there while placing for timing
+# Without this the placer may pull a unit's port registers towards its logic, so that their wires run to
+# the pins through the table's passages: after the leaf clock gates went in, the writer's 64 data registers
+# stood 600 um north of their pins.
+set inset [expr {round($port_register_inset * $dbu)}]
+set pinned {}
+foreach port [$block getBTerms] {
+    if {![string match $pinned_ports [$port getName]]} continue
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set registers {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && [[$term getMTerm] getName] in {D Q}} {
+            lappend registers $inst
+        }
+    }
+    if {[llength $registers] != 1} continue
+    set inst [lindex $registers 0]
+    set box [$port getBBox]
+    set x [expr {max([$core xMin] + $inset, min(([$box xMin] + [$box xMax]) / 2, [$core xMax] - $inset))}]
+    set y [expr {max([$core yMin] + $inset, min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - $inset))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend pinned $inst
+}
+puts "place: [llength $pinned] port registers stood at their pins"
+
 # Place for timing
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 foreach blockage $channel_blockages { odb::dbBlockage_destroy $blockage }
+foreach inst $pinned { $inst setPlacementStatus PLACED }
 write_db $::env(STAGE_OUTPUT)

@@ -55,6 +55,9 @@ set north_band 40.0
 set table_west_gap 6.9
 set table_east_gap_least 80.0
 set table_pattern *u_corr_table.*
+# Row of the buffer macros that the table macro stands level with, counted from the south, and its orientation
+set table_row 3
+set table_orient R0
 set buffer_pattern {*u_rev_buffer.u_%s_%s.*}
 set buffer_columns {slot1 slot2 slot3}
 set buffer_rows {even_0 odd_0 even_1 odd_1}
@@ -67,14 +70,20 @@ set buffer_rows {even_0 odd_0 even_1 odd_1}
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set pin_regions {
-    {enc_*}                                                          left   0.28 0.33
-    {adc_* clk_smp rst_smp_n}                                        left   0.34 0.48
-    {dram_wr_*}                                                      bottom 0.25 0.38
+    {dram_wr_*}                                                      bottom 0.01 0.24
     {dram_rd_*}                                                      bottom 0.40 0.98
-    {evt_* axi_* clk_core clk_cfg rst_core_n rst_cfg_n}              top    0.01 0.24
-    {scan_clk}                                                       top    0.24 0.26
+    {adc_* clk_smp rst_smp_n}                                        left   0.20 0.34
+    {scan_clk}                                                       left   0.35 0.36
+    {evt_* axi_* clk_core clk_cfg rst_core_n rst_cfg_n}              left   0.37 0.66
+    {enc_*}                                                          left   0.68 0.75
     {scan_in* scan_out* scan_en test_mode}                           top    0.76 0.98
 }
+
+# Clock gates: the root gates, which the RTL's top names, apart from the leaf gates inside the units
+set root_gate_pattern {u_cg_*}
+# Gates of the units in the far corner, which take the free clock and stand beside the controller as the
+# roots of regions of their own, since a leaf gate there would make the domain's latest branch later
+set region_gate_patterns {u_prefetch.* u_rev_buffer.*}
 
 # Floorplan: taps
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -110,6 +119,9 @@ set scan_excluded {u_occ_core.* u_occ_smp.*}
 # Aim above the average use of 0.6, so that each unit stays together in the west strip instead of
 # spreading through the macro channels, which then keep the capture, staging and write logic.
 set place_density 0.75
+# Ports whose registers are held at their pins during placement, and their distance from the core edge in um
+set pinned_ports {dram_*}
+set port_register_inset 3.0
 set place_seed 2
 # Highest cell density in the channels between buffer macros during global placement, in percent; 0 leaves them open
 set channel_density 20

@@ -21,8 +21,9 @@ set target(chains) 16
 set target(chain_limit) 1200
 set target(mean_hop_max) 100.0
 set target(buffer_orients) {MY R180 MY R180}
-set target(table_orient) MX
+set target(table_orient) R0
 set target(table_west_gap) 6.9
+set target(table_row) 3
 
 set failures 0
 proc check {name ok detail} {
@@ -87,13 +88,14 @@ set rows [lsort -unique -real [lmap entry $buffers { lindex $entry 1 }]]
 set columns [lsort -unique -real [lmap entry $buffers { lindex $entry 0 }]]
 check macros/grid [expr {[llength $rows] == 4 && [llength $columns] == 3}] "[llength $columns] columns of [llength $rows] rows"
 
-# Table: 6.9 um inside the west edge of the core and level with the lowest buffer row
+# Table: 6.9 um inside the west edge of the core and level with the highest buffer row
 if {[info exists table_inst]} {
     set box [$table_inst getBBox]
     set west [expr {[um [$box xMin]] - [um [$core xMin]]}]
     set south [um [$box yMin]]
-    check macros/table [expr {[$table_inst getOrient] eq $target(table_orient) && abs($west - $target(table_west_gap)) < 0.01 && abs($south - [lindex $rows 0]) < 0.01}] \
-        [format "%s, %.1f um from the west edge, bottom at %.2f um with the lowest buffer row at %.2f um" [$table_inst getOrient] $west $south [lindex $rows 0]]
+    set level [lindex $rows $target(table_row)]
+    check macros/table [expr {[$table_inst getOrient] eq $target(table_orient) && abs($west - $target(table_west_gap)) < 0.01 && abs($south - $level) < 0.01}] \
+        [format "%s, %.1f um from the west edge, bottom at %.2f um with its buffer row at %.2f um" [$table_inst getOrient] $west $south $level]
 } else {
     check macros/table 0 "no macro matches $table_pattern"
 }
@@ -165,8 +167,15 @@ if {[file exists $record]} {
         if {[lindex $line 0] eq "utilization"} { set floorplan_utilization [lindex $line 1] }
     }
 }
-check utilization/floorplan [expr {abs($floorplan_utilization - $target(utilization)) <= $target(utilization_tolerance)}] \
-    [format "%.1f%% by the floorplan record (target %.0f%%)" [expr {100 * $floorplan_utilization}] [expr {100 * $target(utilization)}]]
+# The outline is frozen from the cell area at RTL freeze, so a later netlist with fewer cells stands under the
+# target; only the sized outline itself is held to it within the tolerance
+if {[llength $frozen_core]} {
+    check utilization/floorplan [expr {$floorplan_utilization > 0 && $floorplan_utilization <= $target(utilization) + $target(utilization_tolerance)}] \
+        [format "%.1f%% by the floorplan record (at most %.0f%%, outline frozen)" [expr {100 * $floorplan_utilization}] [expr {100 * $target(utilization)}]]
+} else {
+    check utilization/floorplan [expr {abs($floorplan_utilization - $target(utilization)) <= $target(utilization_tolerance)}] \
+        [format "%.1f%% by the floorplan record (target %.0f%%)" [expr {100 * $floorplan_utilization}] [expr {100 * $target(utilization)}]]
+}
 set placed_utilization [expr {$cell_area / $free}]
 check utilization/placed [expr {$placed_utilization <= $target(placed_utilization_max)}] \
     [format "%.1f%% of %.0f um2, taps aside (at most %.0f%%)" [expr {100 * $placed_utilization}] $free [expr {100 * $target(placed_utilization_max)}]]
