@@ -224,6 +224,10 @@ Paths between clk_cfg and clk_core are synchronous in the functional mode. clk_s
 
 Each fast clock enters at its pin, passes a buffer and its clock controller beside the pin, and then the root clock gates, one per unit, which stand beside the controller's mux. Each gate drives its unit's tree, which is split from the gate down so that every driver lies on the way from its parent to its children, with inverters for the inner nodes and long legs. Every root gate's enable comes from a register on the ungated branch a few rows from the gate. scan_clk enters beside the functional clocks and reaches the three muxes through inverter pairs. clk_cfg is balanced to clk_core, and clk_smp is held within 0.8 ns of clk_core, because in shift both run on scan_clk and their port registers are timed against one mean arrival (runs records R08 and R10). Insertion delay is at most 4.5 ns from the pin, controllers included, and skew at most 0.6 ns per domain with the macros' clock pins counted. The macros are clocked level with their capture registers. A register that the tree's legalization leaves more than 150 um from the leaf cut for it is handed to the nearest leaf of its region, which is clocked by the same root gate in the same phase (runs record R22).
 
+Inside the units, every group of 8 or more registers that loads on one condition has a leaf clock gate of its own, so that its registers take a clock edge only in the cycles in which they load (runs record R24 gives the power that this can save). The gate's enable is the group's load condition, computed from registers of the unit's own clock, or of clk_cfg, which is timed with clk_core, in the cycle before, and its test enable is scan_en. A gate in front of registers with an asynchronous reset is also open while that reset is asserted, so that the registers take their reset value in a simulation whose reset is low from the start. The clock tree stage copies each leaf gate for every leaf's worth of its registers (at most 24 within 150 um), and each copy drives its cluster through a clock buffer beside it, because the gate alone holds the clock slew limit at the typical corner only up to about 45 fF. A copy hangs one level above the leaves of ungated registers, since a gate and its buffer are about as slow as a tree stage and a leaf buffer together, and the tree driver above it passes the true clock. The enable therefore loses only about one stage of the tree against its registers, and needs no register beside the gate, unlike a root gate's. Groups of fewer than 8 registers stay ungated, as do the valid and ready registers of the handshake ports, the synchronizers, the controllers and any register whose load condition comes straight from an input port.
+
+The prefetch and the buffer stand in the far corner from the clock pins, and a leaf gate there made clk_core's latest branch later than the insertion limit allows. Their gates are region gates instead: each takes the free clock and the unit's root-gate enable with its own (``gate_en & enable``), stands beside the controller's mux with the root gates, and drives a tree of its own, so that its registers are no more stages from the pin than those of any other region. A region gate's enable loses the whole insertion delay against its registers, like a root gate's, but comes from the unit's logic, which stays where placement put it (runs record R26). The SRAM clock pins of a region get a tree of their own from the region's root, beside its registers' tree, and where a controller's mux feeds more than four root gates it drives them through two clkinv_16. The clock tree stage estimates wires with the slow extraction rules that sign-off uses.
+
 Test modes
 ~~~~~~~~~~
 
@@ -303,9 +307,11 @@ Floorplan
 
 Utilization is standard-cell area at the floorplan, with scan flip-flops and without tree, repair or fill cells, over the core area outside the macros and their halos. The outline is the macros, their halos and the cell area divided by 0.55, a rectangle of at most 1.5:1 under 7 mm2. It is fixed at RTL freeze from the measured cell area. It was fixed at 2,987.46 x 1,993.32 um, and from then on the specification's die-area goal holds the die to at most 5,955,000 um2, which is tighter than the limit of 7 mm2. Halos are 10 um on the north and south sides of each macro and 30 um on its east and west sides. The table macro's east halo is 50 um. No halo holds a cell, so the column gaps, the table's west and east gaps and the east gap carry wires only.
 
-The twelve buffer macros stand in the east in three columns of four, one column per slot, orientations FN, S, FN, S from the south, so that facing edges share a channel. Every buffer macro is mirrored about its vertical axis, which puts its write port in its east half: the write data of a slot's upper rows climbs the gap east of its own column, slot 1 the gap to slot 2, slot 2 the gap to slot 3 and slot 3 the east gap, which a 20 um die margin widens. The read channels (between rows 1 and 2, and rows 3 and 4) hold the capture registers and parity selects, and the write channels (the south band, the channel between rows 2 and 3, and the north band) hold the write pins. The south band holds the ``dram_*`` pins, their registers, the return and staging registers and part of the writer, with the write stream pins at 0.25 to 0.38 of the south edge and the read stream pins at 0.40 to 0.98. The table macro stands 6.9 um inside the west edge of the core, level with the lowest buffer row, mirrored so that its register port faces north into the strip and the interpolator's port faces the south band, where its read data is captured. Macros block every signal layer, so the wires between the strip and the south band pass the table only through its west gap, which the 5 um die margin widens to 11.96 um, and its 73.1 um east gap. The west gap also carries the port-0 control and address pins on the table's west side up to the strip. During global placement the strip is held to 20% density over the north end of the east gap and 40 um west of it, up to 100 um north of the table, where the gap's wires fan out. The south band is held to the same density at the foot of the column gaps west of slots 2 and 3 and 110 um east of each, where the return data from the south pins meets the write data that climbs the gap. The ``enc_*`` pins are just above the table on the west edge, and the ``adc_*`` pins above them. The rest of the west strip holds ``enc_interp``, the clk_smp domain, the resampler and the weighting unit beside the read channels, and the threshold, event path and ``cfg_regs`` at the north end under the ``evt_*`` and ``axi_*`` pins. The test pins are in the east part of the north edge, but for scan_clk, which stands beside the functional clocks so that its way to the clock controllers is short.
+The twelve buffer macros stand in the east in three columns of four, one column per slot, orientations FN, S, FN, S from the south, so that facing edges share a channel. Every buffer macro is mirrored about its vertical axis, which puts its write port in its east half: the write data of a slot's upper rows climbs the gap east of its own column, slot 1 the gap to slot 2, slot 2 the gap to slot 3 and slot 3 the east gap, which a 20 um die margin widens. The read channels (between rows 1 and 2, and rows 3 and 4) hold the capture registers and parity selects, and the write channels (the south band, the channel between rows 2 and 3, and the north band) hold the write pins. The south band holds the ``dram_rd_*`` pins at 0.40 to 0.98 of the south edge, their registers and the return and staging registers, and the ``dram_wr_*`` pins at 0.01 to 0.24, under the west strip, with the writer's port registers. The table macro stands 6.9 um inside the west edge of the core, level with the highest buffer row and unmirrored, so that its register port's data, mask, address and control pins face the strip below it, its interpolator port's read data leaves its north side into the north band, where it is captured, and that port's address pins face its 73.1 um east gap. The strip under the table is thus open to the south band and to the mouths of both read channels, and only the table's own wires and the interpolator's pass its west gap, which the 5 um die margin widens to 11.96 um, and its east gap. The west edge carries, from the south, the ``adc_*`` pins with clk_smp and rst_smp_n (0.20 to 0.34 of its length), scan_clk (0.35 to 0.36), the ``evt_*`` and ``axi_*`` pins with clk_core, clk_cfg and their resets (0.37 to 0.66), and the ``enc_*`` pins just under the table (0.68 to 0.75). The test pins are in the east part of the north edge. During global placement the registers of the DRAM ports are held at their pins, the band under slot 1 and the table's east gap are held to 20% density as channels, and so is the strip over the south end of the east gap and 40 um west of it, up to 100 um south of the table, where the gap's wires fan out. The south band is held to the same density at the foot of the column gaps west of slots 2 and 3 and 110 um east of each, where the return data from the south pins meets the write data that climbs the gap. The strip holds, from the south, the writer over its pins beside the south band, the clk_smp domain along the ``adc_*`` pins, the resampler, the event path, threshold and ``cfg_regs`` by their pins, the weighting unit beside the read channels, and ``enc_interp`` under the table by the ``enc_*`` pins.
 
 The architecture's first cut put the table in the north-west corner. Global routing then overflowed by 42,582 tracks, almost all of it over the table and the band above it, because the table stood between the north pins with their logic and the rest of the strip, and macros block met1 to met4. In the south-west the table is passed by far fewer wires, and the overflow fell to about 22,000 tracks (runs record R05). The rest came from the vertical wires: the write data of every upper row climbs from the south band, and with the write ports in the west half of each macro, slots 2 and 3 shared one column gap while the table's 45 um gap carried slot 1 and the writer. Mirrored columns, cell-free gaps and an 80 um table gap brought the overflow to a few hundred tracks (runs record R07).
+
+In the south-west, though, every wire between the strip and the south band west of the first slot column passed the table through its two gaps, and release 1.0's count of 8 crowded gcells after global routing was one draw of a wide spread: the gated netlist of release 1.1 left 21 to 4,296 over 18 trial layouts there, most of them vertical in the east gap when the placer split the writer between the strip and its port registers at the south pins (runs record R26). With the north pins moved to the west edge under it, the table stands in the north-west corner again, out of the way between the strip and the south band, and the same netlist left 9, 1 and 4 crowded gcells at placement seeds 1, 2 and 3 (runs record R27).
 
 The outline was fixed at RTL freeze from the cell area that the floorplan measured on the frozen RTL (runs record R09):
 
