@@ -526,6 +526,10 @@ proc build_region {sinks region point} {
     }
     set tree [split_tree $items]
     if {[lindex $tree 0] eq "fan"} { set tree [open_fans [lindex $tree 1] [list $tree]] }
+
+    # A region of one leaf still gets a root driver at its root and a leg to the leaf, which stands among its
+    # sinks: a region gate of 8 registers stands beside the mux, up to 3 mm from them
+    if {[lindex $tree 0] eq "leaf"} { set tree [list stage [lindex $tree 1] $tree] }
     lindex [grow $point $tree $region 1 0] 0
 }
 
