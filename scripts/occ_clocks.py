@@ -29,7 +29,7 @@ def clock_leaves(netlist, outputs, root):
                 for net in nets:
                     loads.setdefault(netlist.aliases.get(net, net), []).append((name, pin))
     leaves = []
-    queue = [(root, 0, 0, None)]
+    queue = [(root, 0, 0, ())]
     seen = set()
     while queue:
         net, depth, inverted, gate = queue.pop(0)
@@ -44,7 +44,7 @@ def clock_leaves(netlist, outputs, root):
             elif INVERTERS.search(cell) and pin == "A" and driven:
                 queue.append((driven[0], depth + 1, inverted ^ 1, gate))
             elif re.search(r"__sdlclkp_\d+$", cell) and pin == "CLK" and driven:
-                queue.append((driven[0], depth + 1, inverted, gate or name))
+                queue.append((driven[0], depth + 1, inverted, gate + (name,)))
             elif pin == "CLK" and re.search(r"__(s|se|e)?df\w*_\d+$", cell) and not inverted:
                 leaves.append((depth, name, gate))
     return leaves
@@ -113,14 +113,17 @@ def main():
         # Pick leaf clock pins behind the mux
         if arguments.leaves:
             leaves = clock_leaves(netlist, outputs, net)
-            ungated = sorted((depth, name) for depth, name, gate in leaves if gate is None)
-            gated = sorted((depth, name, gate) for depth, name, gate in leaves if gate is not None)
+            # The bench follows the enable of one gate a leaf, so a flop behind a root gate and a leaf gate
+            # in series is left out of the picks
+            ungated = sorted((depth, name) for depth, name, gates in leaves if not gates)
+            gated = sorted((depth, name, gates[0]) for depth, name, gates in leaves if len(gates) == 1)
+            behind_two = sum(1 for depth, name, gates in leaves if len(gates) > 1)
             if not ungated or not gated:
-                fail(f"{prefix} drives {len(ungated)} ungated and {len(gated)} gated flops, expected both")
+                fail(f"{prefix} drives {len(ungated)} ungated and {len(gated)} singly gated flops, expected both")
             deepest = max(depth for depth, name in ungated)
             picks = [(ungated[-1][0], ungated[-1][1], None), (ungated[0][0], ungated[0][1], None),
                      max(gated, key=lambda row: (row[0], row[1]))]
-            print(f"occ_clocks: {prefix}: {len(ungated)} ungated and {len(gated)} gated flops, "
+            print(f"occ_clocks: {prefix}: {len(ungated)} ungated, {len(gated)} singly gated and {behind_two} doubly gated flops, "
                   f"ungated depth {ungated[0][0]} to {deepest}")
             for depth, name, gate in picks:
                 label = f"gate {gate.lstrip(chr(92))}" if gate else "ungated"
