@@ -123,6 +123,8 @@ OWN_CHECKS := clock-report scan-shift four-state capture-pulses capture-pulses-t
 signoff: $(GDS)
 	@mkdir -p $(LOGS)
 	@status=0; \
+	echo "signoff: own extraction for the planted clock fault"; \
+	$(MAKE) --no-print-directory own-spef > $(LOGS)/own_spef.log 2>&1 || { status=1; tail -3 $(LOGS)/own_spef.log; }; \
 	echo "signoff: sign-off run into $(SIGNOFF_OUT)"; \
 	signoff run signoff/positano_avg.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
 	tail -3 $(LOGS)/signoff.log; \

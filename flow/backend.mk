@@ -96,3 +96,20 @@ clock-report: $(CLOCK_DB)
 	        if (!status && !over) printf "clock-report: pass: %d rows within the limits\n", NR; \
 	        exit status || over }' $(CLOCK_REPORT)
 $(BUILD)/eco/eco.def: $(BUILD)/eco/eco.odb
+# Own extraction of the finished layout at each corner by the kit's slow, nominal and fast rules, named as
+# the sign-off run names its SPEF, for the planted clock fault: a fault's copy of the project holds no
+# output of the sign-off run that plants it
+RCX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+OWN_SPEF_DIR ?= $(BUILD)/finish/spef
+.PHONY: own-spef
+own-spef: $(CLOCK_DB)
+	@mkdir -p $(OWN_SPEF_DIR) $(LOGS)
+	@status=0; \
+	for pair in ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min; do \
+	    corner=$${pair%%:*}; rules=$(RCX_RULES).$${pair##*:}.calibre; \
+	    LAYOUT_BUILD=$(BUILD) STAGE_INPUT=$(CLOCK_DB) EXTRACT_RULES=$$rules STAGE_OUTPUT=$(OWN_SPEF_DIR)/$$corner.spef \
+	        $(PNR_RUN) scripts/extract_spef.tcl > $(LOGS)/own_spef_$$corner.log 2>&1 || status=1; \
+	    grep '^extract_spef: ' $(LOGS)/own_spef_$$corner.log || { tail -3 $(LOGS)/own_spef_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
+

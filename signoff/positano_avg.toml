@@ -166,14 +166,16 @@ says = "capture: FAIL: 50 of 50 sequences wrong"
 needs = ["build/flow/finish/final.v"]
 
 # Delay cell in a clock branch
-# The swap keeps every net, so the clean layout's SPEF from the sign-off run still annotates the copy.
+# The swap keeps every net, so the clean layout's SPEF still annotates the copy. The SPEF is the project's own
+# extraction of the finished layout (make own-spef, run by make signoff before the sign-off run), since a
+# fault's copy of the project holds no output of the sign-off run that plants it.
 [[fault]]
 name = "delayed_clock_branch"
 build = "make fault-database FAULT_SCRIPT=faults/delayed_clock_branch.tcl FAULT_DATABASE=build/flow/finish/final.odb"
-command = "make -o build/flow/finish/final.odb clock-report CLOCK_DB=build/flow/finish/final.odb CLOCK_SPEF_DIR=build/signoff/positano_avg/parasitics"
+command = "make -o build/flow/finish/final.odb clock-report CLOCK_DB=build/flow/finish/final.odb CLOCK_SPEF_DIR=build/flow/finish/spef"
 says = "rows over the limits"
-needs = ["build/flow/finish/final.odb", "build/signoff/positano_avg/parasitics/ss_100C_1v60.spef",
-    "build/signoff/positano_avg/parasitics/tt_025C_1v80.spef", "build/signoff/positano_avg/parasitics/ff_n40C_1v95.spef"]
+needs = ["build/flow/finish/final.odb", "build/flow/finish/spef/ss_100C_1v60.spef",
+    "build/flow/finish/spef/tt_025C_1v80.spef", "build/flow/finish/spef/ff_n40C_1v95.spef"]
 
 # Early SRAM read clock
 [[fault]]
