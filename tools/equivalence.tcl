@@ -138,6 +138,13 @@ puts $job "clock: \[[join $clocks {, }]\]"
 puts $job "control_rule: off"
 puts $job "constants: {$scan_enable: 0}"
 puts $job "hints: \['in/stages'\]"
+# The clock tree stage copies each leaf gate for each cluster of its registers, so a register of the netlist
+# may take a copy of the gate that its partner in the reference takes
+puts $job "cloned_gates: allow"
+puts $job "clock_gates: as_enables"
+# Start both designs from the resets of the three domains, all asserted (active low)
+puts $job "reset: {rst_core_n: 0, rst_cfg_n: 0, rst_smp_n: 0}"
+puts $job "reset_cycles: 4"
 puts $job "threads: $check_threads"
 puts $job "budget_wall_s: $budget_seconds"
 puts $job "report_json: report.json"
