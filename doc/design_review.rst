@@ -1,7 +1,7 @@
 Positano-AVG design review
 ==========================
 
-The plan was reviewed by readers who had no part in it and who had only the requirements and the plan. Each row gives a case that they showed to fail, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``). Rows S1 to S6 come from a second reading of the plan.
+The plan was reviewed by readers who had no part in it and who had only the requirements and the plan. Each row gives a case that they showed to fail, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``). Rows S1 to S6 come from a second reading of the plan, and rows G1 to G6 from a reading of the leaf clock gates of release 1.1 (runs record R25).
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,33 @@ The plan was reviewed by readers who had no part in it and who had only the requ
      - medium
      - ``u_occ_smp`` starts only after ``u_occ_core`` has closed its gate, through a synchronizer.
      - RTL assertions in the controllers; the capture simulation.
+   * - G1
+     - Handing a register that legalization left far from its leaf to the nearest leaf may put a gated register on another gate's copy or on an ungated leaf.
+     - high
+     - The clock tree stage hands a register only to a leaf driven by a copy of its own gate, found by the gate's enable net.
+     - The sign-off's equivalence of the routed netlist to the RTL, which a register on another gate would fail (runs record R27).
+   * - G2
+     - A leaf gate's enable loses the gate and its buffer against its registers, about two stages, and placement, which times ideal clocks, does not see it; a region gate's enable loses the whole insertion delay.
+     - medium
+     - The clock tree stage, global routing and the timing ECO repair setup with the tree in place.
+     - The sign-off's setup slack in every mode and corner (runs record R27); after the tree stage alone the worst region gate enable missed by 0.474 ns (runs record R26).
+   * - G3
+     - Inverting tree nodes give a gate the inverted clock one level above a leaf buffer.
+     - medium
+     - A tree driver whose children include leaf gates is a buffer where an inverter would invert the clock; the stage counts gates behind an inverter, and none are.
+     - The sign-off's clock checks and the capture simulations with the routed delays (runs record R27).
+   * - G4
+     - The buffers' capture registers behind gates break the rule that the macros are clocked level with their capture registers.
+     - medium
+     - The capture banks' gates are region gates at the root, and the tree balances their leaves with the macros' clock pins.
+     - ``make sram-read-hold`` on the routed layout at every mode and corner (runs record R27).
+   * - G5
+     - An enable computed from clk_cfg registers meets its gate in clk_core, and ``rst_cfg_n`` alone may change it in mid-traffic.
+     - low
+     - None beyond release 1.0's rule: clk_cfg is timed with clk_core, so such an enable is an ordinary synchronous path.
+     - The sign-off's crossing check (runs record R27). Open: no bench test pulses ``rst_cfg_n`` alone while such an enable is in use.
+   * - G6
+     - The gates shrink the cell area, so the utilization at the floorplan falls under the specification's 55% and its tables go stale.
+     - low
+     - The outline stays frozen at release 1.0's size, and the floorplan check holds the utilization to at most 55% for a frozen outline.
+     - ``make check-floorplan`` (48.8% in runs record R27).

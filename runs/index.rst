@@ -276,3 +276,13 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - 
      - 
      - r26_region_gates.rst
+   * - R27
+     - dfc1704
+     - release 1.1's design, the table macro in the north-west corner: record run, make signoff with --record, SIGNOFF FAIL with 29 checks passing and the delayed clock branch fault unable to run (fixed, --only faults 9 of 9); power_mw 251.7 mW; every own check of make signoff passing
+     - +0.072
+     - 0
+     - +0.074 (ff, shift)
+     - 4 crowded gcells
+     - 0 router, 0 DRC
+     - 976,436
+     - r27_north_west_table.rst

@@ -2,39 +2,41 @@
 
 Positano-AVG is the stacked-revolution signal averager of an unpatterned-wafer inspector's detection processor. It resamples four 16-bit detector channels onto a fixed angle grid, reads the same angle bin of the three previous revolutions back from DRAM, forms a weighted coherent sum per channel and compares it with a tracked haze baseline to emit defect events, at one bin of all channels per 106.25 MHz core cycle. It is one flat sky130hd block with 13 SRAM macros and four clocks.
 
-![Routed layout: the line table macro in the south-west, twelve buffer macros in three slot columns in the east, cell-free gaps between the columns carrying the write data, pins on the west, south and north edges](runs/routed_layout.png)
+![Routed layout: the line table macro in the north-west corner, twelve buffer macros in three slot columns in the east, cell-free gaps between the columns carrying the write data, the logic in the west strip under the table and along the south band, pins on the west, south and north edges](runs/routed_layout.png)
 
-**Status: release 1.0, signed off.** The release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit f208b57 with an empty build folder (runs record R23), gave SIGNOFF PASS with 31 checks passing in the three modes (func, shift, capture) at the slow, typical and fast corners, the release bars and the idle-power fault included, and every own check passed on the same build. `make handoff` wrote and read back every view from that build. The RTL is frozen and the outline is fixed from its cell area. The picture is the routed layout of R23 (`scripts/layout_image.tcl`, supply nets not drawn).
+**Status: release 1.0 signed off; release 1.1 recorded, not yet released.** Release 1.0's release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit f208b57 (runs record R23), gave SIGNOFF PASS with 31 checks, and its build is kept at tag v1.0. The build of this commit is release 1.1's design: leaf clock gates in the units, the far corner's gates at the root of the tree, and the table macro in the north-west corner (runs records R24 to R27). Its record run at commit dfc1704 (R27, `make signoff SIGNOFF_FLAGS=--record`, which renewed `runs/signoff.csv`) gave 29 checks passing and one failing: the delayed clock branch fault could not run its clean copy, since a fault's copy holds no SPEF of the sign-off run. That fault now reads the project's own extraction, and `signoff run --only faults` then caught all 9 faults. The release run of 1.1 in a fresh clone has not been made. The picture is the routed layout of R27's build (`scripts/layout_image.tcl`, supply nets not drawn).
 
-**Release 1.1, in progress: full-load power.** The sign-off configuration now holds the goal of at most 280 mW of full-load power (`power_mw`, 306.4 mW in R23), which `signoff/pending` lists as open until it is met. No whole run has been made of this commit. The build of this commit is release 1.0's design. Record R24 gives 1.0's power by unit and class. R25 and R26 are the first two attempts at the goal, both judged at global routing in trial builds and neither in this build. R26's design, with leaf clock gates in the units and the far corner's gates at the root of the tree, cuts the standard cells' load-window power from 218.8 to 162.5 mW and holds clk_core's insertion at 4.360 ns, both at the clock tree stage, but none of its 18 trial layouts routed within 8 crowded gcells after global routing (21 to 4,296), and its gate enables missed setup by 0.474 ns after the tree stage. It is kept on the branch `wip-gating`.
+**Release 1.1: full-load power.** The sign-off's `power_mw` fell from 306.4 mW (R23) to 251.7 mW against the goal of 280 mW: the standard cells from 163.7 to 108.9 mW, the SRAMs' 142.7 mW by their view and the assumed 6 mW each unchanged. The idle-power ratio is 8.6% (13.53 of 156.87 mW), against 10.5% in R23. Every other target of release 1.0 holds in R27 but one: the project's equivalence proof of the routed netlist ends inconclusive (open items).
 
 ## Targets and results
 
-Figures come from the release run at commit `f208b57` (runs record R23) unless the row names another source. The design is one flat level, so the sign-off timing is the flat timing of the whole block.
+Figures come from the record run of release 1.1 at commit `dfc1704` (runs record R27) and the project's own checks on its build, unless the row names another source. The release run of 1.1 has not been made; release 1.0's figures are in runs record R23. The design is one flat level, so the sign-off timing is the flat timing of the whole block.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 106.25 MHz (9.4117 ns) at ss, 1.60 V, 100 C | setup +0.195 ns (func, capture) and recovery +0.181 ns (func), +5.545 ns (shift) at ss; hold +0.043 ns at ff (shift), +0.090 ns (func, capture); sign-off slack passes in all 9 mode-corner pairs; the slack of the SRAM read-data and write paths is an estimate, on the SRAMs' typical-only timing view | R23 sign-off |
-| Cells | at most 125,000, twice the corrected planned size of 62,458 at CHANNELS = 4 | 62,445 after synthesis, 79,554 placed with tree, repair, taps and diodes | R23 sign-off |
-| Sustained rate | 999 bins per 1,000 core cycles | 1,000 | R23 sign-off bench, `test=workload` |
-| Decision latency | at most 8 core cycles | 7 core cycles for every bin: the RTL assertion in `latency_check` holds, and all 2,321 checked event records are offered exactly 7 cycles after their burst's write request | `make bench BENCH_TEST=workload` (bench `test=workload,seed=1`) |
-| Die | under 7 mm2, frozen at RTL freeze as at most 5,955,000 um2 (2,987.46 x 1,993.32 um); at most 1.5:1 | 2987.46 x 1993.32 um, 5,954,964 um2, 1.499:1 | R23 sign-off |
-| Utilization at the floorplan | 55% | 54.9% | R19 `make check-floorplan` |
-| Macro area | at least 3.698 mm2 | 3.699 mm2 (13 macros) | R23 sign-off |
-| Scan | 16 chains of at most 1,200 | 16 chains, 17,386 scan flip-flops, longest 1,152; shift simulation of every chain on the routed netlist passes | R23 `make scan-shift` |
-| Routing | no overflow, no router violation | 8 crowded gcells after global routing (open), 0 router and 0 antenna violations after detailed routing | R23 |
-| Clock insertion delay, skew | 4.5 ns, 0.6 ns per domain | 4.469 ns, 0.503 ns (clk_core, func and capture, ss) on the sign-off run's SPEF; every mode and corner within; the macro clock pins among the sinks are estimates, on the SRAMs' typical view | `make clock-report` on the R23 build, as the report reads the sign-off extraction since commit 0d34538 (4.271 ns and 0.485 ns by the nominal rules in R23) |
-| Clock slew | the specification's 150 ps at tt | 136 ps worst, at `u_event_out.evt_data[14]`; no pin over | R23 sign-off clocks |
-| Idle power ratio | at most 12% | 10.5% (23.03 of 218.57 mW, typical SPEF); the planted idle-power fault fails the check | R23 `make idle-power`, sign-off faults |
-| Static IR drop | 3% per rail | 0.89% (16.0 mV) on VDD, 0.61% on VSS; estimate, since the SRAMs' power comes from their typical view with 6 mW per macro added | R23 sign-off |
-| Grid current density | the technology LEF's DC limits | worst 0.715 of the limit, every wire and via within | R23 `make grid-current` |
-| Capture pulses | two per controller per capture, none in shift | 50 sequences on the routed netlist: exactly two each, none in shift, without delays and with the routed delays at ss, tt and ff | R23 `make capture-pulses`, `make capture-pulses-timed` |
-| Control outputs after reset | never unknown | 10 outputs known in every sample after each reset | R23 `make four-state` |
-| SRAM read-data hold | no negative margin | +0.240 ns worst; estimate, on the SRAMs' typical-only timing view | R23 `make sram-read-hold` |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | R23 sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | R23 sign-off |
-| Own checks seen to fail | each on a damaged input | 10 of 10 planted faults caught, the idle-power fault at release included | R23 sign-off faults |
-| DRC, LVS | clean | clean (the SRAMs taken as black boxes, density not checked) | R23 sign-off |
+| Core clock | 106.25 MHz (9.4117 ns) at ss, 1.60 V, 100 C | setup +0.072 ns at ss (func, capture), on the chain-end bound from `u_smp_fifo.u_gate_sync.stage[1]` to `scan_out[14]`, and +0.337 ns in the clk_core group; hold +0.074 ns at ff (shift), +0.078 ns (func, capture); sign-off slack passes in all 9 mode-corner pairs; the slack of the SRAM read-data and write paths is an estimate, on the SRAMs' typical-only timing view | R27 sign-off |
+| Full-load power | the release 1.1 goal of 280 mW (`power_mw`) | 251.7 mW at tt with the workload's activity: standard cells 108.9 mW (163.7 in R23), SRAMs 142.7 mW by their typical view and 6 mW each | R27 sign-off goals |
+| Cells | at most 125,000, twice the corrected planned size of 62,458 at CHANNELS = 4 | 60,913 after synthesis, 79,423 placed with tree, repair, taps and diodes | R27 sign-off |
+| Sustained rate | 999 bins per 1,000 core cycles | 1,000 | R27 sign-off bench, `test=workload` |
+| Decision latency | at most 8 core cycles | 7 core cycles for every bin: the RTL assertion in `latency_check` holds in every bench test | R27 sign-off bench |
+| Die | under 7 mm2, frozen at RTL freeze as at most 5,955,000 um2 (2,987.46 x 1,993.32 um); at most 1.5:1 | 2987.46 x 1993.32 um, 5,954,964 um2, 1.499:1 | R27 sign-off |
+| Utilization at the floorplan | 55% when the outline is sized; at most 55% in the outline frozen at release 1.0 | 48.8% | `make check-floorplan` on the R27 layout |
+| Macro area | at least 3.698 mm2 | 3.699 mm2 (13 macros) | R27 sign-off |
+| Scan | 16 chains of at most 1,200 | 16 chains, 17,386 scan flip-flops, longest 1,152; shift simulation of every chain on the routed netlist passes | R27 `make scan-shift` |
+| Routing | at most release 1.0's 8 crowded gcells after global routing, no router violation | 4 crowded gcells after global routing, 0 router and 0 antenna violations after detailed routing | R27 |
+| Clock insertion delay, skew | 4.5 ns, 0.6 ns per domain | 4.274 ns, 0.546 ns (clk_core, func and capture, ss) on the sign-off run's SPEF; every mode and corner within; the macro clock pins among the sinks are estimates, on the SRAMs' typical view | R27 `make clock-report` |
+| Clock slew | the specification's 150 ps at tt | 146 ps worst, at `u_prefetch.stage_data[174]`; no pin over | R27 sign-off clocks |
+| Idle power ratio | at most 12% | 8.6% (13.53 of 156.87 mW, typical SPEF; 10.5% of 218.57 mW in R23) | R27 `make idle-power` |
+| Static IR drop | 3% per rail | 0.60% (10.9 mV) on VDD, 0.46% on VSS; estimate, since the SRAMs' power comes from their typical view with 6 mW per macro added | R27 sign-off |
+| Grid current density | the technology LEF's DC limits | worst 0.586 of the limit, every wire and via within | R27 `make grid-current` |
+| Capture pulses | two per controller per capture, none in shift | 50 sequences on the routed netlist: exactly two each, none in shift, without delays and with the routed delays at ss, tt and ff | R27 `make capture-pulses`, `make capture-pulses-timed` |
+| Control outputs after reset | never unknown | 10 outputs known in every sample after each reset | R27 `make four-state` |
+| SRAM read-data hold | no negative margin | +0.100 ns worst; estimate, on the SRAMs' typical-only timing view | R27 `make sram-read-hold` |
+| Equivalence of the routed netlist | proved equal to the RTL | not proved: `make equivalence` ended inconclusive after its 1,800 s budget; the tree stage's 212 copies of leaf gates and 581 registers found no partner in the reference, also with copied gates allowed, the gates taken as enables and the three resets named (open) | `make equivalence` on the R27 build |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.0% of branches | R27 sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 15 of 20 | R27 sign-off |
+| Own checks seen to fail | each on a damaged input | 9 of 9 planted faults caught by `signoff run --only faults` after the fix of the delayed clock branch fault (8 of 9 in the record run, R27); the idle-power fault runs only at release | R27 |
+| DRC, LVS | clean | clean (the SRAMs taken as black boxes, density not checked) | R27 sign-off |
 
 ## Building
 
@@ -78,11 +80,14 @@ The RTL is frozen. After the freeze, every RTL change cites a report, a review f
 
 ## Open items
 
-- The goal of release 1.1, at most 280 mW of full-load power, is open (`signoff/pending`, R25, R26). R26's gated design holds power (162.5 mW in the load window at the tree stage, about 264 mW of `power_mw` by scaling) and clock insertion, but not the bound of 8 crowded gcells after global routing: over 18 trial layouts the count ranged from 21 to 4,296, and a placement seed moved one configuration from tens to thousands as often as any change did. The layouts that fail crowd the table macro's passages, chiefly its east gap when the placer splits the writer between the strip and the DRAM port registers at the south pins. Release 1.0's own count of 8 is at the edge of that spread: with R23's placement, a power recovery after the tree stage's repair or two more hold buffers took it to 14 and 15. The next attempt changes the floorplan around the table and is judged over three placement seeds. The region gates' enables, which now cross the die to the gates beside the mux, need a shorter logic depth or timing before the tree.
+- Release 1.1 is recorded (R27) but not released: the release run in a fresh clone with an empty build folder, `make handoff` on its build, the integration guide's hand-off views from it, the Releases row and tag v1.1 are still to be made. The integration guide's pin, clock, drop and power figures come from R27's build.
+- The equivalence proof of the routed netlist against the RTL (`make equivalence`, with the synthesis hints) ends inconclusive on release 1.1's build: the clock tree stage copies each leaf gate for each cluster of its registers, and the checker found no partner for 212 copies and 581 registers, with copied gates allowed, the gates taken as enables and the three resets named. The sign-off's own equivalence check passes (R27), and so does the bench, but the project's proof, which CI runs, does not; this build is therefore not on main.
+- The gated RTL draws three mutants that the locked bench does not catch, besides release 1.0's three below: `run_n8[12]` stuck at 1 where the prefetch loads its walk group at a run start (`prefetch.sv:305`), `w_pending` stuck at 1 in the cfg write start (`cfg_regs.sv:171`) and `~drain_req` stuck at 1 in the prefetch's push condition (`prefetch.sv:322`). They were not analysed; the mutant check passes with 15 of 20 against 70%.
+- The region gates' enables are logic of the prefetch and the buffer in the far corner that settles at the gates beside the clock controller, so they lose the whole insertion delay; after the tree stage the worst missed setup by 0.474 ns (R26), and the later repairs closed them. The specification gives them no budget of their own.
 - Enable faults planted in the gated RTL of R25 showed functions that the bench never checks, and that release 1.0's RTL has as well: the clear of the event drop counter, the flush of the sample FIFO's read pointer, the clear of the interpolator's bins-left count, the settings copy's enable and the end of a dropped burst in the writer. The bench is locked, so these rest on the equivalence proof.
-- Global routing leaves 8 crowded gcells, each one track over, six where the row gap above slot 1's lowest macro opens into the column gap west of it and two in the row gap under slot 1's top macro (R22). The stage fails on more than that count, and the goal of none is not met. Detailed routing clears them.
-- The bound that the functional and capture modes put on the paths between the chain ends and the scan ports is timed only by the timing ECO (`constraints/scan_ports.sdc`). The layout constraints of the earlier stages time the scan ports on scan_clk, which is exclusive with the functional clocks, so placement and the clock tree stage do not see those paths. Given to every stage, the bound raised the crowded gcells after global routing to 51 (R22), and a cure for that would be tried next. The worst setup path at ss, +0.195 ns from `u_event_out.storage[23][17]`, the last register of chain 1, to `scan_out[1]`, is one of them.
-- Hold at ff is +0.043 ns in shift, from the tester-driven `axi_rready` to `u_cfg_regs.axi_rvalid` (R23), against +0.083 ns in R17. A hold margin of its own for the tester-driven ports in the flow's hold repair would be tried next. In func and capture hold is +0.090 ns, into the scan input of the table's read capture register `u_corr_table.tbl_rdata[22]`.
+- Global routing leaves 4 crowded gcells after its repairs at placement seed 2 (9 and 4 at seeds 1 and 3 in trial builds, R27), where release 1.0's south-west table left 8 and the gated netlist there 21 to 4,296 (R26). The stage fails on more than 8. Detailed routing clears them.
+- The bound that the functional and capture modes put on the paths between the chain ends and the scan ports is timed only by the timing ECO (`constraints/scan_ports.sdc`). The layout constraints of the earlier stages time the scan ports on scan_clk, which is exclusive with the functional clocks, so placement and the clock tree stage do not see those paths. Given to every stage, the bound raised the crowded gcells after global routing to 51 (R22), and a cure for that would be tried next. The worst setup path at ss, +0.072 ns from `u_smp_fifo.u_gate_sync.stage[1]`, the last register of chain 14, to `scan_out[14]`, is one of them (R27).
+- Hold at ff is +0.074 ns in shift, from `u_smp_fifo.entry[667]` to `u_resampler.window_data[179]` on scan_clk, and +0.078 ns in func and capture, from `u_prefetch.ret_data_in[214]` to `u_prefetch.stage_data[726]` (R27; +0.043 ns in R23).
 - The timing ECO sizes cells for setup on the slow-rule extraction at both corners, and does not repair hold after it. Sign-off judges hold after the ECO, and it passes in R23.
 - The sign-off's rtl check does not prove every compare point, and rests the rest on 64 random runs of 20,000 cycles. In the release run R23 it proved 16,667 of 17,400 registers and rested 733 of 53,201 compare points, all in the resampler's multipliers and one event data bit, in a check of 1,437 s. A clean `make signoff` of commit 5334c8a, the same design, rested 120 of 53,201 with 17,280 registers proved. The count follows the time that the proof gets in each run, so it is quoted with its run.
 - The idle-power figure counts no glitch power. `make signoff` takes its wires from the sign-off run's typical SPEF.
@@ -100,3 +105,4 @@ The RTL is frozen. After the freeze, every RTL change cites a report, a review f
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | f208b57 | R23, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty build folder, then `make handoff` | SIGNOFF PASS, 31 checks, every own check passing, 19 hand-off views written and read back |
+| 1.1 (recorded, not released) | dfc1704 | R27, `make signoff SIGNOFF_FLAGS=--record` | SIGNOFF FAIL, 29 checks passing, the delayed clock branch fault unable to run (fixed at 914cf61, `--only faults` then 9 of 9); every own check of `make signoff` passing |
