@@ -1,10 +1,14 @@
 # Equivalence of a netlist with the RTL
 
-# Usage: tclsh tools/equivalence.tcl NETLIST STAGES WORK THREADS
-# NETLIST is a netlist (.v) or a placed layout (.def); STAGES is the synthesis stage folder of that netlist.
-lassign $argv netlist stages work check_threads
+# Usage: tclsh tools/equivalence.tcl NETLIST SYNTHESIZED WORK THREADS
+# NETLIST is a netlist (.v) or a placed layout (.def), SYNTHESIZED the synthesis netlist that it was built
+# from, with the stage folder of synthesis beside it. The synthesis netlist is proved equal to the RTL,
+# with the stages as hints, and the layout's netlist equal to the synthesis netlist register by register.
+# The clock tree stage copies leaf clock gates for clusters of their registers. The first proof can't pair
+# those copies with the reference, and the second allows them.
+lassign $argv netlist synthesized work check_threads
 if {$check_threads eq ""} {
-    puts stderr "usage: tclsh tools/equivalence.tcl NETLIST STAGES WORK THREADS"
+    puts stderr "usage: tclsh tools/equivalence.tcl NETLIST SYNTHESIZED WORK THREADS"
     exit 5
 }
 package require json
@@ -38,20 +42,77 @@ proc fail {message} {
     exit 5
 }
 
+# Copy a netlist without the scan outputs: out of the port list, and declared as wires
+proc copy_without_scan_outputs {from to} {
+    set source [open $from]
+    set text [read $source]
+    close $source
+    set header_end [string first ");" $text]
+    set header [string range $text 0 $header_end]
+    set body [string range $text [expr {$header_end + 1}] end]
+    foreach port $::scan_outputs {
+        set before [string length $header]
+        regsub "\[(,\]\\s*$port\\s*\\)" $header ")" header
+        regsub "(\[(,\])\\s*$port\\s*," $header "\\1" header
+        if {[string length $header] == $before} { fail "$port is not a port of $from" }
+        if {![regsub -line "^(\\s*)output(\\s+(\\\[\\d+:\\d+\\\]\\s*)?$port\\s*;)" $body "\\1wire\\2" body]} {
+            fail "$port is not declared as an output in $from"
+        }
+    }
+    set copy [open $to w]
+    puts -nonewline $copy $header$body
+    close $copy
+}
+
+# Write the lines that both jobs share
+proc write_common {job libraries} {
+    puts $job "verilog_design1_top: $::top"
+    puts $job "verilog_design2_top: $::top"
+    puts $job "liberty_files: \[[join [lmap lib $libraries {string cat ' $lib '}] {, }]\]"
+    puts $job "clock: \[[join $::clocks {, }]\]"
+    puts $job "control_rule: off"
+    puts $job "constants: {$::scan_enable: 0}"
+    puts $job "threads: $::check_threads"
+    puts $job "budget_wall_s: $::budget_seconds"
+    puts $job "report_json: report.json"
+    puts $job "log_file: eqcheck.log"
+}
+
+# Run one job in its folder; only a proof passes
+proc prove {step folder} {
+    set start [clock seconds]
+    set status [run "proving $step" $folder/eqcheck.out sh -c "cd $folder && exec eqcheck --config job.yaml"]
+    set verdict "no verdict"
+    set output [open $folder/eqcheck.out]
+    foreach line [split [read $output] "\n"] {
+        regexp {Verdict: (.*)$} $line -> verdict
+    }
+    close $output
+    puts "equivalence: $step: $verdict"
+    puts "equivalence: $step: exit $status after [expr {[clock seconds] - $start}] s, report in $folder/report.json"
+    return $status
+}
+
 # Work in the real folder, since the checker refuses paths through symbolic links
 file mkdir $work
 set work [exec realpath $work]
-set inputs $work/in
-file delete -force $inputs
-file mkdir $inputs
-foreach path [list $netlist $stages] {
+set stages [file dirname $synthesized]/stages
+foreach path [list $netlist $synthesized $stages] {
     if {![file exists $path]} { fail "$path is missing" }
+}
+set rtl_work $work/rtl
+set layout_work $work/layout
+foreach folder [list $rtl_work $layout_work] {
+    file delete -force $folder
+    file mkdir $folder/in
 }
 
 # Copy the libraries beside the designs
 set libraries {}
 foreach lib $slow_libs {
-    file copy -force [exec realpath $lib] $inputs/[file tail $lib]
+    foreach folder [list $rtl_work $layout_work] {
+        file copy -force [exec realpath $lib] $folder/in/[file tail $lib]
+    }
     lappend libraries in/[file tail $lib]
 }
 
@@ -65,53 +126,44 @@ if {[file extension $netlist] eq ".def"} {
     file copy -force [exec realpath $netlist] $full_netlist
 }
 
-# Copy the netlist without the scan outputs: out of the port list, and declared as wires
-set source [open $full_netlist]
-set text [read $source]
-close $source
-set header_end [string first ");" $text]
-set header [string range $text 0 $header_end]
-set body [string range $text [expr {$header_end + 1}] end]
-foreach port $scan_outputs {
-    set before [string length $header]
-    regsub "\[(,\]\\s*$port\\s*\\)" $header ")" header
-    regsub "(\[(,\])\\s*$port\\s*," $header "\\1" header
-    if {[string length $header] == $before} { fail "$port is not a port of $full_netlist" }
-    if {![regsub -line "^(\\s*)output(\\s+(\\\[\\d+:\\d+\\\]\\s*)?$port\\s*;)" $body "\\1wire\\2" body]} {
-        fail "$port is not declared as an output in $full_netlist"
-    }
-}
+# Copy both netlists for the layout proof
+copy_without_scan_outputs $synthesized $layout_work/in/synthesized.v
+copy_without_scan_outputs $full_netlist $layout_work/in/netlist.v
 
 # Give the prefetch's staging registers their element names again, by which eqcheck finds their partners in the reference
+copy_without_scan_outputs $synthesized $rtl_work/in/netlist.v
+set source [open $rtl_work/in/netlist.v]
+set text [read $source]
+close $source
 source tools/prefetch_names.tcl
 set element_names {}
 set renamed 0
 foreach {element check} $prefetch_renames {
     lappend element_names $check $element
-    if {[string first "\\$check\$_" $body] >= 0} { incr renamed }
+    if {[string first "\\$check\$_" $text] >= 0} { incr renamed }
 }
 set staging_registers [expr {[llength $prefetch_renames] / 2}]
 if {$renamed == $staging_registers} {
-    set body [string map $element_names $body]
+    set text [string map $element_names $text]
     puts "equivalence: $staging_registers prefetch staging registers named by element again"
-} elseif {[string first {\u_prefetch.stage_group[0][0][0]$_} $body] < 0} {
-    fail "$full_netlist holds $renamed of the $staging_registers prefetch staging registers under the rtl check's names"
+} elseif {[string first {\u_prefetch.stage_group[0][0][0]$_} $text] < 0} {
+    fail "$synthesized holds $renamed of the $staging_registers prefetch staging registers under the rtl check's names"
 }
-set copy [open $inputs/netlist.v w]
-puts -nonewline $copy $header$body
+set copy [open $rtl_work/in/netlist.v w]
+puts -nonewline $copy $text
 close $copy
 
 # Write the reference from the RTL without the scan outputs
 set remove {}
 foreach port $scan_outputs { lappend remove --remove-port $port }
-set status [run "writing the reference" $work/reference.log gatesyn ref --top $top --threads $check_threads \
-    {*}[concat {*}[lmap lib $libraries {list --lib $work/$lib}]] {*}$remove \
-    --findings $inputs/reference_findings.txt -o $inputs/reference.v {*}$files]
-if {$status} { fail "the reference was not written, see $work/reference.log" }
+set status [run "writing the reference" $rtl_work/reference.log gatesyn ref --top $top --threads $check_threads \
+    {*}[concat {*}[lmap lib $libraries {list --lib $rtl_work/$lib}]] {*}$remove \
+    --findings $rtl_work/in/reference_findings.txt -o $rtl_work/in/reference.v {*}$files]
+if {$status} { fail "the reference was not written, see $rtl_work/reference.log" }
 
 # Show the findings that leave the RTL open, which the job lets take any value
 set open_values 0
-set findings [open $inputs/reference_findings.txt]
+set findings [open $rtl_work/in/reference_findings.txt]
 foreach line [split [read $findings] "\n"] {
     if {[regexp {^(x|z|undriven|full_case|parallel_case) } $line]} {
         puts "equivalence: open in the RTL: $line"
@@ -121,44 +173,34 @@ foreach line [split [read $findings] "\n"] {
 close $findings
 
 # Copy the stages of synthesis, which guide the search
-file copy [exec realpath $stages] $inputs/stages
+file copy [exec realpath $stages] $rtl_work/in/stages
 
-# Write the job
-set job [open $work/job.yaml w]
+# Write the job of the synthesis netlist against the RTL
+set job [open $rtl_work/job.yaml w]
 puts $job "input_paths:"
 puts $job "  - \['in/reference.v', 'in/reference.v.boxes'\]"
 puts $job "  - \['in/netlist.v', 'in/reference.v.boxes'\]"
-puts $job "verilog_design1_top: $top"
-puts $job "verilog_design2_top: $top"
-puts $job "liberty_files: \[[join [lmap lib $libraries {string cat ' $lib '}] {, }]\]"
+write_common $job $libraries
 puts $job "mode: replace"
 puts $job "golden_x: [expr {$open_values ? "dont_care" : "free"}]"
 puts $job "coarse_cells: true"
-puts $job "clock: \[[join $clocks {, }]\]"
-puts $job "control_rule: off"
-puts $job "constants: {$scan_enable: 0}"
 puts $job "hints: \['in/stages'\]"
-# The clock tree stage copies each leaf gate for each cluster of its registers, so a register of the netlist
-# may take a copy of the gate that its partner in the reference takes
-puts $job "cloned_gates: allow"
-puts $job "clock_gates: as_enables"
-# Start both designs from the resets of the three domains, all asserted (active low)
-puts $job "reset: {rst_core_n: 0, rst_cfg_n: 0, rst_smp_n: 0}"
-puts $job "reset_cycles: 4"
-puts $job "threads: $check_threads"
-puts $job "budget_wall_s: $budget_seconds"
-puts $job "report_json: report.json"
-puts $job "log_file: eqcheck.log"
 close $job
 
-# Run the check; only a proof passes
-cd $work
-set start [clock seconds]
-set status [run "proving" $work/eqcheck.out eqcheck --config job.yaml]
-set output [open $work/eqcheck.out]
-foreach line [split [read $output] "\n"] {
-    if {[regexp {Verdict: (.*)$} $line -> verdict]} { puts "equivalence: $verdict" }
-}
-close $output
-puts "equivalence: exit $status after [expr {[clock seconds] - $start}] s, report in $work/report.json"
-exit $status
+# Write the job of the layout's netlist against the synthesis netlist
+# Each register keeps its name through the layout, so the registers are paired one to one, and a register
+# may take a copy of the clock gate that its partner takes.
+set job [open $layout_work/job.yaml w]
+puts $job "input_paths:"
+puts $job "  - \['in/synthesized.v'\]"
+puts $job "  - \['in/netlist.v'\]"
+write_common $job $libraries
+puts $job "registers: paired"
+puts $job "cloned_gates: allow"
+close $job
+
+# Run both proofs
+set rtl_status [prove "synthesis netlist against the RTL" $rtl_work]
+set layout_status [prove "layout netlist against the synthesis netlist" $layout_work]
+if {$rtl_status} { exit $rtl_status }
+exit $layout_status

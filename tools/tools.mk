@@ -9,16 +9,17 @@ PNR_RUN := laypnr -exit -no_splash -threads 8
 # Tool versions, which every stage counts among its inputs
 TOOL_VERSIONS := gatesyn --version; laypnr --version
 
-# Equivalence: gatesyn writes the reference, laypnr the routed netlist, and eqcheck proves them equal
+# Equivalence: gatesyn writes the reference, laypnr the routed netlist, and eqcheck proves the synthesis netlist
+# equal to the RTL and the routed netlist equal to the synthesis netlist
 EQUIVALENCE_RUN := tclsh tools/equivalence.tcl
 EQUIVALENCE_THREADS := 4
 EQUIVALENCE_NETLIST = $(BUILD)/eco/eco.def
-EQUIVALENCE_STAGES = $(BUILD)/synth/stages
+EQUIVALENCE_SYNTHESIZED = $(BUILD)/synth/positano_avg.v
 EQUIVALENCE_WORK = build/eq/routed
 
 .PHONY: equivalence
 equivalence: eco
-	LAYOUT_BUILD=$(BUILD) $(EQUIVALENCE_RUN) $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_STAGES) $(EQUIVALENCE_WORK) $(EQUIVALENCE_THREADS)
+	LAYOUT_BUILD=$(BUILD) $(EQUIVALENCE_RUN) $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_SYNTHESIZED) $(EQUIVALENCE_WORK) $(EQUIVALENCE_THREADS)
 
 # Clear the default goal that the rule above set, so that the first target of the Makefile stays the default
 .DEFAULT_GOAL :=
