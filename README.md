@@ -6,7 +6,7 @@ Positano-AVG is the stacked-revolution signal averager of an unpatterned-wafer i
 
 **Status: release 1.0 signed off; release 1.1 recorded, not yet released.** Release 1.0's release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit f208b57 (runs record R23), gave SIGNOFF PASS with 31 checks, and its build is kept at tag v1.0. The build of this commit is release 1.1's design: leaf clock gates in the units, the far corner's gates at the root of the tree, and the table macro in the north-west corner (runs records R24 to R27). Its record run at commit dfc1704 (R27, `make signoff SIGNOFF_FLAGS=--record`, which renewed `runs/signoff.csv`) gave 29 checks passing and one failing: the delayed clock branch fault could not run its clean copy, since a fault's copy holds no SPEF of the sign-off run. That fault now reads the project's own extraction, and `signoff run --only faults` then caught all 9 faults. The release run of 1.1 in a fresh clone has not been made. The picture is the routed layout of R27's build (`scripts/layout_image.tcl`, supply nets not drawn).
 
-**Release 1.1: full-load power.** The sign-off's `power_mw` fell from 306.4 mW (R23) to 251.7 mW against the goal of 280 mW: the standard cells from 163.7 to 108.9 mW, the SRAMs' 142.7 mW by their view and the assumed 6 mW each unchanged. The idle-power ratio is 8.6% (13.53 of 156.87 mW), against 10.5% in R23. Every other target of release 1.0 holds in R27 but one: the project's equivalence proof of the routed netlist ends inconclusive (open items).
+**Release 1.1: full-load power.** The sign-off's `power_mw` fell from 306.4 mW (R23) to 251.7 mW against the goal of 280 mW: the standard cells from 163.7 to 108.9 mW, the SRAMs' 142.7 mW by their view and the assumed 6 mW each unchanged. The idle-power ratio is 8.6% (13.53 of 156.87 mW), against 10.5% in R23. Every other target of release 1.0 holds in R27. The project's equivalence proof of the routed netlist, which ended without an answer on R27's build as one proof against the RTL, passes on that build in two steps (synthesized netlist against the RTL, routed netlist against the synthesized netlist).
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ Figures come from the record run of release 1.1 at commit `dfc1704` (runs record
 | Capture pulses | two per controller per capture, none in shift | 50 sequences on the routed netlist: exactly two each, none in shift, without delays and with the routed delays at ss, tt and ff | R27 `make capture-pulses`, `make capture-pulses-timed` |
 | Control outputs after reset | never unknown | 10 outputs known in every sample after each reset | R27 `make four-state` |
 | SRAM read-data hold | no negative margin | +0.100 ns worst; estimate, on the SRAMs' typical-only timing view | R27 `make sram-read-hold` |
-| Equivalence of the routed netlist | proved equal to the RTL | not proved: `make equivalence` ended inconclusive after its 1,800 s budget; the tree stage's 212 copies of leaf gates and 581 registers found no partner in the reference, also with copied gates allowed, the gates taken as enables and the three resets named (open) | `make equivalence` on the R27 build |
+| Equivalence of the routed netlist | proved equal to the RTL | proved in two steps: the synthesized netlist equal to the RTL with the synthesis hints (52 s), and the routed netlist equal to the synthesized netlist register by register, with the tree stage's 212 copies of leaf clock gates allowed (5 s) | the equivalence script of commit a362c9e on the R27 build |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.0% of branches | R27 sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 15 of 20 | R27 sign-off |
 | Own checks seen to fail | each on a damaged input | 9 of 9 planted faults caught by `signoff run --only faults` after the fix of the delayed clock branch fault (8 of 9 in the record run, R27); the idle-power fault runs only at release | R27 |
@@ -60,12 +60,12 @@ The build needs the machine's EDA installation: the sky130A PDK with its SRAM ma
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan and scan targets on the placed design |
 | `make congestion-image` | pictures of the crowded gcells after global routing, on the whole die and at the table macro |
 | `signoff run signoff/positano_avg.toml --only faults` | each own check run again on a built file that a script in `faults/` damages, where it must fail |
-| `make equivalence` | the routed netlist proved equal to the RTL |
+| `make equivalence` | the synthesized netlist proved equal to the RTL, and the routed netlist to the synthesized netlist |
 | `make ci` | the CI checks, which `.ci/run` runs |
 
 Each layout stage saves its database in `build/flow/` and runs again only when the content of its inputs changes. Link `build/` to a folder outside the checkout if you want results to survive a new checkout.
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants,coverage`, the flow at full size through detailed routing and the timing ECO (failing on a router or antenna violation, and on negative routed slack that `signoff/pending` does not list), `signoff run --early` on the placed design, the floorplan check and the equivalence proof of the routed netlist against the RTL, and ends with a line of passed and failed checks. A rehearsal of `.ci/run` in a fresh clone of the release commit f208b57 with an empty HOME took 21 minutes beside the release run R23 (7 passed, 0 failed).
+The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants,coverage`, the flow at full size through detailed routing and the timing ECO (failing on a router or antenna violation, and on negative routed slack that `signoff/pending` does not list), `signoff run --early` on the placed design, the floorplan check and the equivalence proofs (the synthesized netlist against the RTL, the routed netlist against the synthesized netlist), and ends with a line of passed and failed checks. A rehearsal of `.ci/run` in a fresh clone of the release commit f208b57 with an empty HOME took 21 minutes beside the release run R23 (7 passed, 0 failed).
 
 The RTL is frozen. After the freeze, every RTL change cites a report, a review finding or a failing test.
 
@@ -81,7 +81,6 @@ The RTL is frozen. After the freeze, every RTL change cites a report, a review f
 ## Open items
 
 - Release 1.1 is recorded (R27) but not released: the release run in a fresh clone with an empty build folder, `make handoff` on its build, the integration guide's hand-off views from it, the Releases row and tag v1.1 are still to be made. The integration guide's pin, clock, drop and power figures come from R27's build.
-- The equivalence proof of the routed netlist against the RTL (`make equivalence`, with the synthesis hints) ends inconclusive on release 1.1's build: the clock tree stage copies each leaf gate for each cluster of its registers, and the checker found no partner for 212 copies and 581 registers, with copied gates allowed, the gates taken as enables and the three resets named. The sign-off's own equivalence check passes (R27), and so does the bench, but the project's proof, which CI runs, does not; this build is therefore not on main.
 - The gated RTL draws three mutants that the locked bench does not catch, besides release 1.0's three below: `run_n8[12]` stuck at 1 where the prefetch loads its walk group at a run start (`prefetch.sv:305`), `w_pending` stuck at 1 in the cfg write start (`cfg_regs.sv:171`) and `~drain_req` stuck at 1 in the prefetch's push condition (`prefetch.sv:322`). They were not analysed; the mutant check passes with 15 of 20 against 70%.
 - The region gates' enables are logic of the prefetch and the buffer in the far corner that settles at the gates beside the clock controller, so they lose the whole insertion delay; after the tree stage the worst missed setup by 0.474 ns (R26), and the later repairs closed them. The specification gives them no budget of their own.
 - Enable faults planted in the gated RTL of R25 showed functions that the bench never checks, and that release 1.0's RTL has as well: the clear of the event drop counter, the flush of the sample FIFO's read pointer, the clear of the interpolator's bins-left count, the settings copy's enable and the end of a dropped burst in the writer. The bench is locked, so these rest on the equivalence proof.
