@@ -389,7 +389,7 @@ Worst setup and hold path of each path group at ss and ff, from the run's timing
      - ``axi_wdata[28]``
      - ``u_cfg_regs.w_data[28]$_DFF_P_``
 
-The project's equivalence proof is the one target of release 1.0 that this build does not hold, so it is not on main; the build is kept on the branch ``r11``, where the renewed ``runs/signoff.csv`` is committed. Main's ``runs/signoff.csv`` keeps release 1.0's figures, since main still builds release 1.0's design.
+The project's equivalence proof is the one target of release 1.0 that this build does not hold, so it is not on main; the build is kept on the branch ``r11``.
 
 Six mutants survive the bench. Three are release 1.0's (the gap counter's bit 29, the beat half of a kept group, the decision valid bit, as the README explains). The gated RTL draws three new ones that survive: ``run_n8[12]`` stuck at 1 where the prefetch loads its walk group at a run start, ``w_pending`` stuck at 1 in the cfg write start, and the prefetch's ``~drain_req`` stuck at 1 in its push condition. They were not analysed further; the bench is locked, so they stand as weaknesses of it.
 
