@@ -125,6 +125,18 @@ $(addprefix capture-pulses-timed-,typical slow fast): capture-pulses-timed-%: $(
 	    python3 scripts/timing_checks.py $(TIMED_RUN)/$*/timing_checks.tsv $(TIMED_RUN)/$*/capture.log || status=1; \
 	    echo "capture-pulses-timed: $* $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
 
+# Directed tests: $(call directed_test,NAME,TOP,FILES,PLUSARGS) runs the testbench TOP on the kit's cell models
+# and passes when the simulator exits 0 and the log holds the line 'TOP: PASS'
+DIRECTED_RUN := build/directed
+define directed_test
+	$(call need_files,$(3) $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v,$(1))
+	@mkdir -p $(DIRECTED_RUN)
+	$(SIM_RUN) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(3) --top $(2) $(4) 2>&1 \
+	    | tee $(DIRECTED_RUN)/$(1).log | grep -v 'port without net type'; status=$${PIPESTATUS[0]}; \
+	    grep -q '^$(2): PASS' $(DIRECTED_RUN)/$(1).log || status=1; \
+	    echo "$(1): $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
+endef
+
 # Testbench on the RTL, one test and seed at a time, with the bench files of design.json and the kit's cell models
 BENCH_TEST ?= workload
 BENCH_SEED ?= 1
