@@ -94,6 +94,9 @@ include tools/sim.mk
 # Idle power and SRAM read-data hold
 include tools/power.mk
 
+# Directed tests of single functions beside the testbench
+include tests/tests.mk
+
 # Power by unit and class, from the sign-off's table and the idle-power windows
 include power_breakdown.mk
 

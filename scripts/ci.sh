@@ -30,6 +30,7 @@ check() {
 
 check lock signoff lock
 check function signoff run $CONFIG --only lock,design,bench,mutants,coverage --out $OUT/function -j 8
+check directed make directed-tests
 check flow make eco
 check route_slack scripts/route_slack.sh build/flow/logs/eco.log signoff/pending
 check early signoff run $CONFIG --early build/flow/detail_place/placed.def --out $OUT/early -j 8

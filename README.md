@@ -61,11 +61,12 @@ The build needs the machine's EDA installation: the sky130A PDK with its SRAM ma
 | `make congestion-image` | pictures of the crowded gcells after global routing, on the whole die and at the table macro |
 | `signoff run signoff/positano_avg.toml --only faults` | each own check run again on a built file that a script in `faults/` damages, where it must fail |
 | `make equivalence` | the synthesized netlist proved equal to the RTL, and the routed netlist to the synthesized netlist |
+| `make directed-tests` | directed tests beside the testbench, of the prefetch walk across the wrap of p, drain requests around a group's first read, and register writes with the address and data apart |
 | `make ci` | the CI checks, which `.ci/run` runs |
 
 Each layout stage saves its database in `build/flow/` and runs again only when the content of its inputs changes. Link `build/` to a folder outside the checkout if you want results to survive a new checkout.
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants,coverage`, the flow at full size through detailed routing and the timing ECO (failing on a router or antenna violation, and on negative routed slack that `signoff/pending` does not list), `signoff run --early` on the placed design, the floorplan check and the equivalence proofs (the synthesized netlist against the RTL, the routed netlist against the synthesized netlist), and ends with a line of passed and failed checks. A rehearsal of `.ci/run` in a fresh clone of the release commit f208b57 with an empty HOME took 21 minutes beside the release run R23 (7 passed, 0 failed).
+The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants,coverage`, `make directed-tests`, the flow at full size through detailed routing and the timing ECO (failing on a router or antenna violation, and on negative routed slack that `signoff/pending` does not list), `signoff run --early` on the placed design, the floorplan check and the equivalence proofs (the synthesized netlist against the RTL, the routed netlist against the synthesized netlist), and ends with a line of passed and failed checks. A rehearsal of `.ci/run` in a fresh clone of the release commit f208b57 with an empty HOME took 21 minutes beside the release run R23 (7 passed, 0 failed).
 
 The RTL is frozen. After the freeze, every RTL change cites a report, a review finding or a failing test.
 
@@ -81,7 +82,7 @@ The RTL is frozen. After the freeze, every RTL change cites a report, a review f
 ## Open items
 
 - Release 1.1 is recorded (R27) but not released: the release run in a fresh clone with an empty build folder, `make handoff` on its build, the integration guide's hand-off views from it, the Releases row and tag v1.1 are still to be made. The integration guide's pin, clock, drop and power figures come from R27's build.
-- The gated RTL draws three mutants that the locked bench does not catch, besides release 1.0's three below: `run_n8[12]` stuck at 1 where the prefetch loads its walk group at a run start (`prefetch.sv:305`), `w_pending` stuck at 1 in the cfg write start (`cfg_regs.sv:171`) and `~drain_req` stuck at 1 in the prefetch's push condition (`prefetch.sv:322`). They were not analysed; the mutant check passes with 15 of 20 against 70%.
+- The gated RTL draws three mutants that the locked bench does not catch, besides release 1.0's three below. Release 1.0's RTL has the same three expressions and its bench lets the same mutations through, but its draw picked other expressions. `run_n8[12]` stuck at 1 where the walk reloads its group at the wrap of p (`prefetch.sv:305`) shows only after 2^32 bins, about 40 s of a run, and not at G = 4. `w_pending` stuck at 1 in the cfg write start (`cfg_regs.sv:171`) takes a write address without its data, which the bench never shows, because its master presents the data at most one cycle after the address and drives `axi_wdata` from the start. `~drain_req` stuck at 1 in the prefetch's push condition (`prefetch.sv:322`) lets one read out in the first cycle of a drain request, after which the prefetch acknowledges with the read still to come; the bench never starts a drain in that cycle with no read outstanding. None is equivalent. `make directed-tests` (`tests/`, run by `make ci`) fails on each of them and passes on the RTL, but those tests are not part of the sign-off's count, which stays at 15 of 20 against 70%. The wrap test reaches p near 2^32 by a jump of p, on which the prefetch resynchronizes, and which the block's own resampler never makes.
 - The region gates' enables are logic of the prefetch and the buffer in the far corner that settles at the gates beside the clock controller, so they lose the whole insertion delay; after the tree stage the worst missed setup by 0.474 ns (R26), and the later repairs closed them. The specification gives them no budget of their own.
 - Enable faults planted in the gated RTL of R25 showed functions that the bench never checks, and that release 1.0's RTL has as well: the clear of the event drop counter, the flush of the sample FIFO's read pointer, the clear of the interpolator's bins-left count, the settings copy's enable and the end of a dropped burst in the writer. The bench is locked, so these rest on the equivalence proof.
 - Global routing leaves 4 crowded gcells after its repairs at placement seed 2 (9 and 4 at seeds 1 and 3 in trial builds, R27), where release 1.0's south-west table left 8 and the gated netlist there 21 to 4,296 (R26). The stage fails on more than 8. Detailed routing clears them.
