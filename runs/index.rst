@@ -286,3 +286,13 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - 0 router, 0 DRC
      - 976,436
      - r27_north_west_table.rst
+   * - R28
+     - bfe5ef4
+     - release run of release 1.1, make signoff with --release from a fresh clone: SIGNOFF PASS with 31 checks, power_mw 251.7 mW, idle ratio 8.6%, every own check passing, 19 hand-off views written and read back; layout identical to R27's
+     - +0.072
+     - 0
+     - +0.074 (ff, shift)
+     - 4 crowded gcells
+     - 0 router, 0 DRC
+     - 976,436
+     - r28_release_run.rst

@@ -4,39 +4,39 @@ Positano-AVG is the stacked-revolution signal averager of an unpatterned-wafer i
 
 ![Routed layout: the line table macro in the north-west corner, twelve buffer macros in three slot columns in the east, cell-free gaps between the columns carrying the write data, the logic in the west strip under the table and along the south band, pins on the west, south and north edges](runs/routed_layout.png)
 
-**Status: release 1.0 signed off; release 1.1 recorded, not yet released.** Release 1.0's release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit f208b57 (runs record R23), gave SIGNOFF PASS with 31 checks, and its build is kept at tag v1.0. The build of this commit is release 1.1's design: leaf clock gates in the units, the far corner's gates at the root of the tree, and the table macro in the north-west corner (runs records R24 to R27). Its record run at commit dfc1704 (R27, `make signoff SIGNOFF_FLAGS=--record`, which renewed `runs/signoff.csv`) gave 29 checks passing and one failing: the delayed clock branch fault could not run its clean copy, since a fault's copy holds no SPEF of the sign-off run. That fault now reads the project's own extraction, and `signoff run --only faults` then caught all 9 faults. The release run of 1.1 in a fresh clone has not been made. The picture is the routed layout of R27's build (`scripts/layout_image.tcl`, supply nets not drawn).
+**Status: release 1.1 signed off.** Release 1.1's release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit bfe5ef4 with an empty build folder (runs record R28), gave SIGNOFF PASS with 31 checks, every own check passed on its build, and `make handoff` wrote and read back the 19 hand-off views. Its design has leaf clock gates in the units, the far corner's gates at the root of the tree, and the table macro in the north-west corner (runs records R24 to R27). The release is tagged v1.1. Release 1.0 (commit f208b57, tag v1.0, runs record R23) stays buildable from its tag. The picture is the routed layout of R28's build (`scripts/layout_image.tcl`, supply nets not drawn).
 
-**Release 1.1: full-load power.** The sign-off's `power_mw` fell from 306.4 mW (R23) to 251.7 mW against the goal of 280 mW: the standard cells from 163.7 to 108.9 mW, the SRAMs' 142.7 mW by their view and the assumed 6 mW each unchanged. The idle-power ratio is 8.6% (13.53 of 156.87 mW), against 10.5% in R23. Every other target of release 1.0 holds in R27. The project's equivalence proof of the routed netlist, which ended without an answer on R27's build as one proof against the RTL, passes on that build in two steps (synthesized netlist against the RTL, routed netlist against the synthesized netlist).
+**Release 1.1: full-load power.** The sign-off's `power_mw` fell from 306.4 mW (R23) to 251.7 mW against the goal of 280 mW: the standard cells from 163.7 to 108.9 mW, the SRAMs' 142.7 mW by their view and the assumed 6 mW each unchanged. The idle-power ratio is 8.6% (13.53 of 156.87 mW), against 10.5% in R23. Every target of release 1.0 holds in R28. The project's equivalence proof of the routed netlist, which ended without an answer as one proof against the RTL (R27), passes in two steps (synthesized netlist against the RTL, routed netlist against the synthesized netlist).
 
 ## Targets and results
 
-Figures come from the record run of release 1.1 at commit `dfc1704` (runs record R27) and the project's own checks on its build, unless the row names another source. The release run of 1.1 has not been made; release 1.0's figures are in runs record R23. The design is one flat level, so the sign-off timing is the flat timing of the whole block.
+Figures come from the release run of release 1.1 at commit `bfe5ef4` (runs record R28) and the project's own checks on its build, unless the row names another source. Every figure equals that of the record run R27, whose layout was the same; release 1.0's figures are in runs record R23. The design is one flat level, so the sign-off timing is the flat timing of the whole block.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 106.25 MHz (9.4117 ns) at ss, 1.60 V, 100 C | setup +0.072 ns at ss (func, capture), on the chain-end bound from `u_smp_fifo.u_gate_sync.stage[1]` to `scan_out[14]`, and +0.337 ns in the clk_core group; hold +0.074 ns at ff (shift), +0.078 ns (func, capture); sign-off slack passes in all 9 mode-corner pairs; the slack of the SRAM read-data and write paths is an estimate, on the SRAMs' typical-only timing view | R27 sign-off |
-| Full-load power | the release 1.1 goal of 280 mW (`power_mw`) | 251.7 mW at tt with the workload's activity: standard cells 108.9 mW (163.7 in R23), SRAMs 142.7 mW by their typical view and 6 mW each | R27 sign-off goals |
-| Cells | at most 125,000, twice the corrected planned size of 62,458 at CHANNELS = 4 | 60,913 after synthesis, 79,423 placed with tree, repair, taps and diodes | R27 sign-off |
-| Sustained rate | 999 bins per 1,000 core cycles | 1,000 | R27 sign-off bench, `test=workload` |
-| Decision latency | at most 8 core cycles | 7 core cycles for every bin: the RTL assertion in `latency_check` holds in every bench test | R27 sign-off bench |
-| Die | under 7 mm2, frozen at RTL freeze as at most 5,955,000 um2 (2,987.46 x 1,993.32 um); at most 1.5:1 | 2987.46 x 1993.32 um, 5,954,964 um2, 1.499:1 | R27 sign-off |
-| Utilization at the floorplan | 55% when the outline is sized; at most 55% in the outline frozen at release 1.0 | 48.8% | `make check-floorplan` on the R27 layout |
-| Macro area | at least 3.698 mm2 | 3.699 mm2 (13 macros) | R27 sign-off |
-| Scan | 16 chains of at most 1,200 | 16 chains, 17,386 scan flip-flops, longest 1,152; shift simulation of every chain on the routed netlist passes | R27 `make scan-shift` |
-| Routing | at most release 1.0's 8 crowded gcells after global routing, no router violation | 4 crowded gcells after global routing, 0 router and 0 antenna violations after detailed routing | R27 |
-| Clock insertion delay, skew | 4.5 ns, 0.6 ns per domain | 4.274 ns, 0.546 ns (clk_core, func and capture, ss) on the sign-off run's SPEF; every mode and corner within; the macro clock pins among the sinks are estimates, on the SRAMs' typical view | R27 `make clock-report` |
-| Clock slew | the specification's 150 ps at tt | 146 ps worst, at `u_prefetch.stage_data[174]`; no pin over | R27 sign-off clocks |
-| Idle power ratio | at most 12% | 8.6% (13.53 of 156.87 mW, typical SPEF; 10.5% of 218.57 mW in R23) | R27 `make idle-power` |
-| Static IR drop | 3% per rail | 0.60% (10.9 mV) on VDD, 0.46% on VSS; estimate, since the SRAMs' power comes from their typical view with 6 mW per macro added | R27 sign-off |
-| Grid current density | the technology LEF's DC limits | worst 0.586 of the limit, every wire and via within | R27 `make grid-current` |
-| Capture pulses | two per controller per capture, none in shift | 50 sequences on the routed netlist: exactly two each, none in shift, without delays and with the routed delays at ss, tt and ff | R27 `make capture-pulses`, `make capture-pulses-timed` |
-| Control outputs after reset | never unknown | 10 outputs known in every sample after each reset | R27 `make four-state` |
-| SRAM read-data hold | no negative margin | +0.100 ns worst; estimate, on the SRAMs' typical-only timing view | R27 `make sram-read-hold` |
-| Equivalence of the routed netlist | proved equal to the RTL | proved in two steps: the synthesized netlist equal to the RTL with the synthesis hints (52 s), and the routed netlist equal to the synthesized netlist register by register, with the tree stage's 212 copies of leaf clock gates allowed (5 s) | the equivalence script of commit a362c9e on the R27 build |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.0% of branches | R27 sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 15 of 20 | R27 sign-off |
-| Own checks seen to fail | each on a damaged input | 9 of 9 planted faults caught by `signoff run --only faults` after the fix of the delayed clock branch fault (8 of 9 in the record run, R27); the idle-power fault runs only at release | R27 |
-| DRC, LVS | clean | clean (the SRAMs taken as black boxes, density not checked) | R27 sign-off |
+| Core clock | 106.25 MHz (9.4117 ns) at ss, 1.60 V, 100 C | setup +0.072 ns at ss (func, capture), on the chain-end bound from `u_smp_fifo.u_gate_sync.stage[1]` to `scan_out[14]`, and +0.337 ns in the clk_core group; hold +0.074 ns at ff (shift), +0.078 ns (func, capture); sign-off slack passes in all 9 mode-corner pairs; the slack of the SRAM read-data and write paths is an estimate, on the SRAMs' typical-only timing view | R28 sign-off |
+| Full-load power | the release 1.1 goal of 280 mW (`power_mw`) | 251.7 mW at tt with the workload's activity: standard cells 108.9 mW (163.7 in R23), SRAMs 142.7 mW by their typical view and 6 mW each | R28 sign-off goals |
+| Cells | at most 125,000, twice the corrected planned size of 62,458 at CHANNELS = 4 | 60,913 after synthesis, 79,423 placed with tree, repair, taps and diodes | R28 sign-off |
+| Sustained rate | 999 bins per 1,000 core cycles | 1,000 | R28 sign-off bench, `test=workload` |
+| Decision latency | at most 8 core cycles | 7 core cycles for every bin: the RTL assertion in `latency_check` holds in every bench test | R28 sign-off bench |
+| Die | under 7 mm2, frozen at RTL freeze as at most 5,955,000 um2 (2,987.46 x 1,993.32 um); at most 1.5:1 | 2987.46 x 1993.32 um, 5,954,964 um2, 1.499:1 | R28 sign-off |
+| Utilization at the floorplan | 55% when the outline is sized; at most 55% in the outline frozen at release 1.0 | 48.8% | `make check-floorplan` on the R28 layout |
+| Macro area | at least 3.698 mm2 | 3.699 mm2 (13 macros) | R28 sign-off |
+| Scan | 16 chains of at most 1,200 | 16 chains, 17,386 scan flip-flops, longest 1,152; shift simulation of every chain on the routed netlist passes | R28 `make scan-shift` |
+| Routing | at most release 1.0's 8 crowded gcells after global routing, no router violation | 4 crowded gcells after global routing, 0 router and 0 antenna violations after detailed routing | R28 |
+| Clock insertion delay, skew | 4.5 ns, 0.6 ns per domain | 4.274 ns, 0.546 ns (clk_core, func and capture, ss) on the sign-off run's SPEF; every mode and corner within; the macro clock pins among the sinks are estimates, on the SRAMs' typical view | R28 `make clock-report` |
+| Clock slew | the specification's 150 ps at tt | 146 ps worst, at `u_prefetch.stage_data[174]`; no pin over | R28 sign-off clocks |
+| Idle power ratio | at most 12% | 8.6% (13.53 of 156.87 mW, typical SPEF; 10.5% of 218.57 mW in R23) | R28 `make idle-power` |
+| Static IR drop | 3% per rail | 0.60% (10.9 mV) on VDD, 0.46% on VSS; estimate, since the SRAMs' power comes from their typical view with 6 mW per macro added | R28 sign-off |
+| Grid current density | the technology LEF's DC limits | worst 0.586 of the limit, every wire and via within | R28 `make grid-current` |
+| Capture pulses | two per controller per capture, none in shift | 50 sequences on the routed netlist: exactly two each, none in shift, without delays and with the routed delays at ss, tt and ff | R28 `make capture-pulses`, `make capture-pulses-timed` |
+| Control outputs after reset | never unknown | 10 outputs known in every sample after each reset | R28 `make four-state` |
+| SRAM read-data hold | no negative margin | +0.100 ns worst; estimate, on the SRAMs' typical-only timing view | R28 `make sram-read-hold` |
+| Equivalence of the routed netlist | proved equal to the RTL | proved in two steps: the synthesized netlist equal to the RTL with the synthesis hints (47 s), and the routed netlist equal to the synthesized netlist register by register, with the tree stage's 212 copies of leaf clock gates allowed (5 s) | R28 `make equivalence` |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.0% of branches | R28 sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 15 of 20 | R28 sign-off |
+| Own checks seen to fail | each on a damaged input | 10 of 10 planted faults caught, the idle-power fault of a release among them | R28 sign-off faults |
+| DRC, LVS | clean | clean (the SRAMs taken as black boxes, density not checked) | R28 sign-off |
 
 ## Building
 
@@ -81,15 +81,14 @@ The RTL is frozen. After the freeze, every RTL change cites a report, a review f
 
 ## Open items
 
-- Release 1.1 is recorded (R27) but not released: the release run in a fresh clone with an empty build folder, `make handoff` on its build, the integration guide's hand-off views from it, the Releases row and tag v1.1 are still to be made. The integration guide's pin, clock, drop and power figures come from R27's build.
 - The gated RTL draws three mutants that the locked bench does not catch, besides release 1.0's three below. Release 1.0's RTL has the same three expressions and its bench lets the same mutations through, but its draw picked other expressions. `run_n8[12]` stuck at 1 where the walk reloads its group at the wrap of p (`prefetch.sv:305`) shows only after 2^32 bins, about 40 s of a run, and not at G = 4. `w_pending` stuck at 1 in the cfg write start (`cfg_regs.sv:171`) takes a write address without its data, which the bench never shows, because its master presents the data at most one cycle after the address and drives `axi_wdata` from the start. `~drain_req` stuck at 1 in the prefetch's push condition (`prefetch.sv:322`) lets one read out in the first cycle of a drain request, after which the prefetch acknowledges with the read still to come; the bench never starts a drain in that cycle with no read outstanding. None is equivalent. `make directed-tests` (`tests/`, run by `make ci`) fails on each of them and passes on the RTL, but those tests are not part of the sign-off's count, which stays at 15 of 20 against 70%. The wrap test reaches p near 2^32 by a jump of p, on which the prefetch resynchronizes, and which the block's own resampler never makes.
 - The region gates' enables are logic of the prefetch and the buffer in the far corner that settles at the gates beside the clock controller, so they lose the whole insertion delay; after the tree stage the worst missed setup by 0.474 ns (R26), and the later repairs closed them. The specification gives them no budget of their own.
 - Enable faults planted in the gated RTL of R25 showed functions that the bench never checks, and that release 1.0's RTL has as well: the clear of the event drop counter, the flush of the sample FIFO's read pointer, the clear of the interpolator's bins-left count, the settings copy's enable and the end of a dropped burst in the writer. The bench is locked, so these rest on the equivalence proof.
 - Global routing leaves 4 crowded gcells after its repairs at placement seed 2 (9 and 4 at seeds 1 and 3 in trial builds, R27), where release 1.0's south-west table left 8 and the gated netlist there 21 to 4,296 (R26). The stage fails on more than 8. Detailed routing clears them.
-- The bound that the functional and capture modes put on the paths between the chain ends and the scan ports is timed only by the timing ECO (`constraints/scan_ports.sdc`). The layout constraints of the earlier stages time the scan ports on scan_clk, which is exclusive with the functional clocks, so placement and the clock tree stage do not see those paths. Given to every stage, the bound raised the crowded gcells after global routing to 51 (R22), and a cure for that would be tried next. The worst setup path at ss, +0.072 ns from `u_smp_fifo.u_gate_sync.stage[1]`, the last register of chain 14, to `scan_out[14]`, is one of them (R27).
-- Hold at ff is +0.074 ns in shift, from `u_smp_fifo.entry[667]` to `u_resampler.window_data[179]` on scan_clk, and +0.078 ns in func and capture, from `u_prefetch.ret_data_in[214]` to `u_prefetch.stage_data[726]` (R27; +0.043 ns in R23).
+- The bound that the functional and capture modes put on the paths between the chain ends and the scan ports is timed only by the timing ECO (`constraints/scan_ports.sdc`). The layout constraints of the earlier stages time the scan ports on scan_clk, which is exclusive with the functional clocks, so placement and the clock tree stage do not see those paths. Given to every stage, the bound raised the crowded gcells after global routing to 51 (R22), and a cure for that would be tried next. The worst setup path at ss, +0.072 ns from `u_smp_fifo.u_gate_sync.stage[1]`, the last register of chain 14, to `scan_out[14]`, is one of them (R28).
+- Hold at ff is +0.074 ns in shift, from `u_smp_fifo.entry[667]` to `u_resampler.window_data[179]` on scan_clk, and +0.078 ns in func and capture, from `u_prefetch.ret_data_in[214]` to `u_prefetch.stage_data[726]` (R28; +0.043 ns in R23).
 - The timing ECO sizes cells for setup on the slow-rule extraction at both corners, and does not repair hold after it. Sign-off judges hold after the ECO, and it passes in R23.
-- The sign-off's rtl check does not prove every compare point, and rests the rest on 64 random runs of 20,000 cycles. In the release run R23 it proved 16,667 of 17,400 registers and rested 733 of 53,201 compare points, all in the resampler's multipliers and one event data bit, in a check of 1,437 s. A clean `make signoff` of commit 5334c8a, the same design, rested 120 of 53,201 with 17,280 registers proved. The count follows the time that the proof gets in each run, so it is quoted with its run.
+- The sign-off's rtl check does not prove every compare point, and rests the rest on 64 random runs of 20,000 cycles. In the release run R23 it proved 16,667 of 17,400 registers and rested 733 of 53,201 compare points, all in the resampler's multipliers and one event data bit, in a check of 1,437 s. A clean `make signoff` of commit 5334c8a, the same design, rested 120 of 53,201 with 17,280 registers proved. In release 1.1's release run R28 it proved 16,668 registers and rested 732, all in the resampler's curve terms, in 2,575 s. The count follows the time that the proof gets in each run, so it is quoted with its run.
 - The idle-power figure counts no glitch power. `make signoff` takes its wires from the sign-off run's typical SPEF.
 - Three mutants survive the bench in `signoff run --only mutants` (29 of 30 and 18 of 20 caught), and no short test can catch them. Mutant 96 (`threshold.sv:127`, decision valid stuck at 1) is equivalent: the threshold unit registers the event flag only for a valid bin, in the same stage and reset as the valid bit, and the event path reads the valid bit only together with that flag. Mutant 94 (`prefetch.sv:370`, beat half stuck at 1) keeps the second beat of a group whose first beat fell outside the keep window. No legal return shows it, because a group is requested inside the window and the window only moves forward until the group's second beat arrives. Mutant 16 (bit 29 of the 32-bit gap counter stuck at 0) shows only after 2^29 filler bins, at least 5.05 s of operation and hours of simulation, and no register presets the counter.
 - Unreachable or very long branches found by the coverage review: the default arms of `cfg_regs.sv:369` and `rev_at_least` (`prefetch.sv:67`, `rev_buffer.sv:74`), the resync arms of `prefetch.sv:216`, the walk wrap at p = 2^32 and the 2^24-cycle idle time-out; they stay in the RTL.
@@ -105,4 +104,4 @@ The RTL is frozen. After the freeze, every RTL change cites a report, a review f
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | f208b57 | R23, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty build folder, then `make handoff` | SIGNOFF PASS, 31 checks, every own check passing, 19 hand-off views written and read back |
-| 1.1 (recorded, not released) | dfc1704 | R27, `make signoff SIGNOFF_FLAGS=--record` | SIGNOFF FAIL, 29 checks passing, the delayed clock branch fault unable to run (fixed at 914cf61, `--only faults` then 9 of 9); every own check of `make signoff` passing |
+| 1.1 | bfe5ef4 | R28, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty build folder, then `make handoff` (record run R27 at dfc1704) | SIGNOFF PASS, 31 checks, every own check passing, 19 hand-off views written and read back; `power_mw` 251.7 mW |
