@@ -1,9 +1,12 @@
 # Directed tests
 
-# The prefetch alone, and the whole block for the register port
+# The prefetch and the writer alone, and the whole block for the register port and the run controls
 PREFETCH_TEST_FILES = $(filter %/clock_gate.sv %/prefetch.sv,$(RTL_FILES)) tests/prefetch_tb.sv
+WRITER_TEST_FILES = $(filter %/clock_gate.sv %/sat_counter.sv %/sticky_flag.sv %/bin_writer.sv,$(RTL_FILES)) tests/bin_writer_tb.sv
 BLOCK_TEST_FILES = $(RTL_FILES) tb/$(SRAM).sv tests/axi_order_tb.sv
-DIRECTED_TESTS := prefetch-wrap-grid0 prefetch-wrap-grid3 prefetch-drain axi-order
+AVERAGER_TEST_FILES = $(RTL_FILES) tb/$(SRAM).sv tests/averager_tb.sv
+DIRECTED_TESTS := prefetch-wrap-grid0 prefetch-wrap-grid3 prefetch-drain axi-order \
+    event-drop-clear sample-reset enable-stop settings-copy writer-drop
 
 # Run every test, also after one fails
 .PHONY: directed-tests $(DIRECTED_TESTS)
@@ -28,3 +31,23 @@ prefetch-drain:
 # Register writes with the address and the data apart
 axi-order:
 	$(call directed_test,$@,axi_order_tb,$(BLOCK_TEST_FILES),)
+
+# Event drop counter cleared by COUNT_CLEAR in a cycle without a drop
+event-drop-clear:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=drop_clear)
+
+# rst_smp_n alone in mid-run, then every bin of the next run from samples after the reset
+sample-reset:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=sample_reset)
+
+# CTRL.enable cleared while the resampler waits for samples inside a line at G = 3
+enable-stop:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=enable_stop)
+
+# Thresholds written after the index edge's copy, before the revolution's first bin is decided
+settings-copy:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=settings_copy)
+
+# Writer's done position past dropped bursts, with the data port stalled and the bins paused
+writer-drop:
+	$(call directed_test,$@,bin_writer_tb,$(WRITER_TEST_FILES),)

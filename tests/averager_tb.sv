@@ -1,0 +1,825 @@
+// Averager run control test
+
+module averager_tb;
+
+    localparam real CORE_HALF_NS = 9.4117 / 2.0;
+    localparam real SMP_HALF_NS = 5.0;
+    localparam int TIMEOUT_CYCLES = 100;
+    localparam int LINES = 2048;
+    localparam int READ_LATENCY = 24;
+    localparam logic [7:0] DRAM_BASE = 8'h30;
+    localparam logic [1:0] OKAY = 2'b00;
+
+    localparam logic [11:0] REG_CTRL = 12'h004;
+    localparam logic [11:0] REG_STATUS = 12'h008;
+    localparam logic [11:0] REG_GRID = 12'h00C;
+    localparam logic [11:0] REG_DRAM_BASE = 12'h018;
+    localparam logic [11:0] REG_THRESH = 12'h020;
+    localparam logic [11:0] REG_COUNT_CLEAR = 12'h030;
+    localparam logic [11:0] REG_STICKY = 12'h034;
+    localparam logic [11:0] REG_COUNTER = 12'h080;
+    localparam logic [11:0] REG_GAP_COUNT = 12'h094;
+    localparam logic [11:0] REG_EVT_DROP_COUNT = 12'h08C;
+    localparam logic [11:0] REG_LINE_TABLE = 12'h800;
+    localparam int COUNTERS = 7;
+    localparam string COUNTER_NAMES [COUNTERS] = '{"SMP_OVERFLOW_COUNT", "WR_DROP_COUNT", "MISSING_COUNT",
+                                                   "EVT_DROP_COUNT", "INDEX_ERROR_COUNT", "GAP_COUNT", "BIN_COUNT"};
+
+    logic         clk_core;
+    logic         clk_cfg;
+    logic         clk_smp;
+    logic         rst_core_n;
+    logic         rst_smp_n;
+    logic         rst_cfg_n;
+
+    logic         adc_valid;
+    logic [63:0]  adc_data;
+    logic         enc_valid;
+    logic         enc_index;
+    logic [31:0]  enc_time;
+
+    logic         dram_rd_req_valid;
+    logic [31:0]  dram_rd_req_addr;
+    logic         dram_rd_ret_valid;
+    logic         dram_rd_ret_ready;
+    logic [255:0] dram_rd_ret_data;
+    logic         dram_wr_req_valid;
+    logic [31:0]  dram_wr_req_addr;
+    logic         dram_wr_dat_valid;
+    logic [63:0]  dram_wr_dat_data;
+    logic         evt_valid;
+    logic         evt_ready;
+    logic [63:0]  evt_data;
+
+    logic         axi_awvalid;
+    logic         axi_awready;
+    logic [11:0]  axi_awaddr;
+    logic         axi_wvalid;
+    logic         axi_wready;
+    logic [31:0]  axi_wdata;
+    logic [3:0]   axi_wstrb;
+    logic         axi_bvalid;
+    logic         axi_bready;
+    logic [1:0]   axi_bresp;
+    logic         axi_arvalid;
+    logic         axi_arready;
+    logic [11:0]  axi_araddr;
+    logic         axi_rvalid;
+    logic         axi_rready;
+    logic [31:0]  axi_rdata;
+    logic [1:0]   axi_rresp;
+    logic [15:0]  scan_out;
+
+    string        test;
+    int           seed;
+    int           errors;
+    longint       core_cycle;
+
+    // Core and register clocks with aligned rising edges
+    initial begin
+        clk_core = 1'b0;
+        clk_cfg = 1'b0;
+        forever begin
+            #(CORE_HALF_NS);
+            clk_core = ~clk_core;
+            if (clk_core) begin
+                clk_cfg = ~clk_cfg;
+            end
+        end
+    end
+
+    // Sample clock, asynchronous to the others
+    initial begin
+        clk_smp = 1'b0;
+        #1.37;
+        forever #(SMP_HALF_NS) clk_smp = ~clk_smp;
+    end
+
+    positano_avg u_dut (
+        .clk_core          (clk_core),
+        .clk_smp           (clk_smp),
+        .clk_cfg           (clk_cfg),
+        .scan_clk          (1'b0),
+        .rst_core_n        (rst_core_n),
+        .rst_smp_n         (rst_smp_n),
+        .rst_cfg_n         (rst_cfg_n),
+        .adc_valid         (adc_valid),
+        .adc_data          (adc_data),
+        .enc_valid         (enc_valid),
+        .enc_index         (enc_index),
+        .enc_time          (enc_time),
+        .dram_rd_req_valid (dram_rd_req_valid),
+        .dram_rd_req_ready (1'b1),
+        .dram_rd_req_addr  (dram_rd_req_addr),
+        .dram_rd_ret_valid (dram_rd_ret_valid),
+        .dram_rd_ret_ready (dram_rd_ret_ready),
+        .dram_rd_ret_data  (dram_rd_ret_data),
+        .dram_wr_req_valid (dram_wr_req_valid),
+        .dram_wr_req_ready (1'b1),
+        .dram_wr_req_addr  (dram_wr_req_addr),
+        .dram_wr_dat_valid (dram_wr_dat_valid),
+        .dram_wr_dat_ready (1'b1),
+        .dram_wr_dat_data  (dram_wr_dat_data),
+        .evt_valid         (evt_valid),
+        .evt_ready         (evt_ready),
+        .evt_data          (evt_data),
+        .axi_awvalid       (axi_awvalid),
+        .axi_awready       (axi_awready),
+        .axi_awaddr        (axi_awaddr),
+        .axi_wvalid        (axi_wvalid),
+        .axi_wready        (axi_wready),
+        .axi_wdata         (axi_wdata),
+        .axi_wstrb         (axi_wstrb),
+        .axi_bvalid        (axi_bvalid),
+        .axi_bready        (axi_bready),
+        .axi_bresp         (axi_bresp),
+        .axi_arvalid       (axi_arvalid),
+        .axi_arready       (axi_arready),
+        .axi_araddr        (axi_araddr),
+        .axi_rvalid        (axi_rvalid),
+        .axi_rready        (axi_rready),
+        .axi_rdata         (axi_rdata),
+        .axi_rresp         (axi_rresp),
+        .test_mode         (1'b0),
+        .scan_en           (1'b0),
+        .scan_in           (16'd0),
+        .scan_out          (scan_out)
+    );
+
+    function automatic void fail(string message);
+        errors++;
+        $error("averager_tb: %0.1f ns: %s", $realtime, message);
+    endfunction
+
+    always @(posedge clk_core) begin
+        core_cycle++;
+    end
+
+    // Hash for sample data
+    function automatic logic [63:0] mix(logic [63:0] value);
+        logic [63:0] x;
+        x = value + 64'h9E37_79B9_7F4A_7C15;
+        x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+        x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+        return x ^ (x >> 31);
+    endfunction
+
+    // Samples of each sample-domain epoch, numbered by the ADC receiver's count
+    int           epoch;
+    logic [63:0]  samples [longint];
+    int           samples_sent [4];
+    bit           adc_on;
+    int unsigned  adc_limit;
+    int unsigned  smp_count;
+    int           smp_since_release;
+
+    function automatic logic [63:0] sample_value(int which, int unsigned s);
+        logic [63:0] h;
+        logic [63:0] value;
+        h = mix({32'(which), 32'(s)} ^ 64'(seed));
+        for (int c = 0; c < 4; c++) begin
+            value[16*c +: 16] = 16'h1000 + 16'(h[16*c +: 16] % 16'hC000);
+        end
+        return value;
+    endfunction
+
+    function automatic logic [63:0] stored_sample(int which, int s);
+        longint key;
+        key = (longint'(which) << 32) | longint'(s);
+        return (s >= 0 && samples.exists(key)) ? samples[key] : 'x;
+    endfunction
+
+    // ADC receiver: its count restarts with rst_smp_n, and no sample is sent in the first cycles after the reset
+    always @(posedge clk_smp) begin
+        if (!rst_smp_n) begin
+            smp_count = 0;
+            smp_since_release = 0;
+            adc_valid <= 1'b0;
+            adc_data <= '0;
+        end else begin
+            smp_since_release++;
+            if (adc_on && smp_since_release > 3 && smp_count < adc_limit) begin
+                logic [63:0] value;
+                value = sample_value(epoch, smp_count);
+                samples[(longint'(epoch) << 32) | longint'(smp_count)] = value;
+                samples_sent[epoch]++;
+                adc_valid <= 1'b1;
+                adc_data <= value;
+                smp_count++;
+            end else begin
+                adc_valid <= 1'b0;
+                adc_data <= mix(64'(core_cycle));
+            end
+        end
+    end
+
+    // Encoder: one edge per line, each sent edge_lag samples after the sample that its time names
+    int           edge_lag;
+    bit           spindle_on;
+    int           enc_line;
+    longint       next_time;
+    longint       line_period;
+    logic [31:0]  edge_times [$];
+    int           index_edges [$];
+    longint       index_cycles [$];
+    int           hold_index;
+
+    always @(posedge clk_core) begin
+        if (spindle_on && longint'(smp_count) > (next_time >> 8) + edge_lag) begin
+            enc_valid <= 1'b1;
+            enc_index <= (enc_line == 0);
+            enc_time <= 32'(next_time);
+            if (enc_line == 0) begin
+                index_edges.push_back(edge_times.size());
+                index_cycles.push_back(core_cycle);
+            end
+            edge_times.push_back(32'(next_time));
+            enc_line = (enc_line + 1) % LINES;
+            next_time += line_period;
+
+            // Stop the receiver after the samples that make the held index edge due
+            if (enc_line == LINES - 7 && index_edges.size() == hold_index) begin
+                adc_limit = 32'(((next_time + longint'(LINES - enc_line) * line_period) >> 8) + edge_lag + 1);
+            end
+        end else begin
+            enc_valid <= 1'b0;
+            enc_index <= 1'b0;
+            enc_time <= 32'(mix(64'(core_cycle)));
+        end
+    end
+
+    // Catmull-Rom interpolation of four samples at phase mu, in the specification's integer form
+    function automatic logic [15:0] interpolate(logic [15:0] x [4], logic [11:0] mu);
+        longint m;
+        longint m2;
+        longint m3;
+        longint k [4];
+        longint acc;
+        longint y;
+        m = longint'(mu);
+        m2 = (m * m) >>> 12;
+        m3 = (m2 * m) >>> 12;
+        k[0] = -m3 + 2 * m2 - m;
+        k[1] = 3 * m3 - 5 * m2 + 8192;
+        k[2] = -3 * m3 + 4 * m2 + m;
+        k[3] = m3 - m2;
+        acc = 0;
+        for (int j = 0; j < 4; j++) begin
+            acc += k[j] * longint'(x[j]);
+        end
+        y = (acc + 4096) >>> 13;
+        if (y < 0) begin
+            y = 0;
+        end else if (y > 65535) begin
+            y = 65535;
+        end
+        return 16'(y);
+    endfunction
+
+    // Runs whose bins the DRAM writes are checked against
+    typedef struct {
+        int first_edge;
+        int grid;
+        int sample_epoch;
+    } run_t;
+
+    run_t         runs [$];
+    int           write_run;
+
+    // Expected bin b of revolution r: line and phase from the edge times, taps from the samples
+    function automatic bit expected_bin(run_t run, int r, int b, output logic [63:0] value);
+        int edge_number;
+        logic [31:0] tc;
+        logic [31:0] period;
+        logic [43:0] step;
+        logic [43:0] t;
+        logic [23:0] i;
+        logic [15:0] x [4];
+        logic [63:0] tap;
+        edge_number = run.first_edge + r * LINES + (b >> run.grid);
+        if (edge_number < 1 || edge_number >= edge_times.size()) begin
+            return 0;
+        end
+        tc = edge_times[edge_number];
+        period = edge_times[edge_number] - edge_times[edge_number - 1];
+        if (period > 32'h00FF_FFFF) begin
+            period = 32'h00FF_FFFF;
+        end
+        step = ({12'd0, period} << 12) >> run.grid;
+        t = {tc, 12'd0} + 44'(b & ((1 << run.grid) - 1)) * step;
+        i = t[43:20];
+        for (int c = 0; c < 4; c++) begin
+            for (int j = 0; j < 4; j++) begin
+                tap = stored_sample(run.sample_epoch, int'(i) - 1 + j);
+                if ($isunknown(tap)) begin
+                    return 0;
+                end
+                x[j] = tap[16*c +: 16];
+            end
+            value[16*c +: 16] = interpolate(x, t[19:8]);
+        end
+        return 1;
+    endfunction
+
+    // DRAM write port: bursts in request order, each beat checked against its run's expected bin
+    typedef struct {
+        logic [31:0] address;
+        int          run;
+    } burst_t;
+
+    burst_t       bursts [$];
+    int           beat_number;
+    longint       beats_taken;
+    longint       bursts_done;
+    int           bins_checked [4];
+    int           zero_beats [4];
+    logic [63:0]  dram [logic [31:0]];
+
+    always @(posedge clk_core) begin
+        if (rst_core_n) begin
+            if (dram_wr_req_valid) begin
+                bursts.push_back('{address: dram_wr_req_addr, run: write_run});
+            end
+            if (dram_wr_dat_valid) begin
+                if (bursts.size() == 0) begin
+                    fail("write beat with no accepted request");
+                end else begin
+                    logic [31:0] address;
+                    logic [63:0] value;
+                    int run;
+                    address = bursts[0].address + 32'(8 * beat_number);
+                    run = bursts[0].run;
+                    dram[address] = dram_wr_dat_data;
+                    if (run >= 0 && run < 4 && address[31:24] == DRAM_BASE) begin
+                        if (dram_wr_dat_data == 64'd0) begin
+                            zero_beats[run]++;
+                        end else if (expected_bin(runs[run], int'(address[23:22]), int'(address[21:3]), value)) begin
+                            bins_checked[run]++;
+                            if (dram_wr_dat_data !== value) begin
+                                fail($sformatf("run %0d, revolution %0d, bin %0d written as %h, expected %h",
+                                               run, address[23:22], address[21:3], dram_wr_dat_data, value));
+                            end
+                        end else begin
+                            fail($sformatf("run %0d: bin %0d written before its samples were sent", run, address[21:3]));
+                        end
+                    end
+                    beats_taken++;
+                    beat_number++;
+                    if (beat_number == 16) begin
+                        beat_number = 0;
+                        bursts_done++;
+                        void'(bursts.pop_front());
+                    end
+                end
+            end
+        end else begin
+            bursts.delete();
+            beat_number = 0;
+        end
+    end
+
+    // DRAM read port: requests in order, two beats each after a fixed latency, with the written data
+    logic [31:0]  reads [$];
+    longint       read_due [$];
+    bit           second_beat;
+
+    function automatic logic [255:0] return_beat(logic [31:0] address);
+        logic [255:0] beat;
+        for (int j = 0; j < 4; j++) begin
+            logic [31:0] bin_address;
+            bin_address = address + 32'(8 * j);
+            beat[64*j +: 64] = dram.exists(bin_address) ? dram[bin_address] : 64'd0;
+        end
+        return beat;
+    endfunction
+
+    always @(posedge clk_core) begin
+        if (!rst_core_n) begin
+            reads.delete();
+            read_due.delete();
+            second_beat = 0;
+            dram_rd_ret_valid <= 1'b0;
+            dram_rd_ret_data <= '0;
+        end else begin
+            logic taken;
+            taken = dram_rd_ret_valid && dram_rd_ret_ready;
+            if (dram_rd_req_valid) begin
+                reads.push_back(dram_rd_req_addr);
+                read_due.push_back(core_cycle + READ_LATENCY);
+            end
+            if (taken) begin
+                if (second_beat) begin
+                    void'(reads.pop_front());
+                    void'(read_due.pop_front());
+                end
+                second_beat = !second_beat;
+            end
+            if (!dram_rd_ret_valid || taken) begin
+                if (reads.size() != 0 && read_due[0] <= core_cycle) begin
+                    dram_rd_ret_valid <= 1'b1;
+                    dram_rd_ret_data <= return_beat(reads[0] + (second_beat ? 32'd32 : 32'd0));
+                end else begin
+                    dram_rd_ret_valid <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Event stream
+    bit           host_ready;
+    int           records_by_rev [int];
+    longint       records;
+    int           last_record;
+
+    always @(posedge clk_core) begin
+        evt_ready <= host_ready;
+        if (rst_core_n && evt_valid && evt_ready) begin
+            int rev;
+            rev = int'(evt_data[30:19]);
+            if (!records_by_rev.exists(rev)) begin
+                records_by_rev[rev] = 0;
+            end
+            records_by_rev[rev]++;
+            if (evt_data[34:31] == 4'd0) begin
+                fail($sformatf("event record %h hits no channel", evt_data));
+            end
+            if (records != 0 && int'(evt_data[30:0]) <= last_record) begin
+                fail($sformatf("event record of revolution %0d, bin %0d out of bin order", rev, evt_data[18:0]));
+            end
+            last_record = int'(evt_data[30:0]);
+            records++;
+        end
+    end
+
+    function automatic int records_of(int rev);
+        return records_by_rev.exists(rev) ? records_by_rev[rev] : 0;
+    endfunction
+
+    // Register access with address and data together
+    task automatic write_access(logic [11:0] address, logic [31:0] data, output logic [1:0] resp);
+        int cycles;
+        bit taken;
+        axi_awaddr <= address;
+        axi_wdata <= data;
+        axi_wstrb <= 4'hF;
+        axi_awvalid <= 1'b1;
+        axi_wvalid <= 1'b1;
+        taken = 0;
+        resp = 2'bxx;
+        for (cycles = 0; cycles < TIMEOUT_CYCLES; cycles++) begin
+            @(posedge clk_cfg);
+            if (axi_awvalid && axi_awready) begin
+                taken = 1;
+                axi_awvalid <= 1'b0;
+                axi_wvalid <= 1'b0;
+            end
+            if (axi_bvalid && axi_bready) begin
+                resp = axi_bresp;
+                break;
+            end
+        end
+        if (cycles >= TIMEOUT_CYCLES) begin
+            fail($sformatf("write of %h to %h did not complete (address %0s)", data, address, taken ? "taken" : "waiting"));
+            axi_awvalid <= 1'b0;
+            axi_wvalid <= 1'b0;
+            @(posedge clk_cfg);
+        end
+    endtask
+
+    task automatic read_access(logic [11:0] address, output logic [31:0] data, output logic [1:0] resp);
+        int cycles;
+        axi_araddr <= address;
+        axi_arvalid <= 1'b1;
+        data = 'x;
+        resp = 2'bxx;
+        for (cycles = 0; cycles < TIMEOUT_CYCLES; cycles++) begin
+            @(posedge clk_cfg);
+            if (axi_arvalid && axi_arready) begin
+                axi_arvalid <= 1'b0;
+            end
+            if (axi_rvalid && axi_rready) begin
+                data = axi_rdata;
+                resp = axi_rresp;
+                break;
+            end
+        end
+        if (cycles >= TIMEOUT_CYCLES) begin
+            fail($sformatf("read of %h did not complete", address));
+            axi_arvalid <= 1'b0;
+            @(posedge clk_cfg);
+        end
+    endtask
+
+    task automatic write_reg(logic [11:0] address, logic [31:0] data);
+        logic [1:0] resp;
+        write_access(address, data, resp);
+        if (resp !== OKAY) begin
+            fail($sformatf("write of %h to %h answered %b", data, address, resp));
+        end
+    endtask
+
+    task automatic read_reg(logic [11:0] address, output logic [31:0] data);
+        logic [1:0] resp;
+        read_access(address, data, resp);
+        if (resp !== OKAY) begin
+            fail($sformatf("read of %h answered %b", address, resp));
+        end
+    endtask
+
+    task automatic wait_core(int cycles);
+        repeat (cycles) @(posedge clk_core);
+    endtask
+
+    // Wait until the encoder has sent the given number of edges
+    task automatic wait_edges(int count);
+        int waited;
+        waited = 0;
+        while (edge_times.size() < count && waited < 1_000_000) begin
+            @(posedge clk_core);
+            waited++;
+        end
+        if (edge_times.size() < count) begin
+            fail($sformatf("encoder stalled at edge %0d of %0d", edge_times.size(), count));
+        end
+    endtask
+
+    // Reset every domain together, as at power-on, and clear the line table
+    task automatic power_on();
+        rst_core_n = 1'b0;
+        rst_smp_n = 1'b0;
+        rst_cfg_n = 1'b0;
+        repeat (40) @(posedge clk_cfg);
+        rst_core_n = 1'b1;
+        rst_smp_n = 1'b1;
+        rst_cfg_n = 1'b1;
+        repeat (8) @(posedge clk_cfg);
+        for (int word = 0; word < 512; word++) begin
+            write_reg(REG_LINE_TABLE + 12'(4 * word), 32'd0);
+        end
+        write_reg(REG_DRAM_BASE, {DRAM_BASE, 24'd0});
+        $display("averager_tb: out of reset, line table cleared at %0.1f ns", $realtime);
+    endtask
+
+    // Arm the averager and start the spindle a few lines before an index edge
+    task automatic start_run(int grid, longint period, int first_line);
+        write_reg(REG_GRID, 32'(grid));
+        write_reg(REG_CTRL, 32'd1);
+        runs.push_back('{first_edge: edge_times.size() + (LINES - first_line) % LINES, grid: grid, sample_epoch: epoch});
+        write_run = runs.size() - 1;
+        line_period = period;
+        enc_line = first_line;
+        next_time = 256 * 6 + 93;
+        adc_on = 1;
+        spindle_on = 1;
+        wait_edges(runs[write_run].first_edge + 1);
+        $display("averager_tb: run %0d starts at G = %0d, line period %0.3f samples, index edge at %0.3f samples",
+                 write_run, grid, real'(period) / 256.0, real'(edge_times[runs[write_run].first_edge]) / 256.0);
+    endtask
+
+    // Event drop counter: drops while the host takes nothing, then a clear with no drop in that cycle
+    task automatic run_drop_clear();
+        logic [31:0] value;
+        logic [31:0] dropped;
+        for (int c = 0; c < 4; c++) begin
+            write_reg(REG_THRESH + 12'(4 * c), 32'd0);
+        end
+        host_ready = 0;
+        start_run(0, 250, LINES - 8);
+        wait_edges(runs[0].first_edge + 400);
+
+        // End the run, so that no record is decided while the counter is cleared
+        write_reg(REG_CTRL, 32'd0);
+        wait_core(200);
+        read_reg(REG_EVT_DROP_COUNT, dropped);
+        read_reg(REG_STICKY, value);
+        $display("averager_tb: %0d records dropped with evt_ready low, STICKY %h", dropped, value);
+        if (dropped == 0) begin
+            fail("no event record was dropped, so the clear is not tested");
+        end
+        if (!value[2]) begin
+            fail("STICKY bit 2 is clear after event records were dropped");
+        end
+
+        // Take the waiting records, which the 32-entry FIFO kept in bin order
+        host_ready = 1;
+        wait_core(100);
+        $display("averager_tb: %0d records waited in the event FIFO", records);
+        if (records != 32) begin
+            fail($sformatf("%0d records were offered after the host stalled, expected the 32 that the FIFO holds", records));
+        end
+
+        write_reg(REG_COUNT_CLEAR, 32'd1);
+        wait_core(8);
+        for (int k = 0; k < COUNTERS; k++) begin
+            read_reg(REG_COUNTER + 12'(4 * k), value);
+            if (value != 0) begin
+                fail($sformatf("%s reads %0d after COUNT_CLEAR", COUNTER_NAMES[k], value));
+            end
+        end
+        $display("averager_tb: every counter reads 0 after COUNT_CLEAR");
+    endtask
+
+    // Reset the sample domain alone, with the receiver's count, which the encoder times follow, and
+    // run on from the same line with times of the new count; the next index edge starts the next run
+    task automatic pulse_sample_reset(int pause);
+        int reset_edge;
+        int run;
+        run = write_run;
+        adc_on = 0;
+        repeat (pause) @(posedge clk_smp);
+        spindle_on = 0;
+        write_run = -1;
+        reset_edge = edge_times.size();
+        @(posedge clk_smp);
+        rst_smp_n = 1'b0;
+        repeat (40) @(posedge clk_smp);
+        rst_smp_n = 1'b1;
+        epoch++;
+        adc_limit = '1;
+        $display("averager_tb: rst_smp_n pulsed for 40 cycles after line %0d of run %0d, %0d samples sent before it, receiver paused for %0d cycles before it",
+                 (enc_line + LINES - 1) % LINES, run, samples_sent[epoch - 1], pause);
+        runs.push_back('{first_edge: reset_edge + (LINES - enc_line) % LINES, grid: 0, sample_epoch: epoch});
+        write_run = runs.size() - 1;
+        next_time = 256 + 41;
+        adc_on = 1;
+        spindle_on = 1;
+    endtask
+
+    // Sample reset alone in mid-run: the core takes no sample written before it, and the bins of the next run are
+    // exact. The first reset meets a sample on its way out of the FIFO in mid-revolution. The second comes after a
+    // pause of the receiver, which leaves the FIFO idle, two or three lines before an index edge, so that the next
+    // run starts within 4 samples of it, while the resampler's window can still hold a sample from before it.
+    task automatic run_sample_reset();
+        logic [31:0] value;
+        start_run(0, 250, LINES - 8);
+        wait_edges(runs[0].first_edge + 1500);
+        pulse_sample_reset(0);
+        wait_edges(runs[1].first_edge + LINES - 8);
+        adc_limit = 32'(((next_time + longint'(LINES - 2 - enc_line) * line_period) >> 8) + edge_lag);
+        while (smp_count < adc_limit) begin
+            @(posedge clk_smp);
+        end
+        pulse_sample_reset(20);
+        wait_edges(runs[2].first_edge + 1);
+        write_reg(REG_COUNT_CLEAR, 32'd1);
+        wait_edges(runs[2].first_edge + 600);
+        wait_core(100);
+        read_reg(REG_GAP_COUNT, value);
+        if (value != 0) begin
+            fail($sformatf("GAP_COUNT reads %0d in run 2", value));
+        end
+        for (int run = 0; run < 3; run++) begin
+            $display("averager_tb: run %0d from edge %0d: %0d bins checked, %0d zero beats",
+                     run, runs[run].first_edge, bins_checked[run], zero_beats[run]);
+            if (bins_checked[run] < (run == 2 ? 500 : 1000)) begin
+                fail($sformatf("only %0d bins of run %0d were written", bins_checked[run], run));
+            end
+        end
+        if (zero_beats[2] != 0) begin
+            fail($sformatf("%0d beats of run 2 are zero", zero_beats[2]));
+        end
+    endtask
+
+    // CTRL.enable cleared while the resampler waits for samples in the middle of a line
+    task automatic run_enable_stop();
+        logic [31:0] status;
+        longint beats_at_stop;
+        longint open_beats;
+        int waited;
+        start_run(3, 2000, LINES - 2);
+        wait_edges(runs[0].first_edge + 45);
+
+        // Pause the receiver and let the bins that have their samples leave; the run goes on, so no burst is padded
+        adc_on = 0;
+        wait_core(300);
+        beats_at_stop = beats_taken;
+        open_beats = beats_taken % 16;
+        $display("averager_tb: receiver paused after %0d samples, %0d beats written, %0d of the open burst",
+                 samples_sent[0], beats_taken, open_beats);
+        if (open_beats == 0) begin
+            fail("no burst is open at the pause, so the end of the run is not tested");
+        end
+        wait_core(300);
+        if (beats_taken != beats_at_stop) begin
+            fail($sformatf("%0d beats were written during the pause, before the run ended", beats_taken - beats_at_stop));
+        end
+
+        // End the run; its open burst must be filled with zero beats and sent
+        write_reg(REG_CTRL, 32'd0);
+        read_reg(REG_STATUS, status);
+        if (status[0]) begin
+            fail($sformatf("STATUS %h still shows running after CTRL.enable was cleared", status));
+        end
+        waited = 0;
+        while (beats_taken % 16 != 0 && waited < 2000) begin
+            @(posedge clk_core);
+            waited++;
+        end
+        if (beats_taken % 16 != 0) begin
+            fail($sformatf("the open burst holds %0d of 16 beats %0d cycles after CTRL.enable was cleared", beats_taken % 16, waited));
+        end else begin
+            $display("averager_tb: open burst completed %0d cycles after the run ended, %0d zero beats", waited, zero_beats[0]);
+            if (zero_beats[0] != 16 - open_beats) begin
+                fail($sformatf("%0d zero beats padded a burst of %0d bins", zero_beats[0], open_beats));
+            end
+        end
+        wait_core(200);
+        if (dram_wr_req_valid || bursts.size() != 0) begin
+            fail("a write burst is offered after the run ended");
+        end
+    endtask
+
+    // THRESH written after the index edge's copy but before the revolution's first bin is decided
+    task automatic run_settings_copy();
+        longint edge_cycle;
+        longint written;
+        logic [31:0] value;
+        hold_index = 1;
+        start_run(0, 250, LINES - 8);
+
+        // Wait for the held index edge of revolution 1, then write the thresholds while its first bin waits for samples
+        wait_edges(runs[0].first_edge + LINES + 1);
+        edge_cycle = index_cycles[1];
+        wait_core(20);
+        written = core_cycle;
+        for (int c = 0; c < 4; c++) begin
+            write_reg(REG_THRESH + 12'(4 * c), 32'd0);
+        end
+        read_reg(REG_THRESH, value);
+        if (value != 0) begin
+            fail($sformatf("THRESH[0] reads %h after a write of 0", value));
+        end
+        $display("averager_tb: THRESH written %0d core cycles after the index edge of revolution 1 reached enc_*",
+                 written - edge_cycle);
+        if (written - edge_cycle <= 16) begin
+            fail("the write is within 16 cycles of the index edge, where either revolution may use it");
+        end
+        adc_limit = '1;
+
+        wait_edges(runs[0].first_edge + 2 * LINES + 600);
+        wait_core(100);
+        $display("averager_tb: event records by revolution: %0d, %0d, %0d; %0d bins checked",
+                 records_of(0), records_of(1), records_of(2), bins_checked[0]);
+        if (records_of(0) != 0 || records_of(1) != 0) begin
+            fail("revolutions 0 and 1 have event records, so they did not use the thresholds copied at their index edges");
+        end
+        if (records_of(2) == 0) begin
+            fail("revolution 2 has no event record with every threshold 0");
+        end
+    endtask
+
+    initial begin
+        if (!$value$plusargs("test=%s", test)) test = "drop_clear";
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        $display("averager_tb: test %s, seed %0d", test, seed);
+        errors = 0;
+        core_cycle = 0;
+        epoch = 0;
+        adc_on = 0;
+        adc_limit = '1;
+        spindle_on = 0;
+        edge_lag = 1;
+        hold_index = -1;
+        host_ready = 1;
+        write_run = -1;
+        axi_awvalid = 1'b0;
+        axi_awaddr = '0;
+        axi_wvalid = 1'b0;
+        axi_wdata = '0;
+        axi_wstrb = '0;
+        axi_bready = 1'b1;
+        axi_arvalid = 1'b0;
+        axi_araddr = '0;
+        axi_rready = 1'b1;
+        enc_valid = 1'b0;
+        enc_index = 1'b0;
+        enc_time = '0;
+        power_on();
+
+        if (test == "drop_clear") begin
+            run_drop_clear();
+        end else if (test == "sample_reset") begin
+            run_sample_reset();
+        end else if (test == "enable_stop") begin
+            run_enable_stop();
+        end else if (test == "settings_copy") begin
+            run_settings_copy();
+        end else begin
+            fail($sformatf("unknown test %s", test));
+        end
+
+        if (errors == 0) begin
+            $display("averager_tb: PASS");
+        end else begin
+            $display("averager_tb: FAIL with %0d errors", errors);
+        end
+        $finish;
+    end
+
+    // Stop a run that hangs
+    initial begin
+        #5ms;
+        $fatal(1, "averager_tb: watchdog");
+    end
+
+endmodule

@@ -61,7 +61,7 @@ The build needs the machine's EDA installation: the sky130A PDK with its SRAM ma
 | `make congestion-image` | pictures of the crowded gcells after global routing, on the whole die and at the table macro |
 | `signoff run signoff/positano_avg.toml --only faults` | each own check run again on a built file that a script in `faults/` damages, where it must fail |
 | `make equivalence` | the synthesized netlist proved equal to the RTL, and the routed netlist to the synthesized netlist |
-| `make directed-tests` | directed tests beside the testbench, of the prefetch walk across the wrap of p, drain requests around a group's first read, and register writes with the address and data apart |
+| `make directed-tests` | directed tests beside the testbench, of the prefetch walk across the wrap of p, drain requests around a group's first read, register writes with the address and data apart, the event drop counter's clear, a sample reset in mid-run, the end of a run with the resampler waiting inside a line, the settings copy at the index edge and the writer's done position past dropped bursts |
 | `make ci` | the CI checks, which `.ci/run` runs |
 
 Each layout stage saves its database in `build/flow/` and runs again only when the content of its inputs changes. Link `build/` to a folder outside the checkout if you want results to survive a new checkout.
@@ -83,7 +83,7 @@ The RTL is frozen. After the freeze, every RTL change cites a report, a review f
 
 - The gated RTL draws three mutants that the locked bench does not catch, besides release 1.0's three below. Release 1.0's RTL has the same three expressions and its bench lets the same mutations through, but its draw picked other expressions. `run_n8[12]` stuck at 1 where the walk reloads its group at the wrap of p (`prefetch.sv:305`) shows only after 2^32 bins, about 40 s of a run, and not at G = 4. `w_pending` stuck at 1 in the cfg write start (`cfg_regs.sv:171`) takes a write address without its data, which the bench never shows, because its master presents the data at most one cycle after the address and drives `axi_wdata` from the start. `~drain_req` stuck at 1 in the prefetch's push condition (`prefetch.sv:322`) lets one read out in the first cycle of a drain request, after which the prefetch acknowledges with the read still to come; the bench never starts a drain in that cycle with no read outstanding. None is equivalent. `make directed-tests` (`tests/`, run by `make ci`) fails on each of them and passes on the RTL, but those tests are not part of the sign-off's count, which stays at 15 of 20 against 70%. The wrap test reaches p near 2^32 by a jump of p, on which the prefetch resynchronizes, and which the block's own resampler never makes.
 - The region gates' enables are logic of the prefetch and the buffer in the far corner that settles at the gates beside the clock controller, so they lose the whole insertion delay; after the tree stage the worst missed setup by 0.474 ns (R26), and the later repairs closed them. The specification gives them no budget of their own.
-- Enable faults planted in the gated RTL of R25 showed functions that the bench never checks, and that release 1.0's RTL has as well: the clear of the event drop counter, the flush of the sample FIFO's read pointer, the clear of the interpolator's bins-left count, the settings copy's enable and the end of a dropped burst in the writer. The bench is locked, so these rest on the equivalence proof.
+- Enable faults planted in the gated RTL of R25 showed functions that the locked bench never checks, and that release 1.0's RTL has as well: the clear of the event drop counter, the flush of the sample FIFO's read pointer, the clear of the interpolator's bins-left count, the settings copy's enable and the end of a dropped burst in the writer. `make directed-tests` now checks each of them and fails on each planted fault, but those tests are not part of the sign-off's count. `tests/averager_tb.sv` drives the block through its ports: `COUNT_CLEAR` after records were dropped with the run ended, so that no drop meets the clear; two `rst_smp_n` pulses in mid-run, after which every bin written to DRAM must be the interpolation of the samples sent after the reset; `CTRL.enable` cleared at G = 3 while the resampler waits for samples inside a line, after which the open burst must be padded and sent; and `THRESH` written 20 cycles after an index edge while the revolution's first bin waits for samples, which only the next revolution may use. The read pointer's flush shows only where no sample leaves the FIFO as the flush starts, so the second reset follows a pause of the receiver and comes two or three lines before an index edge, where a sample from before the reset would reach the new run's first bins. At the ports, a wrong end of a dropped burst only delays read requests, for which the specification gives no bound, so `tests/bin_writer_tb.sv` checks the writer's done position itself, with the data port stalled until bursts drop and the bins paused after them. While a burst that follows dropped bursts is still being sent, the writer's done position stays just past the last burst before the dropped ones. The specification (Writing to DRAM) can be read as putting it past the dropped bursts at once; the RTL's position is the later one for the read-after-write interlock, so it holds back reads and never lets one through early. The test accepts any position between the two.
 - Global routing leaves 4 crowded gcells after its repairs at placement seed 2 (9 and 4 at seeds 1 and 3 in trial builds, R27), where release 1.0's south-west table left 8 and the gated netlist there 21 to 4,296 (R26). The stage fails on more than 8. Detailed routing clears them.
 - The bound that the functional and capture modes put on the paths between the chain ends and the scan ports is timed only by the timing ECO (`constraints/scan_ports.sdc`). The layout constraints of the earlier stages time the scan ports on scan_clk, which is exclusive with the functional clocks, so placement and the clock tree stage do not see those paths. Given to every stage, the bound raised the crowded gcells after global routing to 51 (R22), and a cure for that would be tried next. The worst setup path at ss, +0.072 ns from `u_smp_fifo.u_gate_sync.stage[1]`, the last register of chain 14, to `scan_out[14]`, is one of them (R28).
 - Hold at ff is +0.074 ns in shift, from `u_smp_fifo.entry[667]` to `u_resampler.window_data[179]` on scan_clk, and +0.078 ns in func and capture, from `u_prefetch.ret_data_in[214]` to `u_prefetch.stage_data[726]` (R28; +0.043 ns in R23).
