@@ -4,7 +4,7 @@ Positano-AVG is the stacked-revolution signal averager of an unpatterned-wafer i
 
 ![Routed layout: the line table macro in the north-west corner, twelve buffer macros in three slot columns in the east, cell-free gaps between the columns carrying the write data, the logic in the west strip under the table and along the south band, pins on the west, south and north edges](runs/routed_layout.png)
 
-**Status: release 1.1 signed off.** Release 1.1's release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit bfe5ef4 with an empty build folder (runs record R28), gave SIGNOFF PASS with 31 checks, every own check passed on its build, and `make handoff` wrote and read back the 19 hand-off views. Its design has leaf clock gates in the units, the far corner's gates at the root of the tree, and the table macro in the north-west corner (runs records R24 to R27). The release is tagged v1.1. Release 1.0 (commit f208b57, tag v1.0, runs record R23) stays buildable from its tag. The picture is the routed layout of R28's build (`scripts/layout_image.tcl`, supply nets not drawn).
+**Status: release 1.1 signed off.** Release 1.1's release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit bfe5ef4 with an empty build folder (runs record R28), gave SIGNOFF PASS with 31 checks, every own check passed on its build, and `make handoff` wrote and read back the 19 hand-off views. Its design has leaf clock gates in the units, the far corner's gates at the root of the tree, and the table macro in the north-west corner (runs records R24 to R27). The release is tagged v1.1. The commits after it add directed tests beside the testbench (`make directed-tests`) and documents, and leave the RTL, the constraints and the flow as released. Release 1.0 (commit f208b57, tag v1.0, runs record R23) stays buildable from its tag. The picture is the routed layout of R28's build (`scripts/layout_image.tcl`, supply nets not drawn).
 
 **Release 1.1: full-load power.** The sign-off's `power_mw` fell from 306.4 mW (R23) to 251.7 mW against the goal of 280 mW: the standard cells from 163.7 to 108.9 mW, the SRAMs' 142.7 mW by their view and the assumed 6 mW each unchanged. The idle-power ratio is 8.6% (13.53 of 156.87 mW), against 10.5% in R23. Every target of release 1.0 holds in R28. The project's equivalence proof of the routed netlist, which ended without an answer as one proof against the RTL (R27), passes in two steps (synthesized netlist against the RTL, routed netlist against the synthesized netlist).
 
