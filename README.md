@@ -66,7 +66,7 @@ The build needs the machine's EDA installation: the sky130A PDK with its SRAM ma
 
 Each layout stage saves its database in `build/flow/` and runs again only when the content of its inputs changes. Link `build/` to a folder outside the checkout if you want results to survive a new checkout.
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants,coverage`, `make directed-tests`, the flow at full size through detailed routing and the timing ECO (failing on a router or antenna violation, and on negative routed slack that `signoff/pending` does not list), `signoff run --early` on the placed design, the floorplan check and the equivalence proofs (the synthesized netlist against the RTL, the routed netlist against the synthesized netlist), and ends with a line of passed and failed checks. A rehearsal of `.ci/run` in a fresh clone of commit f40df6b with an empty HOME passed 8 checks and failed none in 20 minutes on 8 cores, and one of the release commit bfe5ef4, before the directed tests were added, passed 7 in 33 minutes on 3 cores beside the release run R28.
+The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants,coverage`, `make directed-tests`, the flow at full size through detailed routing and the timing ECO (failing on a router or antenna violation, and on negative routed slack that `signoff/pending` does not list), `signoff run --early` on the placed design, the floorplan check and the equivalence proofs (the synthesized netlist against the RTL, the routed netlist against the synthesized netlist), and ends with a line of passed and failed checks. A rehearsal of `.ci/run` in a fresh clone of commit 258e213 with an empty HOME, all nine directed tests included, passed 8 checks and failed none in 19 minutes on 8 cores, and one of the release commit bfe5ef4, before the directed tests were added, passed 7 in 33 minutes on 3 cores beside the release run R28.
 
 The RTL is frozen. After the freeze, every RTL change cites a report, a review finding or a failing test.
 
