@@ -12,7 +12,7 @@ DESIGN ?= design.json
 RTL_FILES := $(shell test -f $(DESIGN) && tclsh scripts/design_files.tcl $(DESIGN))
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 TOOL_INPUTS := $(CONSTRAINTS) $(VIEWS) $(BUILD)/tool_versions.txt
-SETTINGS := flow/settings.tcl flow/north_pins.txt $(TOOL_INPUTS)
+SETTINGS := flow/settings.tcl flow/pin_places.txt $(TOOL_INPUTS)
 PLACED := $(BUILD)/detail_place/placed.def
 
 .PHONY: all views synth floorplan place early check-floorplan FORCE

@@ -181,19 +181,17 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $removed rows taken out of the table's east gap"
 
-# Fix the north pins at the places of their table, moved east by the north pin shift
-set north_pins 0
-set source [open $north_pin_file]
+# Fix every pin at its place in the pin table, as release 1.2 has it
+set fixed_pins 0
+set source [open $pin_place_file]
 foreach line [split [read $source] \n] {
     if {[string match #* $line] || [string trim $line] eq ""} continue
-    lassign $line name x layer width height
-    if {![llength [lmap pattern $north_pin_patterns { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
-    place_pin -pin_name $name -layer $layer -location [list [expr {$x + $north_pin_shift}] [expr {$die_height - $height / 2}]] \
-        -pin_size [list $width $height] -force_to_die_boundary
-    incr north_pins
+    lassign $line name edge x y layer width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -force_to_die_boundary
+    incr fixed_pins
 }
 close $source
-puts "floorplan: $north_pins north pins fixed, moved [format %.2f $north_pin_shift] um east of $north_pin_file"
+puts "floorplan: $fixed_pins pins fixed at the places of $pin_place_file"
 
 # Constrain and place the other pins by side
 foreach {patterns edge from to} $pin_regions {

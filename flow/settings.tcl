@@ -81,11 +81,10 @@ set pin_regions {
     {clk_core clk_cfg rst_core_n rst_cfg_n}                          left   0.51 0.54
     {scan_in* scan_out* scan_en test_mode}                           top    0.76 0.98
 }
-# The evt_* and axi_* pins stand at release 1.0's places on the north edge, which the pin table gives,
-# moved east by a multiple of the met2 pitch
-set north_pin_file flow/north_pins.txt
-set north_pin_patterns {evt_* axi_*}
-set north_pin_shift 0.0
+# Every pin stands fixed at its place in release 1.2, which the pin table holds, so that the block stays
+# pin-compatible with it whatever the placement. The regions above place only a pin that the table lacks.
+# The evt_* and axi_* pins of release 1.2 stand at release 1.0's places on the north edge.
+set pin_place_file flow/pin_places.txt
 
 # Clock gates: the root gates, which the RTL's top names, apart from the leaf gates inside the units
 set root_gate_pattern {u_cg_*}

@@ -183,15 +183,13 @@ set placed_utilization [expr {$cell_area / $free}]
 check utilization/placed [expr {$placed_utilization <= $target(placed_utilization_max)}] \
     [format "%.1f%% of %.0f um2, taps aside (at most %.0f%%)" [expr {100 * $placed_utilization}] $free [expr {100 * $target(placed_utilization_max)}]]
 
-# Pins: side, stretch and layer, and the fixed places of the north pins
+# Pins: side, stretch and layer, and the fixed place of every pin
 set fixed_places [dict create]
-set source [open $north_pin_file]
+set source [open $pin_place_file]
 foreach line [split [read $source] \n] {
     if {[string match #* $line] || [string trim $line] eq ""} continue
-    lassign $line name x
-    foreach pattern $north_pin_patterns {
-        if {[string match $pattern $name]} { dict set fixed_places $name [expr {$x + $north_pin_shift}] }
-    }
+    lassign $line name edge x y
+    dict set fixed_places $name [list $edge $x $y]
 }
 close $source
 set misplaced {}
@@ -206,10 +204,15 @@ foreach port [$block getBTerms] {
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     set side [expr {$x < 1 ? "left" : $x > $die_width - 1 ? "right" : $y < 1 ? "bottom" : $y > $die_height - 1 ? "top" : "inside"}]
     if {[dict exists $fixed_places $name]} {
-        if {$side ne "top" || abs($x - [dict get $fixed_places $name]) > 0.005} {
-            lappend misplaced "$name ($side [format %.2f $x] um, fixed at [format %.2f [dict get $fixed_places $name]])"
+        lassign [dict get $fixed_places $name] fixed_edge fixed_x fixed_y
+        if {$side ne $fixed_edge || abs($x - $fixed_x) > 0.005 || abs($y - $fixed_y) > 0.005} {
+            lappend misplaced "$name ($side [format %.3f $x] [format %.3f $y] um, fixed at $fixed_edge $fixed_x $fixed_y)"
         }
-        continue
+        set regional 0
+        foreach {patterns edge from to} $pin_regions {
+            foreach pattern $patterns { if {[string match $pattern $name]} { set regional 1 } }
+        }
+        if {!$regional} continue
     }
     set wanted ""
     foreach {patterns edge from to} $pin_regions {
