@@ -62,7 +62,8 @@ $(eval $(call stage,floorplan,$(BUILD)/synth/positano_avg.v,$(BUILD)/floorplan/f
 $(eval $(call stage,pdn,$(BUILD)/floorplan/floorplan.odb,$(BUILD)/pdn/pdn.odb))
 $(eval $(call stage,scan_swap,$(BUILD)/pdn/pdn.odb,$(BUILD)/scan_swap/scan_swap.odb))
 $(eval $(call stage,place,$(BUILD)/scan_swap/scan_swap.odb,$(BUILD)/place/place.odb))
-$(eval $(call stage,scan_stitch,$(BUILD)/place/place.odb,$(BUILD)/scan_stitch/scan_stitch.odb))
+$(eval $(call stage,spares,$(BUILD)/place/place.odb,$(BUILD)/spares/spares.odb))
+$(eval $(call stage,scan_stitch,$(BUILD)/spares/spares.odb,$(BUILD)/scan_stitch/scan_stitch.odb))
 $(eval $(call stage,detail_place,$(BUILD)/scan_stitch/scan_stitch.odb,$(BUILD)/detail_place/placed.odb))
 $(PLACED): $(BUILD)/detail_place/placed.odb
 

@@ -142,6 +142,29 @@ set table_gap_mouth_side north
 set column_gap_mouth 110.0
 set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 
+# Spare cells: groups for metal-only changes, placed after global placement
+# Each group holds the kinds below, every input tied low through its own tie cell. The mix follows the cells
+# that the netlist uses most and the changes a block of this kind takes (decoding, gating, a register bit).
+# A group stands within the specification's reach of 150 um of every cell of the function. The stage places
+# the groups 140 um from the centres of 10 um bins of cells, and leaves the rest to the bins' size and to legalization.
+set spare_bin 10.0
+set spare_place_reach 140.0
+set spare_tie_master sky130_fd_sc_hd__conb_1
+set spare_group_columns 4
+set spare_mix {
+    inv     sky130_fd_sc_hd__inv_2     2
+    nand2   sky130_fd_sc_hd__nand2_2   2
+    nor2    sky130_fd_sc_hd__nor2_2    2
+    a21oi   sky130_fd_sc_hd__a21oi_2   1
+    o21ai   sky130_fd_sc_hd__o21ai_2   1
+    a22o    sky130_fd_sc_hd__a22o_2    1
+    mux2    sky130_fd_sc_hd__mux2_2    1
+    xnor2   sky130_fd_sc_hd__xnor2_2   1
+    buf     sky130_fd_sc_hd__buf_4     1
+    dfxtp   sky130_fd_sc_hd__dfxtp_1   2
+    dfrtp   sky130_fd_sc_hd__dfrtp_1   1
+}
+
 # Detailed placement
 # conb_1 and and2_0 keep a site free on each side: beside some cells their npc shapes break npc.2.
 set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
