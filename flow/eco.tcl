@@ -20,7 +20,24 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set output [file rootname $::env(STAGE_OUTPUT)]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# Extract the routed wires for each corner by its own rules, as sign-off does
+proc extract_corners {} {
+    extract_parasitics -ext_model_file $::fast_rc_rules -for_timing
+    write_spef $::output.fast.spef
+    extract_parasitics -ext_model_file $::slow_rc_rules -for_timing
+    read_spef -corner fast $::output.fast.spef
+}
+proc hold_report {label} {
+    set worst 1e9
+    foreach corner $::corners {
+        set slack [sta::worst_slack -min -scene $corner]
+        set worst [expr {min($worst, $slack)}]
+        puts "eco: $label, corner $corner hold WNS [format %.3f $slack] setup WNS [format %.3f [sta::worst_slack -max -scene $corner]]"
+    }
+    return $worst
+}
+
+extract_corners
 foreach corner $corners {
     puts "eco: before, corner $corner setup WNS [format %.3f [sta::worst_slack -max -scene $corner]] hold WNS [format %.3f [sta::worst_slack -min -scene $corner]]"
 }
@@ -181,24 +198,41 @@ if {[sta::worst_slack -max -scene slow] < $eco_setup_margin && $violations == 0}
     set violations [reroute $sized]
     puts "eco: setup repair sized [llength $sized] cells, $violations router violations"
 }
+
+# Repair the hold that the slew and setup changes broke, at every corner of the constraints, and route again
+# The constraints leave scan_en free, so the shift paths are timed beside the functional ones.
+extract_corners
+set hold_worst [hold_report "after setup repair"]
+for {set round 1} {$round <= $eco_hold_rounds && $hold_worst < $eco_hold_margin && $violations == 0} {incr round} {
+    set masters {}
+    foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+    set padded [legalize_changed $masters]
+    set violations [reroute $padded]
+    puts "eco: hold round $round added or resized [llength $padded] cells, $violations router violations"
+    extract_corners
+    set hold_worst [hold_report "after hold round $round"]
+}
+if {$hold_worst < 0} { puts "eco: hold misses by [format %.3f [expr {-$hold_worst}]] ns after $eco_hold_rounds rounds" }
+
 set antennas [check_antennas -report_file $output.antenna.rpt]
 puts "eco: $violations router violations, $antennas antenna violations"
 check_wiring
 
-# Keep a design with violations apart, so that the finish never starts from it
-if {$violations > 0 || $antennas > 0} {
+# Keep a design with violations or a hold miss apart, so that the finish never starts from it
+if {$violations > 0 || $antennas > 0 || $hold_worst < 0} {
     write_db $output.violations.odb
 } else {
     write_db $::env(STAGE_OUTPUT)
     write_def $output.def
 }
 
-# Report timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# Report timing on each corner's own extraction
+extract_corners
 foreach corner $corners {
     puts "eco: corner $corner setup WNS [format %.3f [sta::worst_slack -max -scene $corner]] hold WNS [format %.3f [sta::worst_slack -min -scene $corner]]"
 }
-if {$violations > 0 || $antennas > 0} {
-    puts stderr "eco: $violations router violations and $antennas antenna violations left"
+if {$violations > 0 || $antennas > 0 || $hold_worst < 0} {
+    puts stderr "eco: $violations router violations, $antennas antenna violations and hold WNS [format %.3f $hold_worst] ns left"
     exit 1
 }

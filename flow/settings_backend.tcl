@@ -141,6 +141,9 @@ set constraint_max_transition 1.0
 set eco_slew_buffer sky130_fd_sc_hd__buf_8
 # Rounds of slew repair on the routes that the ECO's own changes make
 set eco_slew_rounds 2
+# Rounds of hold repair after the setup sizing, on each corner's own extraction; a miss left after them fails the stage
+set eco_hold_rounds 2
+set fast_rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 set eco_delay_ladder {
     sky130_fd_sc_hd__dlygate4sd3_1
     sky130_fd_sc_hd__clkdlybuf4s50_1
