@@ -2,6 +2,7 @@
 # Clock controller output nets
 
 import argparse
+import collections
 import re
 import sys
 
@@ -50,6 +51,69 @@ def clock_leaves(netlist, outputs, root):
     return leaves
 
 
+# Find a controller's output mux: its instance, cell and output net
+def output_mux(netlist, outputs, prefix):
+    muxes = [name for name, cell in netlist.cells.items()
+             if name.lstrip("\\").startswith(prefix) and re.search(r"__mux2_\d+$", cell)]
+    if len(muxes) > 1:
+        muxes = [name for name in muxes if "clock_mux" in name]
+    if len(muxes) != 1:
+        fail(f"{len(muxes)} output muxes found for {prefix}, expected one")
+    mux = muxes[0]
+    cell = netlist.cells[mux]
+    driven = [nets for pin, nets in netlist.pins[mux].items() if pin in outputs[cell]]
+    if len(driven) != 1 or len(driven[0]) != 1:
+        fail(f"output of {mux.lstrip(chr(92))} is not one net")
+    return mux, cell, driven[0][0]
+
+
+# Gates in series that the bench follows for each leaf: tb/capture_tb.sv holds this many gate slots a leaf
+BENCH_GATES = 2
+
+CLASS_NAMES = {0: "ungated", 1: "behind one gate", 2: "behind two gates"}
+
+
+def class_name(gates):
+    return CLASS_NAMES.get(gates, f"behind {gates} gates")
+
+
+def plain(name):
+    return name.lstrip("\\")
+
+
+# Pick the leaves to watch among one controller's flops, each as (depth, flop, gate chain, rule)
+# Ungated: the deepest and the shallowest. Behind one gate: the deepest. Behind two or more gates in
+# series, for each number of gates up to BENCH_GATES: the deepest, and the deepest flop behind the chain that clocks the
+# most flops, taken among chains with another first gate than the deepest pick's where there are any,
+# else among the other chains. Equal depths go to the last flop name, as before, and equal chains to the
+# first chain by gate names.
+def pick_leaves(leaves):
+    picks = []
+    ungated = sorted((depth, name) for depth, name, gates in leaves if not gates)
+    picks.append((ungated[-1][0], ungated[-1][1], (), "deepest"))
+    picks.append((ungated[0][0], ungated[0][1], (), "shallowest"))
+    single = [(depth, name, gates) for depth, name, gates in leaves if len(gates) == 1]
+    depth, name, gates = max(single, key=lambda row: (row[0], row[1]))
+    picks.append((depth, name, gates, "deepest"))
+    for count in sorted({len(gates) for depth, name, gates in leaves if 1 < len(gates) <= BENCH_GATES}):
+        rows = [(depth, name, gates) for depth, name, gates in leaves if len(gates) == count]
+        deepest = max(rows, key=lambda row: (row[0], row[1]))
+        picks.append((deepest[0], deepest[1], deepest[2], "deepest"))
+        flops = {}
+        for depth, name, gates in rows:
+            flops.setdefault(gates, []).append((depth, name))
+        others = [gates for gates in flops if gates[0] != deepest[2][0]]
+        rule = "most flops, other first gate"
+        if not others:
+            others = [gates for gates in flops if gates != deepest[2]]
+            rule = "most flops, other chain"
+        if others:
+            chain = min(others, key=lambda gates: (-len(flops[gates]), gates))
+            depth, name = max(flops[chain])
+            picks.append((depth, name, chain, f"{rule}: {len(flops[chain])} flops"))
+    return picks
+
+
 def main():
     parser = argparse.ArgumentParser(description="Find the output clock net of each clock controller")
     parser.add_argument("netlist")
@@ -57,7 +121,7 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro model files")
     parser.add_argument("--scope", default="u_dut")
     parser.add_argument("--leaves", action="store_true",
-                        help="also pick leaf clock pins: the deepest and shallowest ungated and the deepest gated flop")
+                        help="also pick leaf clock pins: ungated, behind one gate and behind each number of gates in series")
     parser.add_argument("--fill", metavar="MODEL",
                         help="also write a task that fills the memory of every instance of this macro model")
     arguments = parser.parse_args()
@@ -70,21 +134,9 @@ def main():
         fail(str(error))
 
     lines = []
-    leaf_rows = []
+    nets = []
     for index, (prefix, signal, clock) in enumerate(CONTROLLERS):
-        # Find the controller's output mux
-        muxes = [name for name, cell in netlist.cells.items()
-                 if name.lstrip("\\").startswith(prefix) and re.search(r"__mux2_\d+$", cell)]
-        if len(muxes) > 1:
-            muxes = [name for name in muxes if "clock_mux" in name]
-        if len(muxes) != 1:
-            fail(f"{len(muxes)} output muxes found for {prefix}, expected one")
-        mux = muxes[0]
-        cell = netlist.cells[mux]
-        driven = [nets for pin, nets in netlist.pins[mux].items() if pin in outputs[cell]]
-        if len(driven) != 1 or len(driven[0]) != 1:
-            fail(f"output of {mux.lstrip(chr(92))} is not one net")
-        net = driven[0][0]
+        mux, cell, net = output_mux(netlist, outputs, prefix)
 
         # Check that one input comes from scan_clk and the other from the controller's functional clock
         sources = {}
@@ -109,46 +161,74 @@ def main():
         print(f"occ_clocks: {prefix}: mux {mux.lstrip(chr(92))} ({cell}) drives net {net.lstrip(chr(92))}, "
               f"A0 from {sources['A0']}, A1 from {sources['A1']}")
         lines.append(f"assign {signal} = {arguments.scope}.{reference(net)};")
+        nets.append(net)
 
-        # Pick leaf clock pins behind the mux
-        if arguments.leaves:
-            leaves = clock_leaves(netlist, outputs, net)
-            # The bench follows the enable of one gate a leaf, so a flop behind a root gate and a leaf gate
-            # in series is left out of the picks
-            ungated = sorted((depth, name) for depth, name, gates in leaves if not gates)
-            gated = sorted((depth, name, gates[0]) for depth, name, gates in leaves if len(gates) == 1)
-            behind_two = sum(1 for depth, name, gates in leaves if len(gates) > 1)
-            if not ungated or not gated:
-                fail(f"{prefix} drives {len(ungated)} ungated and {len(gated)} singly gated flops, expected both")
-            deepest = max(depth for depth, name in ungated)
-            picks = [(ungated[-1][0], ungated[-1][1], None), (ungated[0][0], ungated[0][1], None),
-                     max(gated, key=lambda row: (row[0], row[1]))]
-            print(f"occ_clocks: {prefix}: {len(ungated)} ungated, {len(gated)} singly gated and {behind_two} doubly gated flops, "
-                  f"ungated depth {ungated[0][0]} to {deepest}")
-            for depth, name, gate in picks:
-                label = f"gate {gate.lstrip(chr(92))}" if gate else "ungated"
-                print(f"occ_clocks: {prefix}: leaf {name.lstrip(chr(92))}/CLK, {depth} stages, {label}")
-                gate_pin = f"{arguments.scope}.{reference(gate)}." if gate else None
-                leaf_rows.append((index, gate_pin, name.lstrip(chr(92)), f"{arguments.scope}.{reference(name)}.CLK"))
+    # Count the flops behind each controller by the number of clock gates in series in front of them
+    traced = [clock_leaves(netlist, outputs, net) for net in nets]
+    counts = [collections.Counter(len(gates) for depth, name, gates in leaves) for leaves in traced]
+    classes = sorted(set().union(*counts) | {0, 1})
+    picked = []
+    for (prefix, signal, clock), leaves, count in zip(CONTROLLERS, traced, counts):
+        picks = pick_leaves(leaves) if arguments.leaves and count[0] and count[1] else []
+        watched = collections.Counter(len(gates) for depth, name, gates, rule in picks)
+        picked.append(picks)
+        print(f"occ_clocks: {prefix}: {sum(count.values())} flops: "
+              + ", ".join(f"{count[gates]} {class_name(gates)}" for gates in classes)
+              + "; leaves watched: " + ", ".join(f"{watched[gates]} {class_name(gates)}" for gates in classes))
 
-    # Declare the leaves for the bench, each with the clock and enable pins of its root gate
+    # Pick leaf clock pins behind each mux, in every class of flops that the netlist holds
+    leaf_rows = []
+    if arguments.leaves:
+        failures = []
+        for (prefix, signal, clock), leaves, count in zip(CONTROLLERS, traced, counts):
+            for gates in classes:
+                if not count[gates]:
+                    failures.append(f"{prefix} drives no flop {class_name(gates)}, "
+                                    f"so the check cannot watch that class there")
+            deepest = max(count)
+            if deepest > BENCH_GATES:
+                chain = next(gates for depth, name, gates in leaves if len(gates) == deepest)
+                failures.append(f"{prefix} drives {count[deepest]} flops behind {deepest} gates in series "
+                                f"(such as behind {', '.join(plain(gate) for gate in chain)}), "
+                                f"but the bench follows at most {BENCH_GATES}")
+        for message in failures:
+            print(f"occ_clocks: FAIL: {message}")
+        if failures:
+            fail(f"{len(failures)} classes of flops under a controller left unwatched")
+        for index, ((prefix, signal, clock), leaves, picks) in enumerate(zip(CONTROLLERS, traced, picked)):
+            ungated = [depth for depth, name, gates in leaves if not gates]
+            print(f"occ_clocks: {prefix}: ungated depth {min(ungated)} to {max(ungated)}")
+            for depth, name, gates, rule in picks:
+                label = ("gates " + " then ".join(plain(gate) for gate in gates)) if gates else "ungated"
+                print(f"occ_clocks: {prefix}: leaf {plain(name)}/CLK, {depth} stages, {class_name(len(gates))} ({rule}), {label}")
+                leaf_rows.append((index, [f"{arguments.scope}.{reference(gate)}." for gate in gates],
+                                  plain(name), f"{arguments.scope}.{reference(name)}.CLK"))
+
+    # Declare the leaves for the bench, each with the clock and enable pins of every gate in its chain,
+    # the first gate (nearest the controller) in slot 0; unused slots have no clock and an open enable
     if leaf_rows:
         count = len(leaf_rows)
+        slots = count * BENCH_GATES
         lines.append(f"`define LEAF_CLOCKS {count}")
+        lines.append(f"`define LEAF_GATES {BENCH_GATES}")
         lines.append(f"wire [{count - 1}:0] leaf_clock;")
-        lines.append(f"wire [{count - 1}:0] leaf_gate_clock;")
-        lines.append(f"wire [{count - 1}:0] leaf_gate_enable;")
+        lines.append(f"wire [{slots - 1}:0] leaf_gate_clock;")
+        lines.append(f"wire [{slots - 1}:0] leaf_gate_enable;")
         lines.append(f"int leaf_controller [{count}] = '{{" + ", ".join(str(row[0]) for row in leaf_rows) + "};")
-        lines.append(f"bit leaf_gated [{count}] = '{{" + ", ".join(str(int(row[1] is not None)) for row in leaf_rows) + "};")
+        lines.append(f"bit leaf_gated [{count}] = '{{" + ", ".join(str(int(bool(row[1]))) for row in leaf_rows) + "};")
+        lines.append(f"int leaf_chain [{count}] = '{{" + ", ".join(str(len(row[1])) for row in leaf_rows) + "};")
         lines.append(f"string leaf_names [{count}] = '{{" + ", ".join(f'"{row[2]}"' for row in leaf_rows) + "};")
-        for position, (controller, gate_pin, name, pin) in enumerate(leaf_rows):
+        for position, (controller, gate_pins, name, pin) in enumerate(leaf_rows):
             lines.append(f"assign leaf_clock[{position}] = {pin};")
-            if gate_pin:
-                lines.append(f"assign leaf_gate_clock[{position}] = {gate_pin}CLK;")
-                lines.append(f"assign leaf_gate_enable[{position}] = {gate_pin}GATE | {gate_pin}SCE;")
-            else:
-                lines.append(f"assign leaf_gate_clock[{position}] = 1'b0;")
-                lines.append(f"assign leaf_gate_enable[{position}] = 1'b1;")
+            for slot in range(BENCH_GATES):
+                bit = position * BENCH_GATES + slot
+                if slot < len(gate_pins):
+                    gate_pin = gate_pins[slot]
+                    lines.append(f"assign leaf_gate_clock[{bit}] = {gate_pin}CLK;")
+                    lines.append(f"assign leaf_gate_enable[{bit}] = {gate_pin}GATE | {gate_pin}SCE;")
+                else:
+                    lines.append(f"assign leaf_gate_clock[{bit}] = 1'b0;")
+                    lines.append(f"assign leaf_gate_enable[{bit}] = 1'b1;")
 
     # Fill the macros with random words, since reads of unwritten words spread X into the root gate enables
     if arguments.fill:
