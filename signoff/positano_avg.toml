@@ -165,6 +165,14 @@ command = "make capture-pulses NETLIST=build/flow/finish/final.v"
 says = "capture: FAIL: 50 of 50 sequences wrong"
 needs = ["build/flow/finish/final.v"]
 
+# Root gate in front of a watched doubly gated leaf without its scan enable
+[[fault]]
+name = "root_gate_without_scan_enable"
+build = "python3 faults/root_gate_without_scan_enable.py build/flow/finish/final.v"
+command = "make capture-pulses NETLIST=build/flow/finish/final.v"
+says = "behind two gates, wrong in"
+needs = ["build/flow/finish/final.v"]
+
 # Delay cell in a clock branch
 # The swap keeps every net, so the clean layout's SPEF still annotates the copy. The SPEF is the project's own
 # extraction of the finished layout (make own-spef, run by make signoff before the sign-off run), since a
