@@ -11,6 +11,12 @@ synth = "build/$build/synth/positano_avg.v"
 def = "build/$build/finish/final.def"
 gds = "build/$build/gds/positano_avg.gds"
 
+# Release 1.2's outline and pins, so that the block stays pin-compatible with it
+# The start view holds the die, the rows and the pins of release 1.2's routed layout alone (scripts/frozen_start.py).
+[frozen]
+start = "signoff/release_1.2_start.def"
+keep = ["pins", "pin_order", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
