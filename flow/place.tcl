@@ -82,65 +82,6 @@ if {$channel_density > 0} {
     puts "place: [llength $blockages] channel blockages at $channel_density% density"
 }
 
-# Hold the writer's FIFO, and the read logic that only it feeds, in a fence in the strip north of the table
-# Its entries fed the write-data registers in the south band from both sides of the table, so that about
-# 140 of the 300 wires that the global routes took through the table's east gap were the FIFO's (runs
-# record R31). With the FIFO north of the gap only its read data crosses, and the writer's input stays
-# north. The placer closes a fence to every other cell, so it is sized to its members alone.
-if {[llength $strip_fence_patterns]} {
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] && [string match $table_pattern [$inst getName]]} { set table_box [$inst getBBox] }
-    }
-    set members {}
-    foreach inst [$block getInsts] {
-        foreach pattern $strip_fence_patterns {
-            if {[string match $pattern [$inst getName]]} {
-                dict set members $inst 1
-                break
-            }
-        }
-    }
-    set grown 1
-    while {$grown} {
-        set grown 0
-        foreach inst [$block getInsts] {
-            if {[dict exists $members $inst] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
-            set inputs 0
-            set outside 0
-            foreach term [$inst getITerms] {
-                if {![$term isInputSignal] || [set net [$term getNet]] eq "NULL"} continue
-                incr inputs
-                set driver [$net getFirstDriverTerm]
-                if {$driver eq "NULL" || [$driver getTypeName] ne "dbITerm" || ![dict exists $members [$driver getInst]]} { set outside 1; break }
-            }
-            if {$inputs && !$outside} {
-                dict set members $inst 1
-                set grown 1
-            }
-        }
-    }
-    set area 0.0
-    foreach inst [dict keys $members] {
-        set master [$inst getMaster]
-        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    }
-    if {$strip_fence_side eq "west"} {
-        set fence_west [$core xMin]
-        set fence_east [expr {$fence_west + round($strip_fence_width * $dbu)}]
-    } else {
-        set fence_east [expr {$buffer_west - round($macro_side_halo * $dbu)}]
-        set fence_west [expr {$fence_east - round($strip_fence_width * $dbu)}]
-    }
-    set fence_south [expr {[$table_box yMax] + round(($macro_halo + $strip_fence_lift) * $dbu)}]
-    set fence_north [expr {$fence_south + round($area / $strip_fence_density / $strip_fence_width * $dbu)}]
-    set region [odb::dbRegion_create $block strip_fence]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $fence_west $fence_south $fence_east $fence_north
-    set group [odb::dbGroup_create $region strip_fence]
-    foreach inst [dict keys $members] { $group addInst $inst }
-    puts "place: [dict size $members] cells of [format %.0f $area] um2 fenced in ([um $fence_west], [um $fence_south]) to ([um $fence_east], [um $fence_north]) um"
-}
-
 # Place once with floating pins, then put the pins where the cells want them
 global_placement -skip_io -density $place_density -random_seed $place_seed
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical

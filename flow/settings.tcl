@@ -129,8 +129,7 @@ set place_density 0.75
 # Ports whose registers are held at their pins during placement, and their distance from the core edge in um
 set pinned_ports {dram_* evt_* axi_*}
 set port_register_inset 3.0
-# PLACE_SEED in the environment overrides the committed seed, for trials of the floorplan over several draws
-set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 3}]
+set place_seed 3
 # Highest cell density in the channels between buffer macros during global placement, in percent; 0 leaves them open
 set channel_density 20
 # The wires of the table's east gap fan out into the strip at the gap's end on the side named below, so the
@@ -141,13 +140,6 @@ set table_gap_mouth_side north
 # The south band is held to the channel density at the foot of the column gaps west of slots 2 and 3,
 # from the gap to this far east of it, in um (the band under slot 1 is a channel already)
 set column_gap_mouth 110.0
-# Cells fenced in the strip north of the table, by name, with the logic that only they feed; the fence's
-# width in um from the strip's east edge, and the cell density that sizes its height
-set strip_fence_patterns {u_bin_writer.fifo* u_bin_writer.g_fifo*}
-set strip_fence_width 360.0
-set strip_fence_side east
-set strip_fence_lift 100.0
-set strip_fence_density 0.7
 set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 
 # Spare cells: groups for metal-only changes, placed after global placement
