@@ -181,17 +181,27 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $removed rows taken out of the table's east gap"
 
-# Fix every pin at its place in the pin table, as release 1.2 has it
+# Fix every pin with its shape from the pin table, as release 1.2 has it
+# The pin is drawn directly rather than placed, because the pin placer rounds a 0.485 um depth up to 0.49 um.
 set fixed_pins 0
 set source [open $pin_place_file]
 foreach line [split [read $source] \n] {
     if {[string match #* $line] || [string trim $line] eq ""} continue
-    lassign $line name edge x y layer width height
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -force_to_die_boundary
+    lassign $line name edge layer x0 y0 x1 y1
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+        puts stderr "floorplan: pin $name of $pin_place_file is not a port"
+        exit 1
+    }
+    foreach pin [$port getBPins] { odb::dbBPin_destroy $pin }
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $pin setPlacementStatus FIXED
     incr fixed_pins
 }
 close $source
-puts "floorplan: $fixed_pins pins fixed at the places of $pin_place_file"
+puts "floorplan: $fixed_pins pins fixed with the shapes of $pin_place_file"
 
 # Constrain and place the other pins by side
 foreach {patterns edge from to} $pin_regions {

@@ -188,8 +188,8 @@ set fixed_places [dict create]
 set source [open $pin_place_file]
 foreach line [split [read $source] \n] {
     if {[string match #* $line] || [string trim $line] eq ""} continue
-    lassign $line name edge x y
-    dict set fixed_places $name [list $edge $x $y]
+    lassign $line name edge layer x0 y0 x1 y1
+    dict set fixed_places $name [list $edge [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
 }
 close $source
 set misplaced {}
