@@ -129,7 +129,8 @@ set place_density 0.75
 # Ports whose registers are held at their pins during placement, and their distance from the core edge in um
 set pinned_ports {dram_* evt_* axi_*}
 set port_register_inset 3.0
-set place_seed 3
+# PLACE_SEED in the environment overrides the committed seed, for trials of the floorplan over several draws
+set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 2}]
 # Highest cell density in the channels between buffer macros during global placement, in percent; 0 leaves them open
 set channel_density 20
 # The wires of the table's east gap fan out into the strip at the gap's end on the side named below, so the
