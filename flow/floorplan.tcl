@@ -197,7 +197,7 @@ foreach line [split [read $source] \n] {
     set pin [odb::dbBPin_create $port]
     odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-    $pin setPlacementStatus FIXED
+    $pin setPlacementStatus FIRM
     incr fixed_pins
 }
 close $source
