@@ -113,3 +113,9 @@ own-spef: $(CLOCK_DB)
 	done; \
 	exit $$status
 
+# Map of the spare cell groups on the finished layout
+SPARE_MAP_DEF ?= $(BUILD)/finish/final.def
+SPARE_MAP ?= $(BUILD)/finish/spare_map.png
+.PHONY: spare-map
+spare-map: $(SPARE_MAP_DEF)
+	$(PYTHON) scripts/spare_map.py --def $(SPARE_MAP_DEF) --output $(SPARE_MAP)
