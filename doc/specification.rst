@@ -342,3 +342,53 @@ The core is 0.1% larger than the sum, because its width is set by the table, its
 Signals route on met1 to met4. The grid has met1 rails, met4 vertical and met5 horizontal straps, and a macro grid that crosses each macro's supply pins on met5. The supplies enter at both ends of every met5 strap on the west and east edges. Static drop stays within 3% per rail with 6 mW per macro. The sign-off adds these 6 mW to each macro's power from its typical view, so the measured drop is an estimate.
 
 The met4 straps are 1.6 um wide at a 27.14 um pitch, and the met5 straps 1.6 um wide at a 27.2 um pitch. Across each SRAM the met5 straps widen to 4.8 um, so that each via4 onto an SRAM supply pin has three cuts. A 1.6 um strap has room for one cut there, and beside the edge feeds the SRAMs' outer supply pins drew up to 5 mA through it, twice the technology LEF's DC limit of 2.49 mA per cut. All 11 via4s over the limit, and 30 of the 31 above 0.6 of it, were onto SRAM pins. The straps therefore stay narrow over the cells, where a wide strap adds capacitance to the met4 wires beneath it. The SRAMs block met4, so no signal runs beneath the wide pieces. ``make grid-current`` holds every wire and via of the grid to those limits, with the currents of the sign-off's static drop analysis.
+
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells are placed after global placement, so that a metal-only change can find gates and flip-flops near the logic it alters. A group is named ``spare_gNNN`` with three digits, and its cells ``spare_gNNN_<kind>_<k>`` with k counted from 0, except the tie cell, which is ``spare_gNNN_tie``. Every group contains exactly these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Per group
+   * - inv
+     - ``sky130_fd_sc_hd__inv_2``
+     - 2
+   * - nand2
+     - ``sky130_fd_sc_hd__nand2_2``
+     - 2
+   * - nor2
+     - ``sky130_fd_sc_hd__nor2_2``
+     - 2
+   * - a21oi
+     - ``sky130_fd_sc_hd__a21oi_2``
+     - 1
+   * - o21ai
+     - ``sky130_fd_sc_hd__o21ai_2``
+     - 1
+   * - a22o
+     - ``sky130_fd_sc_hd__a22o_2``
+     - 1
+   * - mux2
+     - ``sky130_fd_sc_hd__mux2_2``
+     - 1
+   * - xnor2
+     - ``sky130_fd_sc_hd__xnor2_2``
+     - 1
+   * - buf
+     - ``sky130_fd_sc_hd__buf_4``
+     - 1
+   * - dfxtp
+     - ``sky130_fd_sc_hd__dfxtp_1``
+     - 2
+   * - dfrtp
+     - ``sky130_fd_sc_hd__dfrtp_1``
+     - 1
+   * - tie
+     - ``sky130_fd_sc_hd__conb_1``
+     - 1
+
+The tie cell's LO output drives the net ``spare_gNNN_lo``, which ties every input pin of the other cells of its group and nothing else. The flip-flops' clock, data and reset pins are tied too, so the spare flip-flops load no clock tree and are on no scan chain. The tie cell's HI pin and every spare output drive no other pin. Every standard cell of the function must lie within 150 um of the centre of some group, measured from the cell's centre, where a group's centre is the mean of its cells' centres. Spare cells do not count as cells of the function, and neither do taps, fill, decap and antenna diodes (``sky130_*_sc_hd__tap*``, ``sky130_*_sc_hd__fill_*``, ``sky130_*_sc_hd__*decap*`` and ``sky130_*_sc_hd__*diode_*``). You can check a placed or routed layout against these rules with ``make spare-cells``.
