@@ -94,6 +94,13 @@ pin-edges: $(PIN_EDGES_DEF)
 	@test -f $(PIN_EDGES_NETLIST) || { echo "pin_edges: FAIL: $(PIN_EDGES_NETLIST) is missing"; exit 1; }
 	python3 scripts/pin_edges.py --def $(PIN_EDGES_DEF) --spec doc/interface.rst --netlist $(PIN_EDGES_NETLIST)
 
+# Spare cell groups of the placed or routed layout against the specification's table and reach
+SPARE_CELLS_DEF ?= $(PLACED)
+.PHONY: spare-cells
+spare-cells: $(SPARE_CELLS_DEF) $(word 1,$(VIEWS))
+	python3 scripts/spare_cells.py --def $(SPARE_CELLS_DEF) --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	    --lef $(word 1,$(VIEWS)) --spec doc/specification.rst
+
 # Clock tree, routing, finish and GDS
 include flow/backend.mk
 
@@ -127,10 +134,11 @@ ci:
 FINAL_NETLIST := $(BUILD)/finish/final.v
 OWN_CHECK_FILES = CLOCK_DB=$(BUILD)/finish/final.odb CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics NETLIST=$(FINAL_NETLIST) POWER_DEF=$(BUILD)/finish/final.def \
     POWER_SPEF=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef TIMED_DB=$(BUILD)/finish/final.odb TIMED_NETLIST=$(FINAL_NETLIST) \
-    TIMED_SPEF_DIR=$(SIGNOFF_OUT)/parasitics PIN_EDGES_DEF=$(BUILD)/finish/final.def PIN_EDGES_NETLIST=$(FINAL_NETLIST)
+    TIMED_SPEF_DIR=$(SIGNOFF_OUT)/parasitics PIN_EDGES_DEF=$(BUILD)/finish/final.def PIN_EDGES_NETLIST=$(FINAL_NETLIST) \
+    SPARE_CELLS_DEF=$(BUILD)/finish/final.def
 SIGNOFF_OUT := build/signoff/positano_avg
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := pin-edges clock-report scan-shift four-state capture-pulses capture-pulses-timed idle-power sram-read-hold grid-current
+OWN_CHECKS := pin-edges spare-cells clock-report scan-shift four-state capture-pulses capture-pulses-timed idle-power sram-read-hold grid-current
 .PHONY: signoff
 signoff: $(GDS)
 	@mkdir -p $(LOGS)

@@ -34,6 +34,7 @@ check directed make directed-tests
 check flow make eco
 check route_slack scripts/route_slack.sh build/flow/logs/eco.log signoff/pending
 check pin_edges make pin-edges
+check spare_cells make spare-cells
 check early signoff run $CONFIG --early build/flow/detail_place/placed.def --out $OUT/early -j 8
 check floorplan make check-floorplan
 check equivalence make equivalence
