@@ -215,6 +215,14 @@ command = "make -o build/flow/detail_place/placed.def pin-edges"
 says = "pin_edges: FAIL: 1 pins break the table"
 needs = ["build/flow/detail_place/placed.def", "build/flow/synth/positano_avg.v"]
 
+# Spare input off its tie net
+[[fault]]
+name = "untied_spare"
+build = "python3 faults/untied_spare.py build/flow/detail_place/placed.def"
+command = "make -o build/flow/detail_place/placed.def spare-cells"
+says = "spare_cells: FAIL: 1 spare input pins are on no net driven by a tie cell output"
+needs = ["build/flow/detail_place/placed.def", "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"]
+
 # Negative slack after routing
 [[fault]]
 name = "negative_route_slack"
