@@ -294,11 +294,13 @@ print(f"spare_cells: {len(function) - unplaced:,} cells of the function measured
       f"the farthest {farthest[0]:.1f} um away")
 
 
-# Cluster the cells out of reach into areas of touching reach-sized squares
+# Cluster the cells out of reach into areas of touching squares
+# The squares are a third of the reach, so that the holes between groups on a lattice a little too wide stay apart.
 def areas(cells):
+    side = reach / 3
     squares = defaultdict(list)
     for cell in cells:
-        squares[(int(cell[0] // reach), int(cell[1] // reach))].append(cell)
+        squares[(int(cell[0] // side), int(cell[1] // side))].append(cell)
     seen = set()
     found = []
     for square in squares:
