@@ -40,9 +40,9 @@ The build needs the machine's EDA installation: the sky130A PDK with its SRAM ma
 |---|---|
 | `make synth`, `make floorplan`, `make place` | synthesized netlist, floorplan with grid and scan flip-flops, placed design with 16 scan chains |
 | `make cts`, `make route`, `make eco`, `make finish`, `make gds` | clock trees, global and detailed routing, timing ECO, fill, merged GDS and a picture of the layout |
-| `make signoff` | the whole build, `signoff run` in every mode and corner, then the own checks: `pin-edges`, `clock-report`, `scan-shift`, `four-state`, `capture-pulses`, `capture-pulses-timed`, `idle-power`, `sram-read-hold`, `grid-current` |
+| `make signoff` | the whole build, `signoff run` in every mode and corner, then the own checks: `pin-edges`, `spare-cells`, `clock-report`, `scan-shift`, `four-state`, `capture-pulses`, `capture-pulses-timed`, `idle-power`, `sram-read-hold`, `grid-current` |
 | `make handoff` | the integration views in `build/handoff/`, after `make signoff` |
-| `make early`, `make check-floorplan`, `make pin-edges` | `signoff run --early`, the floorplan and scan targets, and the pin edges, on the placed design |
+| `make early`, `make check-floorplan`, `make pin-edges`, `make spare-cells` | `signoff run --early`, the floorplan and scan targets, the pin edges and the spare cell groups, on the placed design |
 | `make equivalence`, `make directed-tests` | the two equivalence proofs, and the directed tests beside the testbench |
 | `make congestion-image`, `make power-breakdown` | pictures of the crowded gcells after global routing, and standard-cell power by unit and class |
 | `make ci` | the CI checks, which `.ci/run` runs |
