@@ -126,7 +126,10 @@ def section(name):
     start = text.find(f"\n{name} ")
     if start < 0:
         fail(f"no {name} section in {args.def_file}")
-    body = text[start:text.index(f"\nEND {name}", start)]
+    end = text.find(f"\nEND {name}", start)
+    if end < 0:
+        fail(f"the {name} section of {args.def_file} has no end")
+    body = text[start:end]
     return int(re.match(rf"\n{name} (\d+) ;", body).group(1)), body
 
 
@@ -273,6 +276,8 @@ for number, members in sorted(groups.items()):
     placed = [centre(*spares[name]) for name in members.values() if spares[name][1]]
     if placed:
         centres.append((sum(x for x, _ in placed) / len(placed), sum(y for _, y in placed) / len(placed)))
+if not centres:
+    fail(f"no spare cell group of {args.def_file} is placed")
 
 # Measure each cell of the function to its nearest group
 farthest = (0.0, None, None)
