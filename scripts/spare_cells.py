@@ -15,6 +15,7 @@ parser.add_argument("--lef", action="append", required=True,
 parser.add_argument("--spec", required=True, help="the specification, whose spare cell table and reach are read")
 args = parser.parse_args()
 
+
 def fail(message):
     print(f"spare_cells: FAIL: {message}")
     sys.exit(1)
