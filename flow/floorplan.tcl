@@ -61,7 +61,7 @@ foreach lib [$db getLibs] {
 set site_width [um [$row_site getWidth]]
 set row_height [um [$row_site getHeight]]
 set row_pitch [snap [expr {$macro_height + $row_gap_least}] $macro_edge_grid]
-set columns_width [expr {3 * $macro_width + [tcl::mathop::+ {*}$column_gaps] + $macro_side_halo}]
+set columns_width [expr {3 * $macro_width + [tcl::mathop::+ {*}$column_gaps] + $east_halo}]
 
 # Stack the buffer rows over the south band, each macro top just above a multiple of the edge grid
 set core_lly [snap $core_margin(south) $row_height]
@@ -138,7 +138,7 @@ foreach slot $buffer_columns column {0 1 2} {
             puts stderr "floorplan: [llength $inst] macros match $pattern"
             exit 1
         }
-        set x [expr {$core_urx - $macro_side_halo - (3 - $column) * $macro_width - [tcl::mathop::+ 0 {*}[lrange $column_gaps $column end]]}]
+        set x [expr {$core_urx - $east_halo - (3 - $column) * $macro_width - [tcl::mathop::+ 0 {*}[lrange $column_gaps $column end]]}]
         set y [expr {$first_row_y + $row * $row_pitch}]
         set orient [expr {$row % 2 ? "R180" : "MY"}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact

@@ -47,6 +47,11 @@ set macro_halo 10.0
 set macro_side_halo 30.0
 # Gaps between the slot 1 and slot 2 columns and between the slot 2 and slot 3 columns, in um
 set column_gaps {40.0 60.0}
+# Room between the slot 3 column and the core's east edge, which the 20 um die margin widens to 40 um for slot 3's
+# write data, as wide as the gap that carries slot 1's. Taken down from the 30 um side halo, it moves the three
+# columns 10 um east and widens the table's east gap to 103.1 um, about 32 more vertical tracks where the global
+# routes of release 1.2 wanted 300 of the 288 that the gap held (runs record R31).
+set east_halo 20.0
 set row_gap_least 59.0
 set macro_edge_grid 6.9
 set macro_top_offset 0.8
@@ -130,7 +135,7 @@ set place_density 0.75
 set pinned_ports {dram_* evt_* axi_*}
 set port_register_inset 3.0
 # PLACE_SEED in the environment overrides the committed seed, for trials of the floorplan over several draws
-set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 2}]
+set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
 # Highest cell density in the channels between buffer macros during global placement, in percent; 0 leaves them open
 set channel_density 20
 # The wires of the table's east gap fan out into the strip at the gap's end on the side named below, so the

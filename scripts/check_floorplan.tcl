@@ -106,7 +106,7 @@ foreach entry $buffers {
     check macros/orient/[$inst getName] [expr {[$inst getOrient] eq [lindex $target(buffer_orients) $row]}] "[$inst getOrient] in row [expr {$row + 1}] from the south"
 }
 set east_edge [tcl::mathfunc::max {*}[lmap inst $macros { um [[$inst getBBox] xMax] }]]
-check macros/east_halo [expr {abs($east_edge + $macro_side_halo - [um [$core xMax]]) < 0.01}] [format "east column ends at %.2f, its halo at the core edge %.2f" $east_edge [um [$core xMax]]]
+check macros/east_halo [expr {abs($east_edge + $east_halo - [um [$core xMax]]) < 0.01}] [format "east column ends at %.2f, its halo at the core edge %.2f" $east_edge [um [$core xMax]]]
 proc gap {first second} {
     set a [$first getBBox]
     set b [$second getBBox]
