@@ -1,7 +1,7 @@
 Positano-AVG design review
 ==========================
 
-The plan was reviewed by readers who had no part in it and who had only the requirements and the plan. Each row gives a case that they showed to fail, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``). Rows S1 to S6 come from a second reading of the plan, rows G1 to G6 from a reading of the leaf clock gates of release 1.1 (runs record R25), and row P1 from a comparison of release 1.1's layout with the requirements' interfaces.
+The plan was reviewed by readers who had no part in it and who had only the requirements and the plan. Each row gives a case that they showed to fail, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``). Rows S1 to S6 come from a second reading of the plan, rows G1 to G6 from a reading of the leaf clock gates of release 1.1 (runs record R25), row P1 from a comparison of release 1.1's layout with the requirements' interfaces, and rows C1 to C4 from a reading of release 1.2 as a block that must take changes after tape-out.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,23 @@ The plan was reviewed by readers who had no part in it and who had only the requ
      - high
      - The interface specification gives each port's edge in a table (Pin edges). The 172 ``evt_*`` and ``axi_*`` pins stand on the north edge again at release 1.0's places and in its order, and the floorplan was redesigned around them; the clocks and resets stand at the middle of the west edge, where the clock trees meet the insertion limit (runs record R29).
      - ``make pin-edges`` on the placed layout in ``make ci`` and on the routed layout in ``make signoff``; it fails on R28's routed layout and on the planted fault ``west_event_pin`` in the sign-off's faults check (runs record R29).
+   * - C1
+     - Release 1.2's layout routes and meets the clock insertion limit at one placement draw only. On its floorplan global routing after its repairs left 5 crowded gcells at placement seed 3 and 195 and 181 at seeds 1 and 2, and clk_core's latest leaf at the tree stage came to 4.480, 4.414 and 4.559 ns against 4.5 ns (runs record R29). A new netlist or a functional change that moves the placement could then fail the global route stage or the insertion limit with nothing left to try but another draw.
+     - medium
+     - The table's east gap, which the global routes of release 1.2 wanted 300 vertical tracks through against 288 free, is 10 um wider: the slot 3 column stands 20 um inside the core's east edge in place of 30 um, inside the same outline and with every pin in place. Global routing then leaves 4, 3 and 5 crowded gcells at seeds 1 to 3 with setup not negative. Clock insertion at every draw is still open: the tree stage reads 4.479, 4.518 and 4.531 ns, because the writer's FIFO in the south band lies some 2,400 um of tree from the clock pins behind two gates in series (runs record R31).
+     - Three-seed trials at global routing in runs record R31, the global route stage's bound of 8 crowded gcells, ``make clock-report`` on the sign-off extraction in ``make signoff`` (runs record R32).
+   * - C2
+     - The block has no spare cells, so no fix found after tape-out can be made in metal only.
+     - medium
+     - Groups of 15 spare cells and a tie cell (inverters, nand2, nor2, a21oi, o21ai, a22o, mux2, xnor2, a buffer and three flip-flops) within 150 um of every cell of the function, every input tied low through the group's own tie cell, no output connected, kept off every repair (specification, Floorplan).
+     - ``make spare-cells`` on the placed layout in ``make ci`` and on the routed layout in ``make signoff``; it fails on the planted fault ``untied_spare`` in the sign-off's faults check (runs records R31, R32).
+   * - C3
+     - The timing ECO on the routed layout sizes cells for setup and repairs slew, and routes them again, but reads no hold after it, so a hold miss that its own changes make reaches the sign-off.
+     - medium
+     - After its setup sizing the ECO reads hold at both corners of its constraints, on each corner's own extraction rules, repairs the misses in up to two rounds, each legalized and routed again, and fails the stage on any hold miss left.
+     - The ECO's log gives hold before and after (runs record R32). On release 1.2's ECO database with a leaf clock buffer slowed, the stage fails with no hold rounds and repairs the miss with two (runs record R31).
+   * - C4
+     - The capture-pulse check watches no flip-flop behind two clock gates in series: 5,308 of the 14,975 flip-flops behind u_occ_core and 1,418 of the 1,526 behind u_occ_smp were counted but never picked (runs record R29).
+     - medium
+     - The check follows every gate of a leaf's chain, expects at a doubly gated leaf exactly the edges that both gates passed, and watches two doubly gated leaves under each controller.
+     - ``make capture-pulses`` and ``make capture-pulses-timed`` in ``make signoff``; they fail on the planted fault ``root_gate_without_scan_enable`` in the sign-off's faults check (runs records R31, R32).

@@ -3,15 +3,10 @@ Positano-AVG open items
 
 These are the known limits of the block and of its checks, with the run that shows each. The README lists them in one line each.
 
-Routing depends on the placement draw
--------------------------------------
+Clock insertion depends on the placement draw
+---------------------------------------------
 
-The table macro fills 683 um of the west strip's 763 um, so every wire between the strip and the south band passes it in its two gaps, about 250 nets in 11.96 and 93.1 um. Global routing after its repairs left 5 crowded gcells at the committed placement seed 3 and 181 and 195 at seeds 2 and 1 (runs record R29). The global route stage fails on more than 8, so a change upstream of it can need another seed. Detailed routing cleared the 5.
-
-Clock insertion margin
-----------------------
-
-The sign-off extraction puts clk_core's insertion delay at 4.401 ns at ss against the 4.5 ns limit, and its skew at 0.556 ns against 0.6 ns (``make clock-report``, runs record R29). The latest leaves are the writer's FIFO registers in the south band under the first slot column, which lie farthest from the clock pins at the middle of the west edge. The clock tree stage's own estimate was 4.480 ns, and over the three placement seeds it came to 4.41 to 4.56 ns. From the north edge, where release 1.0 had the clock pins, it came to 4.5 to 5.0 ns.
+Global routing of release 1.3's floorplan holds at placement seeds 1, 2 and 3, but the clock tree stage's latest clk_core leaf comes to 4.479, 4.518 and 4.531 ns there, over the 4.5 ns limit at seeds 2 and 3 (runs record R31). The committed seed is 1, and R32 gives its sign-off insertion. The latest leaves are the writer's FIFO entries in the south band under the first slot column, some 2,400 um of tree from the clock pins at the middle of the west edge, behind the writer's root gate and a copy of an entry gate. A fence that held the FIFO north of the table brought the latest leaf to 4.22 to 4.29 ns at all three seeds, but global routing then overflowed by over a thousand gcells, and four changes to the tree stage helped at some placements and hurt at others. A change that moves the placement can therefore need another draw to meet the insertion limit.
 
 Mutants that the bench lets through
 -----------------------------------
@@ -37,10 +32,10 @@ Enable faults planted in the gated RTL (runs record R25) showed functions that t
 
 At the ports, a wrong end of a dropped burst only delays read requests, for which the specification gives no bound, so ``tests/bin_writer_tb.sv`` checks the writer's done position itself. While a burst that follows dropped bursts is still being sent, the writer's done position stays just past the last burst before the dropped ones. The specification (Writing to DRAM) can be read as putting it past the dropped bursts at once. The RTL's position is the later one for the read-after-write interlock, so it holds reads back and never lets one through early, and the test accepts any position between the two.
 
-Capture-pulse check leaves out doubly gated flip-flops
-------------------------------------------------------
+Capture bench on the RTL fails
+------------------------------
 
-``scripts/occ_clocks.py`` picks the leaf clock pins that the capture benches watch (``make capture-pulses``, ``make capture-pulses-timed``) among ungated flip-flops and flip-flops behind a single clock gate, because the bench follows the enable of one gate for each leaf. Flip-flops behind a root gate and a leaf gate in series are counted but never picked. On the routed netlists of R28 and R29 that left out 5,308 of the 14,975 flip-flops behind ``u_occ_core`` (621 ungated, 9,046 behind one gate) and 1,418 of the 1,526 behind ``u_occ_smp`` (98 ungated, 10 behind one gate). The pulse count at such a flip-flop follows from its two gates, whose pulses the check sees at other leaves, but the check does not watch one.
+``make capture-pulses-rtl``, the capture bench on the RTL, fails: the sample FIFO's assertion that the read side never counts more entries than the FIFO holds (``rtl/smp_fifo.sv`` line 234) fires 58 times, the same before and after the capture check followed gates in series (runs record R31), while the bench's own summary passes. The capture sequences load every flip-flop, the FIFO's pointers among them, with shifted data, and the assertion is not held off in test mode. No check or CI step runs that target. The capture sequences on the routed netlist, untimed and with the routed delays, pass.
 
 Timing exceptions and margins
 -----------------------------
@@ -49,7 +44,7 @@ The bound that the functional and capture modes put on the paths between the cha
 
 The region gates' enables are logic of the prefetch and the buffer in the far corner that settles at the gates beside the clock controller, so they lose the whole insertion delay. After the tree stage the worst missed setup by 0.474 ns (runs record R26), and the later repairs closed them. The specification gives them no budget of their own.
 
-The timing ECO sizes cells for setup on the slow-rule extraction at both corners, and does not repair hold after it. Sign-off judges hold after the ECO.
+The timing ECO reads hold only in the constraints of the layout, which time the functional and shift paths together. The capture mode's constraints are judged by sign-off alone.
 
 Checks that are partial
 -----------------------
@@ -60,7 +55,7 @@ DRC runs with the SRAMs as black boxes and without density, and no own check sta
 
 The scan-shift and four-state simulations run the kit's cell models without delays, and the four-state run has no traffic on any port. The capture pulses also run with the routed delays at each corner, but with one fixed set of delays per corner and no on-chip variation, and a pulse narrower than a cell's delay is filtered by the models rather than shown.
 
-The flow's own timing reports extract with the platform's nominal rules, and the timing ECO repairs slew and setup on the slow rules. The clock report reads the sign-off run's SPEF of each corner. It fails on a loaded net that the SPEF leaves out, but does not prove that the SPEF was extracted from the same routing.
+The flow's own timing reports before the ECO extract with the platform's nominal rules, and the timing ECO extracts each corner by its own rules. The clock report reads the sign-off run's SPEF of each corner. It fails on a loaded net that the SPEF leaves out, but does not prove that the SPEF was extracted from the same routing.
 
 The idle-power figure counts no glitch power. ``make signoff`` takes its wires from the sign-off run's typical SPEF. The idle-power fault runs only with ``--release``, since ``--only`` cannot be combined with it.
 

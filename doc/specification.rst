@@ -305,13 +305,15 @@ The testbench prints these lines, which the sign-off reads.
 Floorplan
 ---------
 
-Utilization is standard-cell area at the floorplan, with scan flip-flops and without tree, repair or fill cells, over the core area outside the macros and their halos. The outline is the macros, their halos and the cell area divided by 0.55, a rectangle of at most 1.5:1 under 7 mm2. It is fixed at RTL freeze from the measured cell area. It was fixed at 2,987.46 x 1,993.32 um, and from then on the specification's die-area goal holds the die to at most 5,955,000 um2, which is tighter than the limit of 7 mm2. Halos are 10 um on the north and south sides of each macro and 30 um on its east and west sides. The table macro's east halo is 50 um. No halo holds a cell, so the column gaps, the table's west and east gaps and the east gap carry wires only.
+Utilization is standard-cell area at the floorplan, with scan flip-flops and without tree, repair or fill cells, over the core area outside the macros and their halos. The outline is the macros, their halos and the cell area divided by 0.55, a rectangle of at most 1.5:1 under 7 mm2. It is fixed at RTL freeze from the measured cell area. It was fixed at 2,987.46 x 1,993.32 um, and from then on the specification's die-area goal holds the die to at most 5,955,000 um2, which is tighter than the limit of 7 mm2. Halos are 10 um on the north and south sides of each macro and 30 um on its east and west sides, except east of the slot 3 column, which stands 20 um inside the core's east edge. No halo holds a cell, so the column gaps, the table's west gap and the room east of slot 3 carry wires only. In the table's east gap a piece of rows 43 um wide stands between the two halos and holds repair buffers and logic at the channel density of 20%. Taking it out left 53 to 78 crowded gcells at the gap's mouths, where the nets that ended in the gap then turn (runs record R31).
 
-The twelve buffer macros stand in the east in three columns of four, one column per slot, orientations FN, S, FN, S from the south, so that facing edges share a channel. Every buffer macro is mirrored about its vertical axis, which puts its write port in its east half: the write data of a slot's upper rows climbs the gap east of its own column, slot 1 the gap to slot 2, slot 2 the gap to slot 3 and slot 3 the east gap, which a 20 um die margin widens. The gap between the slot 1 and slot 2 columns is 40 um and the gap between the slot 2 and slot 3 columns 60 um. The read channels (between rows 1 and 2, and rows 3 and 4) hold the capture registers and parity selects, and the write channels (the south band, the channel between rows 2 and 3, and the north band) hold the write pins. The south band holds the ``dram_rd_*`` pins at 0.40 to 0.98 of the south edge, their registers and the return and staging registers, and the ``dram_wr_*`` pins at 0.25 to 0.38, under the first slot column, with the writer's port registers. The table macro stands 6.9 um inside the west edge of the core, level with the lowest buffer row and mirrored about its horizontal axis (FS), so that its register port's data, mask and address pins face the strip above it and its interpolator port's read data leaves its south side into the band under it, where it is captured. The wires between the strip and the south band pass the table in its west gap, which the 5 um die margin widens to 11.96 um, and in its 93.1 um east gap. The north edge carries the ``evt_*`` and ``axi_*`` pins at release 1.0's places, from 30.59 to 716.91 um from its west end (the pin table of the integration guide), and the test pins in its east part. The west edge carries, from the south, the ``enc_*`` pins just above the table (0.28 to 0.33 of its length), the ``adc_*`` pins with clk_smp and rst_smp_n (0.34 to 0.48), scan_clk (0.49 to 0.50), and clk_core, clk_cfg and their resets (0.51 to 0.54). During global placement the registers of the DRAM, event and AXI ports are held at their pins, the band under slot 1, the band under the table and the table's east gap are held to 20% density as channels, and so is the strip over the north end of the east gap and 40 um west of it, up to 100 um north of the table, where the gap's wires fan out. The south band is held to the same density at the foot of the column gaps west of slots 2 and 3 and 110 um east of each, where the return data from the south pins meets the write data that climbs the gap. The strip holds, from the south, the writer above the table by its east gap, the resampler and the clk_smp domain by the ``adc_*`` pins, the interpolator, ``cfg_regs`` and the weighting unit between the mouths of the read channels, and the threshold and the event path at the north end under the ``evt_*`` and ``axi_*`` pins (runs record R29).
+The twelve buffer macros stand in the east in three columns of four, one column per slot, orientations FN, S, FN, S from the south, so that facing edges share a channel. Every buffer macro is mirrored about its vertical axis, which puts its write port in its east half: the write data of a slot's upper rows climbs the gap east of its own column, slot 1 the gap to slot 2, slot 2 the gap to slot 3 and slot 3 the room east of it, which the 20 um die margin widens to 40 um. The gap between the slot 1 and slot 2 columns is 40 um and the gap between the slot 2 and slot 3 columns 60 um. The read channels (between rows 1 and 2, and rows 3 and 4) hold the capture registers and parity selects, and the write channels (the south band, the channel between rows 2 and 3, and the north band) hold the write pins. The south band holds the ``dram_rd_*`` pins at 0.40 to 0.98 of the south edge, their registers and the return and staging registers, and the ``dram_wr_*`` pins at 0.25 to 0.38, under the first slot column, with the writer's port registers. The table macro stands 6.9 um inside the west edge of the core, level with the lowest buffer row and mirrored about its horizontal axis (FS), so that its register port's data, mask and address pins face the strip above it and its interpolator port's read data leaves its south side into the band under it, where it is captured. The wires between the strip and the south band pass the table in its west gap, which the 5 um die margin widens to 11.96 um, and in its 103.1 um east gap. The north edge carries the ``evt_*`` and ``axi_*`` pins at release 1.0's places, from 30.59 to 716.91 um from its west end (the pin table of the integration guide), and the test pins in its east part. The west edge carries, from the south, the ``enc_*`` pins just above the table (0.28 to 0.33 of its length), the ``adc_*`` pins with clk_smp and rst_smp_n (0.34 to 0.48), scan_clk (0.49 to 0.50), and clk_core, clk_cfg and their resets (0.51 to 0.54). During global placement the registers of the DRAM, event and AXI ports are held at their pins, the band under slot 1, the band under the table and the table's east gap are held to 20% density as channels, and so is the strip over the north end of the east gap and 40 um west of it, up to 100 um north of the table, where the gap's wires fan out. The south band is held to the same density at the foot of the column gaps west of slots 2 and 3 and 110 um east of each, where the return data from the south pins meets the write data that climbs the gap. The strip holds, from the south, the writer above the table by its east gap, the resampler and the clk_smp domain by the ``adc_*`` pins, the interpolator, ``cfg_regs`` and the weighting unit between the mouths of the read channels, and the threshold and the event path at the north end under the ``evt_*`` and ``axi_*`` pins (runs record R29).
 
 The architecture's first cut put the table in the north-west corner. Global routing then overflowed by 42,582 tracks, almost all of it over the table and the band above it, because the table stood between the north pins with their logic and the rest of the strip, and macros block met1 to met4. In the south-west the table is passed by far fewer wires, and the overflow fell to about 22,000 tracks (runs record R05). The rest came from the vertical wires: the write data of every upper row climbs from the south band, and with the write ports in the west half of each macro, slots 2 and 3 shared one column gap while the table's 45 um gap carried slot 1 and the writer. Mirrored columns, cell-free gaps and an 80 um table gap brought the overflow to a few hundred tracks (runs record R07).
 
 In the south-west, though, every wire between the strip and the south band west of the first slot column passes the table through its two gaps, and release 1.0's count of 8 crowded gcells after global routing was one draw of a wide spread: the gated netlist of release 1.1 left 21 to 4,296 over 18 trial layouts there (runs record R26). Release 1.1 therefore put the table in the north-west corner again and moved the north pins to the west edge under it (runs record R27), against the requirements' interfaces. Release 1.2 brings them back to the north edge. The table's two gaps are about 85 um of the strip's 763 um, so wherever the table stands one group of wires must pass it. In the north-west these are the nets of the 172 ``evt_*`` and ``axi_*`` pins and of the logic behind them, about 290 in all, and every north-west arrangement left 1,400 to 8,600 crowded gcells. In the south-west they are the writer's port wires, the prefetch's inputs and the table's own, about 250. Narrowing the gap between the first two columns from 60 to 40 um, where slot 1's write data takes at most 71 tracks, widens the table's east gap from 73.1 to 93.1 um, and the south-west table then left 5 crowded gcells at placement seed 3 against 181 and 195 at seeds 2 and 1, so the layout still depends on the draw (runs record R29). From the north edge, the clock trees' insertion came to 4.5 to 5.0 ns at the clock tree stage, because the writer and the prefetch lie far south of it, and from the middle of the west edge to 4.4 to 4.7 ns, so the clock and reset pins of the core and register domains stand there.
+
+The table's passages were sized from a count of the global routes (``scripts/gap_traffic.py``, runs record R31). On release 1.2's layout the east gap held 288 vertical tracks on met2 and met4 beside the power grid, and the routes wanted 300 at its worst cut, met4 at 126% of its tracks. Half of that traffic was the writer's FIFO, whose flip-flops stand on both sides of the table, feeding the write-data registers at the south pins, and the rest the resampler's bins to the writer, the prefetch's walk to its request queue, ten scan chains and the DRAM base address. Holding the FIFO north of the gap in a fence took the strip's area from its other logic, which then crowded the gaps far worse, and narrowing the second column gap to widen the table's crowded that column gap instead. Release 1.3 therefore moves the three slot columns 10 um east, into the room east of slot 3, which keeps 40 um with the die margin, as much as the gap that carries slot 1's write data. The table's east gap is then 103.1 um, its routes take 293 of 314 free tracks (93%), and global routing leaves 3 to 5 crowded gcells at placement seeds 1 to 3. The west gap carries 13 nets, 61% of its tracks.
 
 The outline was fixed at RTL freeze from the cell area that the floorplan measured on the frozen RTL (runs record R09):
 
@@ -337,7 +339,7 @@ The outline was fixed at RTL freeze from the cell area that the floorplan measur
    * - Utilization at the floorplan
      - 54.8%
 
-The core is 0.1% larger than the sum, because its width is set by the table, its 80 um gap and the three columns, and the south band steps by the 6.9 um grid of the macro edges. Release 1.2 narrowed the gap between the first two columns to 40 um inside the same core, which widened the table's east gap from 73.1 to 93.1 um. Since the table moved 6.9 um into the core, its west halo covers 3,012 um2 more of the core, and the floorplan measures 54.9%.
+The core is 0.1% larger than the sum, because its width is set by the table, its 80 um gap and the three columns, and the south band steps by the 6.9 um grid of the macro edges. Release 1.2 narrowed the gap between the first two columns to 40 um inside the same core, which widened the table's east gap from 73.1 to 93.1 um. Since the table moved 6.9 um into the core, its west halo covers 3,012 um2 more of the core, and the floorplan measures 54.9% on the netlist above, that of the RTL at freeze (runs record R09). The current netlist, synthesized from the gated RTL of release 1.1 (60,913 cells, 809,500 um2 with scan flip-flops), measures 48.8% in the same core (``make floorplan``, runs record R32).
 
 Signals route on met1 to met4. The grid has met1 rails, met4 vertical and met5 horizontal straps, and a macro grid that crosses each macro's supply pins on met5. The supplies enter at both ends of every met5 strap on the west and east edges. Static drop stays within 3% per rail with 6 mW per macro. The sign-off adds these 6 mW to each macro's power from its typical view, so the measured drop is an estimate.
 
@@ -346,7 +348,7 @@ The met4 straps are 1.6 um wide at a 27.14 um pitch, and the met5 straps 1.6 um 
 Spare cells
 ~~~~~~~~~~~
 
-Groups of spare cells are placed after global placement, so that a metal-only change can find gates and flip-flops near the logic it alters. A group is named ``spare_gNNN`` with three digits, and its cells ``spare_gNNN_<kind>_<k>`` with k counted from 0, except the tie cell, which is ``spare_gNNN_tie``. Every group contains exactly these cells:
+Groups of spare cells are placed after global placement, so that a metal-only change can find gates and flip-flops near the logic it alters. The mix follows the cells that the netlist uses most (plain flip-flops, nand2, inverters, nor2, and-or and or-and gates) and the changes that a block of this kind takes: a decode term, a gating term, a select and a register bit, with a buffer for a long new wire. A group is named ``spare_gNNN`` with three digits, and its cells ``spare_gNNN_<kind>_<k>`` with k counted from 0, except the tie cell, which is ``spare_gNNN_tie``. Every group contains exactly these cells:
 
 .. list-table::
    :header-rows: 1
@@ -392,3 +394,5 @@ Groups of spare cells are placed after global placement, so that a metal-only ch
      - 1
 
 The tie cell's LO output drives the net ``spare_gNNN_lo``, which ties every input pin of the other cells of its group and nothing else. The flip-flops' clock, data and reset pins are tied too, so the spare flip-flops load no clock tree and are on no scan chain. The tie cell's HI pin and every spare output drive no other pin. Every standard cell of the function must lie within 150 um of the centre of some group, measured from the cell's centre, where a group's centre is the mean of its cells' centres. Spare cells do not count as cells of the function, and neither do taps, fill, decap and antenna diodes (``sky130_*_sc_hd__tap*``, ``sky130_*_sc_hd__fill_*``, ``sky130_*_sc_hd__*decap*`` and ``sky130_*_sc_hd__*diode_*``). You can check a placed or routed layout against these rules with ``make spare-cells``.
+
+The spare stage (``flow/spares.tcl``) places the groups where the logic is. It counts the cells of the function that global placement has put outside the macros and their halos in 10 um bins, and places one group at a time at the bin centre that reaches the most cells not yet within 140 um of a group, until every cell is reached, then drops the groups that others make redundant. The 10 um between 140 um and the reach cover the bins' size and the movement of legalization. The groups therefore stand over the west strip, the south band, the read and write channels and the north band at roughly 200 um spacing, and none in a column gap or a macro halo. The gates and the tie nets are marked don't-touch, so that no repair, resizing or buffering stage changes or removes them. The flip-flops are not, because a don't-touch flip-flop stops the clock tree builder, and with their clock tied no stage touches them. Spare cells count in the cell count, the area, the leakage and both power figures. The integration guide gives their number and a map.
