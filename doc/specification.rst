@@ -395,4 +395,4 @@ Groups of spare cells are placed after global placement, so that a metal-only ch
 
 The tie cell's LO output drives the net ``spare_gNNN_lo``, which ties every input pin of the other cells of its group and nothing else. The flip-flops' clock, data and reset pins are tied too, so the spare flip-flops load no clock tree and are on no scan chain. The tie cell's HI pin and every spare output drive no other pin. Every standard cell of the function must lie within 150 um of the centre of some group, measured from the cell's centre, where a group's centre is the mean of its cells' centres. Spare cells do not count as cells of the function, and neither do taps, fill, decap and antenna diodes (``sky130_*_sc_hd__tap*``, ``sky130_*_sc_hd__fill_*``, ``sky130_*_sc_hd__*decap*`` and ``sky130_*_sc_hd__*diode_*``). You can check a placed or routed layout against these rules with ``make spare-cells``.
 
-The spare stage (``flow/spares.tcl``) places the groups where the logic is. It counts the cells of the function that global placement has put outside the macros and their halos in 10 um bins, and places one group at a time at the bin centre that reaches the most cells not yet within 140 um of a group, until every cell is reached, then drops the groups that others make redundant. The 10 um between 140 um and the reach cover the bins' size and the movement of legalization. The groups therefore stand over the west strip, the south band, the read and write channels and the north band at roughly 200 um spacing, and none in a column gap or a macro halo. The gates and the tie nets are marked don't-touch, so that no repair, resizing or buffering stage changes or removes them. The flip-flops are not, because a don't-touch flip-flop stops the clock tree builder, and with their clock tied no stage touches them. Spare cells count in the cell count, the area, the leakage and both power figures. The integration guide gives their number and a map.
+The spare stage (``flow/spares.tcl``) places the groups where the logic is. It counts the cells of the function that global placement has put outside the macros and their halos in 10 um bins, and places one group at a time at the bin centre that reaches the most cells that no group reaches yet, at a radius of 140 um, until every cell is reached, then drops the groups that others make redundant. The 10 um between 140 um and the reach cover the bins' size and the movement of legalization. The groups therefore stand over the west strip, the south band, the read and write channels and the north band at roughly 200 um spacing, and none in a column gap or a macro halo. The gates and the tie nets are marked don't-touch, so that no repair, resizing or buffering stage changes or removes them. The flip-flops are not, because a don't-touch flip-flop stops the clock tree builder, and with their clock tied no stage touches them. Spare cells count in the cell count, the area, the leakage and both power figures. The integration guide gives their number and a map.
