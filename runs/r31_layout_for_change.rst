@@ -435,10 +435,10 @@ Four changes to the tree stage were tried on the tree stage's input databases of
      - 4.584 to 4.786 (40/40, seed 1)
    * - Load limit of a tree driver 0.25 or 0.20 pF in place of 0.35 pF
      - sharper slews at every stage
-     - 0.25 pF: 4.498 to 4.362 (base, seed 1), 4.343 to 4.545 (base, seed 2), 4.584 to 4.515 (40/40, seed 1), 4.600 to 4.497 and 4.578 to 4.510 (40/50, seeds 1 and 2), 4.518 to 4.535 and 4.531 to 4.409 (east halo 20 um, seeds 2 and 3); 0.20 pF: 4.498 to 4.400, 4.343 to 4.500, 4.584 to 4.429
+     - 0.25 pF: 4.498 to 4.362 (base, seed 1), 4.343 to 4.545 (base, seed 2), 4.584 to 4.515 (40/40, seed 1), 4.600 to 4.497 and 4.578 to 4.510 (40/50, seeds 1 and 2), 4.479 to 4.434, 4.518 to 4.535 and 4.531 to 4.409 (east halo 20 um, seeds 1 to 3); 0.20 pF: 4.498 to 4.400, 4.343 to 4.500, 4.584 to 4.429
    * - The writer's 32 entry gates stood uncopied beside their root gate, each the root of a region of its own
      - takes the two buffers and the booster off the FIFO's leaves
-     - 4.518 to 5.030 and 4.531 to 4.987 (east halo 20 um, seeds 2 and 3): the root gate then drives 34 loads and each entry gate a leg of five inverters to the south band
+     - 4.479 to 5.051, 4.518 to 5.030 and 4.531 to 4.987 (east halo 20 um, seeds 1 to 3): the root gate then drives 34 loads and each entry gate a leg of five inverters to the south band
 
 None helps at every placement, and none went into the flow.
 
