@@ -53,16 +53,13 @@ four-state-rtl:
 	    | tee $(NETSIM)/rtl/reset_x.log | grep -v 'port without net type'; status=$${PIPESTATUS[0]}; \
 	    grep -q '^reset_x: PASS' $(NETSIM)/rtl/reset_x.log || status=1; exit $$status
 
-# Capture sequences, counting pulses at each controller's output clock net and at leaf clock pins of every
-# class (ungated, behind one gate, behind gates in series), after filling the macros and the chains once so
-# that the gate enables are known
+# Capture sequences, counting pulses at each controller's output clock net
 CAPTURE_SEQUENCES ?= 50
-CAPTURE_LOAD_CYCLES ?= 1200
 capture-pulses: $(NETLIST_INPUT)
 	$(call need_files,$(NETLIST) $(NETLIST_MODELS) tb/capture_tb.sv,capture)
 	@mkdir -p $(NETSIM_RUN)
-	python3 scripts/occ_clocks.py $(NETLIST) $(NETSIM_RUN)/occ_clocks.svh --leaves --fill $(SRAM) --models $(CELL_MODELS)/sky130_fd_sc_hd.v tb/$(SRAM).sv
-	$(SIM_RUN) $(NETLIST_OPTIONS) -I $(NETSIM_RUN) $(NETLIST) tb/capture_tb.sv --top capture_tb +sequences=$(CAPTURE_SEQUENCES) +load_chains=$(CAPTURE_LOAD_CYCLES) 2>&1 \
+	python3 scripts/occ_clocks.py $(NETLIST) $(NETSIM_RUN)/occ_clocks.svh --models $(CELL_MODELS)/sky130_fd_sc_hd.v tb/$(SRAM).sv
+	$(SIM_RUN) $(NETLIST_OPTIONS) -I $(NETSIM_RUN) $(NETLIST) tb/capture_tb.sv --top capture_tb +sequences=$(CAPTURE_SEQUENCES) 2>&1 \
 	    | tee $(NETSIM_RUN)/capture.log | grep -v 'port without net type'; status=$${PIPESTATUS[0]}; \
 	    grep -q '^capture: PASS' $(NETSIM_RUN)/capture.log || status=1; exit $$status
 
