@@ -4,7 +4,8 @@
 # that the capture check picks behind another root gate than its singly gated leaf (the one behind the
 # gate chain with the most flops) loses its scan enable, SCE tied low. Through shift it then passes
 # scan_clk only while its functional enable happens to be high, so the flops behind it and behind the
-# leaf gates after it miss shift pulses; no other leaf that the check watches is behind that gate.
+# leaf gates after it miss shift pulses; no other leaf that the check watches is behind that gate. The
+# capture bench with the routed delays, which watches the leaves, then finds that leaf wrong.
 
 import sys
 

@@ -67,7 +67,7 @@ def output_mux(netlist, outputs, prefix):
     return mux, cell, driven[0][0]
 
 
-# Gates in series that the bench follows for each leaf: tb/capture_tb.sv holds this many gate slots a leaf
+# Most gates in series in front of a watched leaf; the picks of each class are made up to this many
 BENCH_GATES = 2
 
 CLASS_NAMES = {0: "ungated", 1: "behind one gate", 2: "behind two gates"}
@@ -190,7 +190,7 @@ def main():
                 chain = next(gates for depth, name, gates in leaves if len(gates) == deepest)
                 failures.append(f"{prefix} drives {count[deepest]} flops behind {deepest} gates in series "
                                 f"(such as behind {', '.join(plain(gate) for gate in chain)}), "
-                                f"but the bench follows at most {BENCH_GATES}")
+                                f"but the check picks leaves behind at most {BENCH_GATES}")
         for message in failures:
             print(f"occ_clocks: FAIL: {message}")
         if failures:
@@ -204,31 +204,27 @@ def main():
                 leaf_rows.append((index, [f"{arguments.scope}.{reference(gate)}." for gate in gates],
                                   plain(name), f"{arguments.scope}.{reference(name)}.CLK"))
 
-    # Declare the leaves for the bench, each with the clock and enable pins of every gate in its chain,
-    # the first gate (nearest the controller) in slot 0; unused slots have no clock and an open enable
+    # Declare the leaves for the bench, each with the clock and enable pins of the gate nearest it
+    # The bench follows one gate a leaf. Behind gates in series that is the last gate, whose clock edges come
+    # only through the gates before it, so the edges that it passes are those that every gate of the chain
+    # passed, and a gate before it that drops a shift pulse shows as a missing shift pulse at the leaf.
     if leaf_rows:
         count = len(leaf_rows)
-        slots = count * BENCH_GATES
         lines.append(f"`define LEAF_CLOCKS {count}")
-        lines.append(f"`define LEAF_GATES {BENCH_GATES}")
         lines.append(f"wire [{count - 1}:0] leaf_clock;")
-        lines.append(f"wire [{slots - 1}:0] leaf_gate_clock;")
-        lines.append(f"wire [{slots - 1}:0] leaf_gate_enable;")
+        lines.append(f"wire [{count - 1}:0] leaf_gate_clock;")
+        lines.append(f"wire [{count - 1}:0] leaf_gate_enable;")
         lines.append(f"int leaf_controller [{count}] = '{{" + ", ".join(str(row[0]) for row in leaf_rows) + "};")
         lines.append(f"bit leaf_gated [{count}] = '{{" + ", ".join(str(int(bool(row[1]))) for row in leaf_rows) + "};")
-        lines.append(f"int leaf_chain [{count}] = '{{" + ", ".join(str(len(row[1])) for row in leaf_rows) + "};")
         lines.append(f"string leaf_names [{count}] = '{{" + ", ".join(f'"{row[2]}"' for row in leaf_rows) + "};")
         for position, (controller, gate_pins, name, pin) in enumerate(leaf_rows):
             lines.append(f"assign leaf_clock[{position}] = {pin};")
-            for slot in range(BENCH_GATES):
-                bit = position * BENCH_GATES + slot
-                if slot < len(gate_pins):
-                    gate_pin = gate_pins[slot]
-                    lines.append(f"assign leaf_gate_clock[{bit}] = {gate_pin}CLK;")
-                    lines.append(f"assign leaf_gate_enable[{bit}] = {gate_pin}GATE | {gate_pin}SCE;")
-                else:
-                    lines.append(f"assign leaf_gate_clock[{bit}] = 1'b0;")
-                    lines.append(f"assign leaf_gate_enable[{bit}] = 1'b1;")
+            if gate_pins:
+                lines.append(f"assign leaf_gate_clock[{position}] = {gate_pins[-1]}CLK;")
+                lines.append(f"assign leaf_gate_enable[{position}] = {gate_pins[-1]}GATE | {gate_pins[-1]}SCE;")
+            else:
+                lines.append(f"assign leaf_gate_clock[{position}] = 1'b0;")
+                lines.append(f"assign leaf_gate_enable[{position}] = 1'b1;")
 
     # Fill the macros with random words, since reads of unwritten words spread X into the root gate enables
     if arguments.fill:

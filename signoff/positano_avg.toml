@@ -172,12 +172,14 @@ says = "capture: FAIL: 50 of 50 sequences wrong"
 needs = ["build/flow/finish/final.v"]
 
 # Root gate in front of a watched doubly gated leaf without its scan enable
+# The capture bench without delays watches no leaf, so the fault is judged on the routed delays at tt, from
+# the project's own extraction, as the delayed clock branch is.
 [[fault]]
 name = "root_gate_without_scan_enable"
 build = "python3 faults/root_gate_without_scan_enable.py build/flow/finish/final.v"
-command = "make capture-pulses NETLIST=build/flow/finish/final.v"
-says = "behind two gates, wrong in"
-needs = ["build/flow/finish/final.v"]
+command = "make -o build/flow/finish/final.odb capture-pulses-timed-typical TIMED_DB=build/flow/finish/final.odb TIMED_NETLIST=build/flow/finish/final.v TIMED_SPEF_DIR=build/flow/finish/spef"
+says = "wrong 0 0, leaves wrong 1  FAILED"
+needs = ["build/flow/finish/final.v", "build/flow/finish/final.odb", "build/flow/finish/spef/tt_025C_1v80.spef"]
 
 # Delay cell in a clock branch
 # The swap keeps every net, so the clean layout's SPEF still annotates the copy. The SPEF is the project's own

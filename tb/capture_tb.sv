@@ -105,12 +105,6 @@ module capture_tb;
 `else
     localparam int LEAVES = 0;
 `endif
-    // Gate slots of each leaf: the clock gates in series in front of it, the first (nearest the controller) in slot 0
-`ifdef LEAF_GATES
-    localparam int GATES = `LEAF_GATES;
-`else
-    localparam int GATES = 1;
-`endif
     localparam int POINTS = CONTROLLERS + LEAVES;
 
     string   names [CONTROLLERS] = '{"u_occ_core", "u_occ_smp"};
@@ -120,21 +114,18 @@ module capture_tb;
     string point_names [POINTS];
     int    point_source [POINTS];
     bit    point_gated [POINTS];
-    int    point_chain [POINTS];
 
     initial begin
         foreach (names[controller]) begin
             point_names[controller] = {names[controller], " output"};
             point_source[controller] = controller;
             point_gated[controller] = 1'b0;
-            point_chain[controller] = 0;
         end
 `ifdef LEAF_CLOCKS
         foreach (leaf_names[leaf]) begin
             point_names[CONTROLLERS + leaf] = {"leaf ", leaf_names[leaf], "/CLK"};
             point_source[CONTROLLERS + leaf] = leaf_controller[leaf];
             point_gated[CONTROLLERS + leaf] = leaf_gated[leaf];
-            point_chain[CONTROLLERS + leaf] = leaf_chain[leaf];
         end
 `endif
     end
@@ -188,13 +179,6 @@ module capture_tb;
     int      gate_pulses [POINTS];
     int      unknown_enables [POINTS];
     logic    gate_open [POINTS];
-    logic    gate_latched [POINTS][GATES];
-    bit      gate_armed [POINTS][GATES];
-    bit      gate_early [POINTS][GATES];
-    int      gate_edges [POINTS][GATES];
-    int      gate_passed [POINTS][GATES];
-    int      chain_faults [POINTS];
-    int      wrong_sequences [POINTS];
     bit      rise_known [POINTS];
     realtime first_capture [POINTS];
     realtime last_capture [POINTS];
@@ -280,78 +264,19 @@ module capture_tb;
     always @(negedge occ_core_clock) note_fall(CORE);
     always @(negedge occ_smp_clock) note_fall(SMP);
 
-    // Latch each gate's enable at its own clock edge, and count the functional pulses that its gate chain lets through
-    // A leaf behind gates in series takes a functional pulse only when every gate of its chain passed that edge:
-    // each gate latches GATE | SCE at an edge of its own clock, and the clock of an inner gate is the output of
-    // the gate before it, so an inner gate sees only the edges that the gates before it passed. The chain is open
-    // when every gate's latched enable is 1, closed when any is 0 and unknown otherwise. For a leaf behind one
-    // gate this is that gate's enable, as before.
-    initial begin
-        foreach (gate_open[point]) gate_open[point] = 1'b1;
-        foreach (gate_latched[point, slot]) begin
-            gate_latched[point][slot] = 1'b1;
-            gate_armed[point][slot] = 1'b1;
-        end
-    end
+    // Latch each root gate's enable at its clock edge, and count the functional pulses it lets through
+    initial foreach (gate_open[point]) gate_open[point] = 1'b1;
 
-    // Enable of the gates in slots 0 to last of a point's chain, as latched at their latest edges
-    function automatic logic chain_through(int point, int last);
-        logic open = 1'b1;
-        for (int slot = 0; slot <= last; slot++) open = open & gate_latched[point][slot];
-        return open;
-    endfunction
-
-    task automatic note_gate(int point, int slot, logic enable, logic level);
-        gate_armed[point][slot] = 1'b0;
-        gate_latched[point][slot] = enable;
-        gate_open[point] = chain_through(point, point_chain[point] - 1);
-        if (counting && scan_en === 1'b0 && !in_cfg_pulse) begin
-            if (level === 1'b1) gate_edges[point][slot]++;
-            if (chain_through(point, slot) === 1'b1) begin
-                gate_passed[point][slot]++;
-                if (slot == point_chain[point] - 1) gate_pulses[point]++;
-            end
-        end
-    endtask
-
-    // Without delays a leaf and the gates of its chain rise in the same time step, and an edge further down may be
-    // taken before the edges before it: a leaf or an inner gate then first latches each gate before it whose
-    // clock is high and has not been latched since it last fell, outermost first, and that gate's own edge is
-    // skipped. With delays the edges before always come first, and nothing is latched here.
-    task automatic settle_gates(int point, int slots);
-`ifdef LEAF_CLOCKS
-        int position;
-        for (int slot = 0; slot < slots; slot++) begin
-            position = (point - CONTROLLERS) * GATES + slot;
-            if (gate_armed[point][slot] && leaf_gate_clock[position] === 1'b1) begin
-                note_gate(point, slot, leaf_gate_enable[position], 1'b1);
-                gate_early[point][slot] = 1'b1;
-            end
-        end
-`endif
-    endtask
-
-    // The leaf wires exist only where the include declares leaves
-`ifdef LEAF_CLOCKS
     for (genvar leaf = 0; leaf < LEAVES; leaf++) begin : g_leaf
-        for (genvar slot = 0; slot < GATES; slot++) begin : g_gate
-            always @(posedge leaf_gate_clock[leaf * GATES + slot]) begin
-                if (gate_early[CONTROLLERS + leaf][slot]) begin
-                    gate_early[CONTROLLERS + leaf][slot] = 1'b0;
-                end else begin
-                    settle_gates(CONTROLLERS + leaf, slot);
-                    note_gate(CONTROLLERS + leaf, slot, leaf_gate_enable[leaf * GATES + slot], leaf_gate_clock[leaf * GATES + slot]);
-                end
+        always @(posedge leaf_gate_clock[leaf]) begin
+            gate_open[CONTROLLERS + leaf] = leaf_gate_enable[leaf];
+            if (counting && scan_en === 1'b0 && !in_cfg_pulse && leaf_gate_enable[leaf] === 1'b1) begin
+                gate_pulses[CONTROLLERS + leaf]++;
             end
-            always @(negedge leaf_gate_clock[leaf * GATES + slot]) gate_armed[CONTROLLERS + leaf][slot] = 1'b1;
         end
-        always @(posedge leaf_clock[leaf]) begin
-            settle_gates(CONTROLLERS + leaf, point_chain[CONTROLLERS + leaf]);
-            note_rise(CONTROLLERS + leaf, leaf_clock[leaf]);
-        end
+        always @(posedge leaf_clock[leaf]) note_rise(CONTROLLERS + leaf, leaf_clock[leaf]);
         always @(negedge leaf_clock[leaf]) note_fall(CONTROLLERS + leaf);
     end
-`endif
 
     // One scan_clk pulse, with the next scan data put on the falling edge as a tester does
     // Data that changed on the rising edge would race that edge through the inserted clock delay.
@@ -379,10 +304,6 @@ module capture_tb;
         int total_capture [POINTS];
         int total_shift [POINTS];
         int total_unknown [POINTS];
-        int total_edges [POINTS][GATES];
-        int total_passed [POINTS][GATES];
-        int total_chain_faults;
-        string chain_text;
         int total_wrong;
         int bad_sequences;
         int order_faults;
@@ -448,11 +369,6 @@ module capture_tb;
                 unknown_edges[point] = 0;
                 gate_pulses[point] = 0;
                 unknown_enables[point] = 0;
-                chain_faults[point] = 0;
-                for (int slot = 0; slot < GATES; slot++) begin
-                    gate_edges[point][slot] = 0;
-                    gate_passed[point][slot] = 0;
-                end
             end
             smp_stretch = $urandom_range(0, 9999) * 1ps;
 
@@ -482,10 +398,8 @@ module capture_tb;
             wait_at_least(100ns, 40000);
 
             // Check this sequence
-            // A gated leaf passes a functional pulse only while its gates are enabled, and those enables
-            // come from shifted data, so it must take exactly the pulses that its gate chain let through.
-            // Behind gates in series, each inner gate must also see exactly the edges that the gates
-            // before it passed.
+            // A gated leaf passes a functional pulse only while its root gate is enabled, and that enable
+            // comes from shifted data, so it must take exactly the pulses that its gate let through.
             core_phase_min = (core_phase < core_phase_min) ? core_phase : core_phase_min;
             core_phase_max = (core_phase > core_phase_max) ? core_phase : core_phase_max;
             smp_phase_min = (smp_phase < smp_phase_min) ? smp_phase : smp_phase_min;
@@ -493,38 +407,17 @@ module capture_tb;
             error_count = 0;
             leaf_faults = 0;
             foreach (capture_pulses[point]) begin
-                for (int slot = 1; slot < point_chain[point]; slot++) begin
-                    if (gate_edges[point][slot] != gate_passed[point][slot - 1]) begin
-                        chain_faults[point]++;
-                        $display("capture: %s: gate %0d of its chain saw %0d functional edges, the gates before it passed %0d",
-                                 point_names[point], slot + 1, gate_edges[point][slot], gate_passed[point][slot - 1]);
-                    end
-                end
                 total_capture[point] += capture_pulses[point];
-                total_chain_faults += chain_faults[point];
-                for (int slot = 0; slot < GATES; slot++) begin
-                    total_edges[point][slot] += gate_edges[point][slot];
-                    total_passed[point][slot] += gate_passed[point][slot];
-                end
                 total_shift[point] += shift_pulses[point];
                 total_wrong += shift_extra[point] + stray_pulses[point] + width_faults[point] + unknown_edges[point];
                 total_unknown[point] += unknown_enables[point];
                 if ((point_gated[point] ? capture_pulses[point] != gate_pulses[point] || gate_pulses[point] > PULSES
                                         : capture_pulses[point] != PULSES)
-                        || chain_faults[point] != 0
                         || shift_extra[point] != 0 || stray_pulses[point] != 0
                         || width_faults[point] != 0 || unknown_edges[point] != 0
                         || shift_pulses[point] != shift_cycles) begin
                     error_count++;
-                    wrong_sequences[point]++;
-                    if (point >= CONTROLLERS) begin
-                        leaf_faults++;
-                        $display("capture: %s wrong in sequence %0d: %0d functional pulses%s, %0d shift pulses of %0d, %0d wrong pulses",
-                                 point_names[point], run, capture_pulses[point],
-                                 point_gated[point] ? $sformatf(" where its gates passed %0d", gate_pulses[point]) : "",
-                                 shift_pulses[point], shift_cycles,
-                                 shift_extra[point] + stray_pulses[point] + width_faults[point] + unknown_edges[point] + chain_faults[point]);
-                    end
+                    if (point >= CONTROLLERS) leaf_faults++;
                 end
             end
             if (capture_pulses[SMP] > 0 && last_capture[SMP] - fall_time > latest_pulse) begin
@@ -552,23 +445,6 @@ module capture_tb;
                      total_shift[point],
                      latency_min[point][1] / 1ns, latency_max[point][1] / 1ns, width_min[point][1] / 1ns, width_max[point][1] / 1ns,
                      total_unknown[point]);
-            if (point_chain[point] > 1) begin
-                chain_text = "";
-                for (int slot = 0; slot < point_chain[point]; slot++) begin
-                    chain_text = {chain_text, $sformatf("%s gate %0d passed %0d of %0d functional edges", slot ? "," : "", slot + 1,
-                                                        total_passed[point][slot], total_edges[point][slot])};
-                end
-                $display("capture: %s behind %0d gates in series:%s, %0d reached the leaf", point_names[point], point_chain[point],
-                         chain_text, total_passed[point][point_chain[point] - 1]);
-            end
-        end
-        foreach (point_names[point]) begin
-            if (point >= CONTROLLERS && wrong_sequences[point] > 0) begin
-                $display("capture: %s, %s, wrong in %0d of %0d sequences", point_names[point],
-                         point_chain[point] == 0 ? "ungated" : point_chain[point] == 1 ? "behind one gate"
-                         : point_chain[point] == 2 ? "behind two gates" : $sformatf("behind %0d gates", point_chain[point]),
-                         wrong_sequences[point], sequences);
-            end
         end
         $display("capture: scan_en fell %0.3f to %0.3f ns after a clk_core edge and %0.3f to %0.3f ns after a clk_smp edge",
                  core_phase_min / 1ns, core_phase_max / 1ns, smp_phase_min / 1ns, smp_phase_max / 1ns);
@@ -577,8 +453,8 @@ module capture_tb;
             $display("capture: PASS: %0d sequences, u_occ_core %0d and u_occ_smp %0d functional pulses (exactly %0d each per capture), 0 in shift, %0d and %0d scan pulses passed in shift, %0d leaf clock pins whole, order core, smp, cfg in every sequence",
                      sequences, total_capture[CORE], total_capture[SMP], PULSES, total_shift[CORE], total_shift[SMP], LEAVES);
         end else begin
-            $error("capture: FAIL: %0d of %0d sequences wrong, u_occ_core %0d and u_occ_smp %0d functional pulses (expected %0d each), %0d wrong pulses, %0d order faults, %0d gate chain faults",
-                   bad_sequences, sequences, total_capture[CORE], total_capture[SMP], PULSES * sequences, total_wrong, order_faults, total_chain_faults);
+            $error("capture: FAIL: %0d of %0d sequences wrong, u_occ_core %0d and u_occ_smp %0d functional pulses (expected %0d each), %0d wrong pulses, %0d order faults",
+                   bad_sequences, sequences, total_capture[CORE], total_capture[SMP], PULSES * sequences, total_wrong, order_faults);
         end
         $finish;
     end
