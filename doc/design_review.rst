@@ -185,5 +185,5 @@ The plan was reviewed by readers who had no part in it and who had only the requ
    * - C4
      - The capture-pulse check watches no flip-flop behind two clock gates in series: 5,308 of the 14,975 flip-flops behind u_occ_core and 1,418 of the 1,526 behind u_occ_smp were counted but never picked (runs record R29).
      - medium
-     - The check follows every gate of a leaf's chain, expects at a doubly gated leaf exactly the edges that both gates passed, and watches two doubly gated leaves under each controller.
-     - ``make capture-pulses`` and ``make capture-pulses-timed`` in ``make signoff``; they fail on the planted fault ``root_gate_without_scan_enable`` in the sign-off's faults check (runs records R31, R32).
+     - The check traces every gate of a leaf's chain and watches two doubly gated leaves under each controller. At such a leaf the bench follows the gate nearest it, whose edges come only through the gate before it, so the leaf must take exactly the edges that both gates passed.
+     - ``make capture-pulses-timed`` at ss, tt and ff in ``make signoff``; it fails on the planted fault ``root_gate_without_scan_enable`` in the sign-off's faults check (runs records R31, R32).

@@ -470,9 +470,11 @@ On release 1.2's own ECO database with the hold margin raised from 0.05 to 0.15 
 Capture check behind gates in series
 ------------------------------------
 
-``scripts/occ_clocks.py`` now traces each leaf's whole gate chain, and the capture benches latch each gate's ``GATE | SCE`` at its own clock's edge. A leaf behind two gates must take exactly the edges that both gates passed, and each inner gate the edges that the gate before it passed. Beside the deepest and shallowest ungated leaf and the deepest singly gated leaf of each controller, the check now watches the deepest doubly gated leaf and the deepest leaf behind the gate chain with the most flip-flops, behind another root gate where there is one. It fails where a controller drives no flip-flop of a class found under the other, or where a chain has more gates than the bench follows (two). ``make capture-pulses``, which picked no leaves before, now picks them as ``make capture-pulses-timed`` does, and fills the macros and loads the chains once, so that the gates' enables are known.
+``scripts/occ_clocks.py`` now traces each leaf's whole gate chain and counts, for each controller, the flip-flops ungated, behind one gate and behind two gates in series. Beside the deepest and shallowest ungated leaf and the deepest singly gated leaf, it picks behind gates in series the deepest leaf and the deepest leaf behind the chain that clocks the most flip-flops, behind another root gate where there is one. It fails where a controller drives no flip-flop of a class found under the other, or where a chain has more gates than it picks behind (two). The capture bench (``tb/capture_tb.sv``) is locked and follows one gate a leaf, so for a leaf behind gates in series the include gives it the gate nearest the leaf. That gate's clock edges come only through the gates before it, so the edges that it passes, which the leaf must take exactly, are the edges that every gate of the chain passed, and a gate before it that drops a shift pulse shows as a missing shift pulse at the leaf.
 
-Flip-flops of each class, and the leaves watched, on release 1.2's routed netlist (R29's build):
+A first version changed the bench to latch the enable of every gate of a chain, and made ``make capture-pulses`` watch leaves too. The sign-off's lock check failed on the changed bench in the first record run of this layout, which was stopped (R32). The bench is the locked file again. Without delays a gate's edge and its leaf's edge fall in one time step, and the locked bench then reported pulses through closed gates at singly gated leaves too, so ``make capture-pulses`` watches the controllers' output nets alone, as in release 1.2, and the leaves are watched in ``make capture-pulses-timed``.
+
+Flip-flops of each class, and the leaves watched, on the committed layout's routed netlist:
 
 .. list-table::
    :header-rows: 1
@@ -484,14 +486,12 @@ Flip-flops of each class, and the leaves watched, on release 1.2's routed netlis
    * - u_occ_core
      - 621 (2 watched)
      - 9,046 (1 watched)
-     - 5,308 (2 watched: ``u_resampler.window_data[57]`` behind u_cg_resampler and a window gate, ``u_weighting.weight[21]`` behind u_cg_weighting and a weight gate)
+     - 5,308 (2 watched: ``u_weighting.weight[9]`` behind u_cg_weighting and a weight gate, ``u_bin_writer.fifo[815]`` behind u_cg_bin_writer and a FIFO entry gate)
    * - u_occ_smp
      - 98 (2 watched)
      - 10 (1 watched)
-     - 1,418 (2 watched: ``u_smp_fifo.write_gray[4]``, ``u_smp_fifo.entry[1319]``)
+     - 1,418 (2 watched: ``u_smp_fifo.write_gray[4]`` behind u_cg_smp_fifo and the write pointer's gate, ``u_smp_fifo.entry[87]`` behind u_cg_smp_fifo and an entry gate)
 
-On that netlist the 50 sequences passed untimed in 36 s and with the router's delays on the sign-off extraction at tt, ss and ff (10 leaf clock pins, no timing-check violation at tt, one at a synchronizer's input at ss and at ff, each classed as expected). At ``u_weighting.weight[21]`` the first gate passed 71 of 100 functional edges, the second 7 of those 71, and 7 pulses reached the leaf. ``u_smp_fifo.entry[1319]``'s entry gate never opened in these runs, so that leaf is checked for shift pulses and stray pulses only.
+On that netlist the 50 sequences passed at tt with the router's delays, on the extraction of the first record run and on the project's own, with 10 leaf clock pins (R32 gives all three corners). The planted fault ``root_gate_without_scan_enable`` ties the scan enable of the root gate in front of the doubly gated core leaf that stands behind its own root gate (u_cg_bin_writer on this netlist) low. With the routed delays at tt the bench then finds that leaf wrong in 49 of 50 sequences on the project's own extraction (``wrong 0 0, leaves wrong 1  FAILED``) and the controllers right, while the clean netlist passes, and the sign-off's faults check runs it so. A root gate's enable held on through shift is not seen by this check, because the bench takes its expected count from the gate's own pins. The idle-power check and its fault ``ungated_weighting`` cover a gate that never closes.
 
-The planted fault ``root_gate_without_scan_enable`` ties the scan enable of the root gate in front of the doubly gated core leaf that stands behind its own root gate (u_cg_weighting on that netlist) low. ``make capture-pulses`` then fails with ``leaf u_weighting.weight[21]$_DFF_PP0_/CLK, behind two gates, wrong in 50 of 50 sequences``, and the check before this change passed the same netlist. A root gate's enable held on through shift is not seen by this check, because the bench takes its expected count from the gate's own pins. The idle-power check and its fault ``ungated_weighting`` cover a gate that never closes.
-
-``make capture-pulses-rtl``, the capture bench on the RTL, fails: the assertion at ``rtl/smp_fifo.sv`` line 234 fires 58 times, the same before and after this change. No check or CI step runs that target, and it is listed as an open item.
+``make capture-pulses-rtl``, the capture bench on the RTL, fails: the sample FIFO's assertion at ``rtl/smp_fifo.sv`` line 234 fires 58 times, before and after this change, and it is listed as an open item.
