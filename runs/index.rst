@@ -316,3 +316,23 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - 0 router, 0 DRC
      - 1,002,648
      - r30_release_run.rst
+   * - R31
+     - 5c45c82
+     - trials at global routing, seeds 1 to 7: spare cells, pins fixed at release 1.2's places, the fences, the column gaps, the rows in the table's gap, the 20 um east halo (3 to 5 crowded gcells at seeds 1 to 3), four tree-stage changes, the ECO's hold repair on a planted miss, the capture check behind gates in series
+     - +0.085 (seed 1, after global routing)
+     - 
+     - 
+     - 4 crowded gcells (seed 1)
+     - 
+     - 
+     - r31_layout_for_change.rst
+   * - R32
+     - 28d7905
+     - record run, make signoff with --record (a first attempt at 6ecf6f8 failed the lock check on a changed capture bench): SIGNOFF PASS with 31 checks, faults 12 of 12, power_mw 255.0 mW, idle ratio 9.7%, every own check passing
+     - +0.046
+     - 0
+     - +0.086 (ff)
+     - 4 crowded gcells
+     - 0 router, 0 DRC
+     - 1,001,394
+     - r32_record_run.rst
