@@ -6,7 +6,7 @@ These are the known limits of the block and of its checks, with the run that sho
 Clock insertion depends on the placement draw
 ---------------------------------------------
 
-Global routing of release 1.3's floorplan holds at placement seeds 1, 2 and 3, but the clock tree stage's latest clk_core leaf comes to 4.479, 4.518 and 4.531 ns there, over the 4.5 ns limit at seeds 2 and 3 (runs record R31). The committed seed is 1, and R32 gives its sign-off insertion. The latest leaves are the writer's FIFO entries in the south band under the first slot column, some 2,400 um of tree from the clock pins at the middle of the west edge, behind the writer's root gate and a copy of an entry gate. A fence that held the FIFO north of the table brought the latest leaf to 4.22 to 4.29 ns at all three seeds, but global routing then overflowed by over a thousand gcells, and four changes to the tree stage helped at some placements and hurt at others. A change that moves the placement can therefore need another draw to meet the insertion limit.
+Global routing of release 1.3's floorplan holds at placement seeds 1, 2 and 3, but the clock tree stage's latest clk_core leaf comes to 4.479, 4.518 and 4.531 ns there, over the 4.5 ns limit at seeds 2 and 3 (runs record R31). The committed seed is 1, whose sign-off extraction puts clk_core's insertion at 4.439 ns and its skew at 0.587 ns against the limits of 4.5 and 0.6 ns, both later than release 1.2's 4.401 and 0.556 ns (runs record R32). The latest leaves are the writer's FIFO entries in the south band under the first slot column, some 2,400 um of tree from the clock pins at the middle of the west edge, behind the writer's root gate and a copy of an entry gate. A fence that held the FIFO north of the table brought the latest leaf to 4.22 to 4.29 ns at all three seeds, but global routing then overflowed by over a thousand gcells, and four changes to the tree stage helped at some placements and hurt at others. A change that moves the placement can therefore need another draw to meet the insertion limit.
 
 Mutants that the bench lets through
 -----------------------------------

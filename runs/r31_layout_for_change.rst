@@ -445,7 +445,7 @@ None helps at every placement, and none went into the flow.
 The committed layout
 --------------------
 
-Release 1.3 takes release 1.2's floorplan with the slot columns 10 um further east, the spare cells and the pins drawn at release 1.2's places, at placement seed 1. Its global routing holds at each of the three seeds (4, 3 and 5 crowded gcells, setup not negative). Its clock insertion does not: clk_core's latest leaf at the tree stage came to 4.479, 4.518 and 4.531 ns at seeds 1 to 3, over the 4.5 ns limit at seeds 2 and 3, with spreads of 0.379, 0.380 and 0.371 ns within the 0.6 ns limit, and clk_cfg and clk_smp within both limits. Seed 1 is committed because its latest leaf is the earliest of the three, since its sign-off insertion has to stay at release 1.2's 4.401 ns; R32 gives the sign-off figure. Clock insertion at every draw therefore stays open, after the fence, which held it at every seed but broke routing, and the four tree-stage changes above. What limits it is the writer's FIFO in the south band, some 2,400 um of tree from the clock pins behind two gates in series.
+Release 1.3 takes release 1.2's floorplan with the slot columns 10 um further east, the spare cells and the pins drawn at release 1.2's places, at placement seed 1. Its global routing holds at each of the three seeds (4, 3 and 5 crowded gcells, setup not negative). Its clock insertion does not: clk_core's latest leaf at the tree stage came to 4.479, 4.518 and 4.531 ns at seeds 1 to 3, over the 4.5 ns limit at seeds 2 and 3, with spreads of 0.379, 0.380 and 0.371 ns within the 0.6 ns limit, and clk_cfg and clk_smp within both limits. Seed 1 is committed because its latest leaf is the earliest of the three. On its sign-off extraction clk_core's insertion came to 4.439 ns and its skew to 0.587 ns (R32), within the limits but not within release 1.2's 4.401 ns. Clock insertion at every draw therefore stays open, after the fence, which held it at every seed but broke routing, and the four tree-stage changes above. What limits it is the writer's FIFO in the south band, some 2,400 um of tree from the clock pins behind two gates in series.
 
 Hold in the timing ECO
 ----------------------
