@@ -336,3 +336,13 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - 0 router, 0 DRC
      - 1,001,394
      - r32_record_run.rst
+   * - R33
+     - 143864e
+     - release run of release 1.3, make signoff with --release from a fresh clone: SIGNOFF PASS with 31 checks (lock not applicable in the clone, frozen passing), faults 13 of 13, record 21 of 21, power_mw 255.0 mW, idle ratio 9.7%, every own check passing, 19 hand-off views written and read back
+     - +0.046
+     - 0
+     - +0.086 (ff)
+     - 4 crowded gcells
+     - 0 router, 0 DRC
+     - 1,001,394
+     - r33_release_run.rst
