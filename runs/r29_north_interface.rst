@@ -29,8 +29,8 @@ Each candidate was built from the frozen netlist through placement, the clock tr
 
 The candidates, with the reason for each:
 
-- A, the issue's first: the table in the north-west corner as in release 1.1, and the 177 north pins of release 1.0 in their order and spacing moved 669.3 um east, over the table's east gap and the first slot column's north band, with the event and AXI port registers held at their pins.
-- B, the issue's second: the table on the west edge at the third buffer row, mirrored so that its register port faces north, with the ``enc_*`` pins under it and the north pins at release 1.0's places over the threshold, the event path and ``cfg_regs``.
+- A, the first of the two candidates proposed for the north pins: the table in the north-west corner as in release 1.1, and the 177 north pins of release 1.0 in their order and spacing moved 669.3 um east, over the table's east gap and the first slot column's north band, with the event and AXI port registers held at their pins.
+- B, the second of them: the table on the west edge at the third buffer row, mirrored so that its register port faces north, with the ``enc_*`` pins under it and the north pins at release 1.0's places over the threshold, the event path and ``cfg_regs``.
 - C: the north-west table lowered by 27.6 um under the north pins at release 1.0's places, so that their registers stand in a band above the table.
 - D: the table in the south-west, raised by 89.7 um over a bay for the writer and its ``dram_wr_*`` pins, with the north pins at release 1.0's places.
 - E and F: the north-west table mirrored, lowered by 27.6 um (E) or not (F), the ``evt_*`` and ``axi_*`` pins at release 1.0's places and the clocks and resets on the west edge.
