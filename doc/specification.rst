@@ -96,7 +96,7 @@ Samples enter in the west on ``clk_smp`` and cross into the core through an asyn
 Sample capture
 --------------
 
-Every sample with ``adc_valid`` high increments a 24-bit count of valid samples. The count is the sample index s, and each sample enters the FIFO as the pair (s, data). The count runs through idle and through ``rst_core_n``, and is cleared only by ``rst_smp_n``. The ADC receiver keeps the same count for the encoder timestamps and must be reset together with ``rst_smp_n``. A sample that finds the FIFO full, or its write side gated, is lost. The core sees the loss as a gap in s.
+Every sample with ``adc_valid`` high increments a 24-bit count of valid samples. The count is the sample index s, and each sample enters the FIFO as the pair (s, data). The count runs through idle and through ``rst_core_n``, and is cleared only by ``rst_smp_n``. The first valid sample after ``rst_smp_n`` has index 0. The ADC receiver keeps the same count for the encoder timestamps and must be reset together with ``rst_smp_n``. A sample that finds the FIFO full, or its write side gated, is lost. The core sees the loss as a gap in s.
 
 Encoder interpolation
 ---------------------
@@ -107,7 +107,7 @@ Every edge with ``enc_valid`` advances the line count L by one modulo 2,048, and
 
 where corr[L] is the table's signed 8-bit entry in units of 1/256 sample. The period of line L is P = Tc(L) - Tc(L-1) modulo 2^32, limited to 0xFF_FFFF. Edges wait in a 12-entry queue at the pins and pass into the line count only while the 4-entry line queue in front of the bin generator has room for them and for every line in flight, so no edge is lost after it has been counted. At G = 0 an edge can wait about 9 core cycles for the samples that its bin needs, with one edge arriving per cycle. An edge that finds the pin queue full is lost, which happens only beyond the lag bound below or above the sustained rate.
 
-A run starts at the first index edge after ``CTRL.enable`` is set that has a period, that is, an edge before it since the enable, the last reset or the end of idle. That edge starts revolution 0. Every later index edge starts the next revolution. At each index edge of a run, the grid, weights, thresholds and baseline shift in the registers are copied, and every bin of the new revolution uses that copy. The weights, thresholds and shift are copied in the register domain when the edge leaves the pin queue, at most 16 core cycles after it reached the pins, so a register write within that time may take effect at this edge or the next. An index edge whose copied G differs from the G in use ends the run and starts a new one at that same edge.
+A run starts at the first index edge after ``CTRL.enable`` is set that has a period, that is, an edge before it since the enable, the last reset or the end of idle. That edge starts revolution 0. Every later index edge starts the next revolution. A line count that wraps without an index edge starts the next revolution of p, but copies no settings and does not advance ``STATUS`` bits 19:8. At each index edge of a run, the grid, weights, thresholds and baseline shift in the registers are copied, and every bin of the new revolution uses that copy. The weights, thresholds and shift are copied in the register domain when the edge leaves the pin queue, at most 16 core cycles after it reached the pins, so a register write within that time may take effect at this edge or the next. ``CTRL.enable`` and ``CORR_SHIFT`` take effect for the edges that leave the pin queue after the write, at most 16 core cycles after they reached ``enc_*``. ``CORR_SHIFT`` is applied 2 core cycles after an edge leaves the queue, so an edge that left it up to 2 core cycles before the write may use the new value as well. An index edge whose copied G differs from the G in use ends the run and starts a new one at that same edge. After an index error the next run starts at the next index edge, also where the erroring edge brings a new G. A run that ends at an index edge completes the bins of the lines before that edge.
 
 Bin times
 ~~~~~~~~~
@@ -145,7 +145,7 @@ Writing to DRAM
 
 The writer takes every bin, filler bins included, and writes it at its place in its revolution's region (interface specification, DRAM ports). Bins reach it in rising p, so bursts cover 16 consecutive bins that start at a multiple of 16. When a burst's first bin finds fewer than 16 free entries in the 32-beat FIFO, the whole burst is dropped and its revolution is damaged. When a run ends, by idle, by ``CTRL.enable`` cleared or by an index error, an open burst is filled up with zero beats and sent, and its revolution is damaged.
 
-The writer's done position is the p just past the last burst whose last beat has been accepted or which was dropped.
+The writer's done position is the p just past the last burst whose last beat has been accepted. It moves past dropped bursts once every burst before them has had its last beat accepted, unless a burst that follows them has started by then. While such a burst is still being sent, the done position stays just past the last burst before the dropped ones.
 
 Prefetch and revolution buffer
 ------------------------------
@@ -157,10 +157,12 @@ Requests
 
 The prefetch walks groups q (a multiple of 8, in p) from the start of the run. Group q is requested once q < p_next + 1008, where p_next is the p of the resampler's next bin. For each q the slots are requested in the order d = 1, 2, 3, for the prior group at p_t = q - d x N, and a slot whose prior falls before the run start (q / N < d) is skipped. A request is issued only when p_t + 8 is not beyond the writer's done position, which is the read-after-write interlock. The lead of 1,008 bins is the window less two groups, so a group is never written while its location is still being read, and it stays below N - 1,024 at every G.
 
+Requests already queued when a run ends are still offered, and at a grid change the walk of the ended run goes on until the new run's first bin leaves the resampler. Their returns are kept or dropped by the rules below until the first bin of the next run leaves the resampler, and are discarded from then on.
+
 Returns and tags
 ~~~~~~~~~~~~~~~~
 
-Returns are matched to requests by replaying the same walk, since they come back in order. Each slot has a two-beat staging register and writes two bins per cycle into its four macros. A returned group is written only if its q is at least p_next + 16 when its first beat is accepted. Otherwise both beats are dropped and its tag stays clear. Each slot has a valid tag for each of its 128 groups. The tag is set when both beats of the group have been written, and cleared when the last bin of the group has been read, and all tags are cleared at a run start. At a run start the outstanding returns are counted off and dropped as they arrive.
+Returns are matched to requests by replaying the same walk, since they come back in order. Each slot has a two-beat staging register and writes two bins per cycle into its four macros. A returned group is written only if its q is at least p_next + 16 when its first beat is accepted. Otherwise both beats are dropped and its tag stays clear. The second beat is kept only if its group is still at least p_next + 16 when the beat is accepted, and a group's prior is used from 5 cycles after its second beat is accepted. Each slot has a valid tag for each of its 128 groups. The tag is set when both beats of the group have been written, and cleared when the last bin of the group has been read, and all tags are cleared at a run start. At a run start the outstanding returns are counted off and dropped as they arrive.
 
 Reading
 ~~~~~~~
@@ -196,7 +198,7 @@ At the ports the latency shows between the write request of a burst and the even
 Idle
 ----
 
-``power_ctrl`` counts core cycles since the last encoder edge. When the count reaches ``IDLE_TIMEOUT`` it ends the run and asks the writer, prefetch and event path to drain. The writer pads and writes its last burst, the prefetch waits until no read is outstanding, and the event path waits until its FIFO is empty and ``evt_valid`` is low. With every acknowledge in, it closes the root clock gates of the resampler, weighting, threshold, prefetch, buffer, writer and event path, turns off the macro selects, and tells the sample domain, through a synchronizer, to close the gate of its FIFO. The next encoder edge opens every gate again. A new run then starts at the next usable index edge. The sample counter, the encoder front end, the controllers and the cfg domain stay clocked. The handshake port registers sit on the ungated clock and are held at 0 while their unit is gated.
+``power_ctrl`` counts core cycles since the last encoder edge. The run ends and the drain starts ``IDLE_TIMEOUT`` + 2 core cycles after the clk_core edge that took the last ``enc_valid``, when ``power_ctrl`` asks the writer, prefetch and event path to drain. The writer pads and writes its last burst, the prefetch waits until no read is outstanding, and the event path waits until its FIFO is empty and ``evt_valid`` is low. With every acknowledge in, it closes the root clock gates of the resampler, weighting, threshold, prefetch, buffer, writer and event path, turns off the macro selects, and tells the sample domain, through a synchronizer, to close the gate of its FIFO. The next encoder edge opens every gate again. A new run then starts at the next usable index edge. The sample counter, the encoder front end, the controllers and the cfg domain stay clocked. The handshake port registers sit on the ungated clock and are held at 0 while their unit is gated.
 
 Clocking
 --------
@@ -224,7 +226,7 @@ Paths between clk_cfg and clk_core are synchronous in the functional mode. clk_s
 
 Each fast clock enters at its pin, passes a buffer and its clock controller beside the pin, and then the root clock gates, one per unit, which stand beside the controller's mux. Each gate drives its unit's tree, which is split from the gate down so that every driver lies on the way from its parent to its children, with inverters for the inner nodes and long legs. Every root gate's enable comes from a register on the ungated branch a few rows from the gate. scan_clk enters beside the functional clocks and reaches the three muxes through inverter pairs. clk_cfg is balanced to clk_core, and clk_smp is held within 0.8 ns of clk_core, because in shift both run on scan_clk and their port registers are timed against one mean arrival (runs records R08 and R10). Insertion delay is at most 4.5 ns from the pin, controllers included, and skew at most 0.6 ns per domain with the macros' clock pins counted. The macros are clocked level with their capture registers. A register that the tree's legalization leaves more than 150 um from the leaf cut for it is handed to the nearest leaf of its region, which is clocked by the same root gate in the same phase (runs record R22).
 
-Inside the units, every group of 8 or more registers that loads on one condition has a leaf clock gate of its own, so that its registers take a clock edge only in the cycles in which they load (runs record R24 gives the power that this can save). The gate's enable is the group's load condition, computed from registers of the unit's own clock, or of clk_cfg, which is timed with clk_core, in the cycle before, and its test enable is scan_en. A gate in front of registers with an asynchronous reset is also open while that reset is asserted, so that the registers take their reset value in a simulation whose reset is low from the start. The clock tree stage copies each leaf gate for every leaf's worth of its registers (at most 24 within 150 um), and each copy drives its cluster through a clock buffer beside it, because the gate alone holds the clock slew limit at the typical corner only up to about 45 fF. A copy hangs one level above the leaves of ungated registers, since a gate and its buffer are about as slow as a tree stage and a leaf buffer together, and the tree driver above it passes the true clock. The enable therefore loses only about one stage of the tree against its registers, and needs no register beside the gate, unlike a root gate's. Groups of fewer than 8 registers stay ungated, as do the valid and ready registers of the handshake ports, the synchronizers, the controllers and any register whose load condition comes straight from an input port.
+Inside the units, every group of 8 or more registers that loads on one condition has a leaf clock gate of its own, so that its registers take a clock edge only in the cycles in which they load (runs record R24 gives the power that this can save). The gate's enable is the group's load condition, computed from registers of the unit's own clock, or of clk_cfg, which is timed with clk_core, in the cycle before, and its test enable is scan_en. A leaf gate in front of registers with an asynchronous reset is also open while that reset is asserted, so that the registers take their reset value in a simulation whose reset is low from the start. The rule does not cover the root gates. Those of the core are open in reset, but the root gate of the sample FIFO's write side is closed while ``rst_smp_n`` is asserted. In such a simulation the FIFO's write pointer (``write_bin`` and ``write_gray``) and the synchronizers of its read pointer in the sample domain keep their power-up values until the gate opens after the release, and the FIFO's count assertion can then fire. The clock tree stage copies each leaf gate for every leaf's worth of its registers (at most 24 within 150 um), and each copy drives its cluster through a clock buffer beside it, because the gate alone holds the clock slew limit at the typical corner only up to about 45 fF. A copy hangs one level above the leaves of ungated registers, since a gate and its buffer are about as slow as a tree stage and a leaf buffer together, and the tree driver above it passes the true clock. The enable therefore loses only about one stage of the tree against its registers, and needs no register beside the gate, unlike a root gate's. Groups of fewer than 8 registers stay ungated, as do the valid and ready registers of the handshake ports, the synchronizers, the controllers and any register whose load condition comes straight from an input port.
 
 The prefetch and the buffer stand in the far corner from the clock pins, and a leaf gate there made clk_core's latest branch later than the insertion limit allows. Their gates are region gates instead: each takes the free clock and the unit's root-gate enable with its own (``gate_en & enable``), stands beside the controller's mux with the root gates, and drives a tree of its own, so that its registers are no more stages from the pin than those of any other region. A region gate's enable loses the whole insertion delay against its registers, like a root gate's, but comes from the unit's logic, which stays where placement put it (runs record R26). The SRAM clock pins of a region get a tree of their own from the region's root, beside its registers' tree, and where a controller's mux feeds more than four root gates it drives them through two clkinv_16. The clock tree stage estimates wires with the slow extraction rules that sign-off uses.
 
@@ -281,7 +283,7 @@ Each domain has its own active-low reset, asserted asynchronously and released t
      - Clears the sample count and the FIFO's write side. The core sees the reset through a synchronizer, ends the run, empties the FIFO's read side and takes no sample written before the reset. The next run starts at the next usable index edge after the reset.
    * - ``rst_cfg_n``
      - 16 clk_cfg cycles
-     - Returns every register to its reset value, so ``CTRL.enable`` is 0 and the run ends. The AXI ports offer and accept nothing. The line table keeps its contents. The core's copies of the settings keep their values until the next index edge.
+     - Returns every register but the counters and ``STICKY`` bits 0 to 2, 4 and 5 to its reset value, so ``CTRL.enable`` is 0 and the run ends. The AXI ports offer and accept nothing. The line table keeps its contents. The core's copies of the settings keep their values until the next index edge.
 
 The minimum lengths cover each domain's own synchronizer and the other domains' reset-event synchronizers with a wide margin. At power-on all three resets are asserted together.
 
