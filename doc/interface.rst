@@ -302,7 +302,7 @@ One record is offered for each bin in which at least one channel exceeds its thr
 Register map
 ------------
 
-Registers are 32 bits wide at 4-byte addresses on ``clk_cfg``. Bits that are not listed read 0 and ignore writes. A write obeys ``axi_wstrb`` byte by byte. An address outside the map reads 0, ignores writes and answers SLVERR. Every other access answers OKAY unless its row says otherwise.
+Registers are 32 bits wide at 4-byte addresses on ``clk_cfg``. Address bits 1:0 are ignored. Bits that are not listed read 0 and ignore writes. A write obeys ``axi_wstrb`` byte by byte. An address outside the map reads 0, ignores writes and answers SLVERR. Every other access answers OKAY unless its row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +327,7 @@ Registers are 32 bits wide at 4-byte addresses on ``clk_cfg``. Bits that are not
      - ``STATUS``
      - RO
      - 0
-     - 0 ``running``, 1 ``armed``, 2 ``idle`` (clocks gated), 3 ``drain`` (idle requested, waiting for the units), 7:4 G in use, 19:8 revolution number of the run
+     - 0 ``running``, 1 ``armed`` (``CTRL.enable`` is 1 and no run is in progress), 2 ``idle`` (clocks gated), 3 ``drain`` (idle requested, waiting for the units), 7:4 G in use, 19:8 revolution number of the run
    * - 0x00C
      - ``GRID``
      - RW
@@ -362,7 +362,7 @@ Registers are 32 bits wide at 4-byte addresses on ``clk_cfg``. Bits that are not
      - ``COUNT_CLEAR``
      - WO
      -
-     - Any write clears every counter below
+     - Any write, whatever its strobes, clears every counter below
    * - 0x034
      - ``STICKY``
      - RW1C
@@ -377,7 +377,7 @@ Registers are 32 bits wide at 4-byte addresses on ``clk_cfg``. Bits that are not
      - ``SMP_OVERFLOW_COUNT``
      - RO
      - 0
-     - Samples lost at the sample FIFO while running
+     - Samples missing between consecutive samples that a run reads, not counting those lost while the FIFO was gated in idle
    * - 0x084
      - ``WR_DROP_COUNT``
      - RO
@@ -427,13 +427,15 @@ The outcome is fixed wherever two requests meet on one register, address or reso
 
    * - Case
      - Outcome
-   * - AXI write and read that are both pending in one cycle, to the same register or not
-     - The write is performed first. The read returns the value after the write.
+   * - AXI write and read that are both pending, to the same register or not
+     - The slave chooses at the ``clk_cfg`` edge at which it is free: a write whose AW and W are both valid at that edge is performed first, and a read then returns the value after it. Otherwise the read is performed first, and a write that completes before its AR handshake follows it.
    * - AXI write address and write data in different cycles
-     - The slave waits for both. It takes one write and one read at a time and offers ``axi_awready`` and ``axi_wready`` together.
+     - The slave waits for both. It serves one access at a time, read or write, and offers ``axi_awready`` and ``axi_wready`` together.
+   * - AXI read behind a write
+     - A read waits while a write or its response is pending, so a master must not hold ``axi_bready`` low while it waits for read data. A write waits in the same way behind a read and its response.
    * - Write to ``LINE_TABLE`` while ``CTRL.enable`` is 1 or ``STATUS.running`` is 1
      - Refused: the table is unchanged, the response is SLVERR and ``STICKY`` bit 3 is set.
-   * - ``LINE_TABLE`` access that a core reset (``rst_core_n``) meets
+   * - ``LINE_TABLE`` access that a core reset (``rst_core_n``) meets: one that ``rst_core_n`` falls before its response, or that the slave accepts while ``rst_core_n`` is low or within 5 ``clk_cfg`` cycles after it rises
      - The response may be OKAY or SLVERR. A read that answers OKAY returns the table's word, and a write that answers OKAY is in the table. A write that answers SLVERR may leave the old word or the new one.
    * - Read of ``LINE_TABLE`` while running
      - Allowed. It uses the table's own port 0, so the interpolator's reads on port 1 are unchanged.
