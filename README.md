@@ -13,7 +13,7 @@ Figures come from the release run R33 at commit 143864e and the own checks on it
 | Target | Limit | Measured |
 |---|---|---|
 | Core clock | 106.25 MHz (9.4117 ns) at ss, 1.60 V, 100 C, in func, shift and capture | setup +0.046 ns at ss (func, capture), from `dram_wr_dat_ready` to the writer's FIFO read pointer; hold +0.086 ns at ff (func, capture, shift); sign-off slack passes in all 9 mode-corner pairs, with the SRAM paths estimated on their typical-only view |
-| Full-load power | the project's goal of 280 mW (`power_mw`) | 255.0 mW at tt with the workload's activity, spares counted: standard cells 112.2 mW (sequential 40.3, combinational 32.0, clock 39.9), SRAMs 142.7 mW by their typical view and 6 mW each |
+| Power over the workload | the project's goal of 280 mW (`power_mw`) | 255.0 mW at tt, the average over the testbench's whole workload with its activity, spares counted: standard cells 112.2 mW over the workload (sequential 40.3, combinational 32.0, clock 39.9), SRAMs 142.7 mW by their typical view and 6 mW each; the sustained window alone has 159.97 mW of standard cells (idle power row) |
 | Idle power ratio | at most 12% | 9.7% (15.47 of 159.97 mW, typical SPEF, `make idle-power`) |
 | Port budgets | the limits' 4.2 ns for `evt_*`, 7.5 ns for `axi_*`, 4.5 ns for `adc_*`, 4.2 ns for `enc_*`, 5.1 ns for `dram_*` | met in every mode and corner; at ss the least slack is +0.046 ns into `dram_wr_dat_ready` and +0.251 ns into `evt_ready`, from the sign-off's endpoint slacks |
 | Pins and outline | release 1.2's, for pin compatibility; the interface specification's pin edge table | the sign-off's frozen check finds release 1.2's 706 pins, their order and the outline unchanged; 704 signal pins on their edges (`make pin-edges`) |
