@@ -30,7 +30,7 @@ Enable faults planted in the gated RTL (runs record R25) showed functions that t
 
 ``tests/averager_tb.sv`` drives the block through its ports. It issues ``COUNT_CLEAR`` after records were dropped with the run ended, pulses ``rst_smp_n`` twice in mid-run and requires every later bin written to DRAM to be the interpolation of the samples sent after the reset, clears ``CTRL.enable`` at G = 3 while the resampler waits for samples inside a line, and writes ``THRESH`` 20 cycles after an index edge. The read pointer's flush shows only where no sample leaves the FIFO as the flush starts, so the second reset follows a pause of the receiver and comes two or three lines before an index edge.
 
-At the ports, a wrong end of a dropped burst only delays read requests, for which the specification gives no bound, so ``tests/bin_writer_tb.sv`` checks the writer's done position itself. While a burst that follows dropped bursts is still being sent, the writer's done position stays just past the last burst before the dropped ones. The specification (Writing to DRAM) can be read as putting it past the dropped bursts at once. The RTL's position is the later one for the read-after-write interlock, so it holds reads back and never lets one through early, and the test accepts any position between the two.
+At the ports, a wrong end of a dropped burst only delays read requests, for which the specification gives no bound, so ``tests/bin_writer_tb.sv`` checks the writer's done position itself. The specification (Writing to DRAM) gives the position after dropped bursts: past them once every burst before them is done, unless a later burst has started by then, in which case it stays just past the last burst before the dropped ones while that burst is sent. The test accepts any position between these two, so it does not check which of them the RTL takes. Either holds reads back and never lets one through early.
 
 Capture bench on the RTL fails
 ------------------------------
