@@ -71,7 +71,7 @@ Each has its detail in `doc/open_items.rst`.
 
 - Clock insertion depends on the placement draw: clk_core's latest leaf at the tree stage is 4.479, 4.518 and 4.531 ns at seeds 1 to 3, over 4.5 ns at two, set by the writer's FIFO in the south band (R31).
 - Six mutants survive the locked bench (29 of 30 and 15 of 20 caught); the directed tests catch the three of the gated RTL but are not counted.
-- Five functions that the locked bench never checks are covered only by the directed tests, and the specification's wording of the writer's done position after dropped bursts allows two readings.
+- Five functions that the locked bench never checks are covered only by the directed tests, and the writer's done position after dropped bursts is checked only between its two possible values.
 - The capture bench on the RTL (`make capture-pulses-rtl`) fails on the sample FIFO's count assertion; no check runs it.
 - The bound on the paths between the chain ends and the scan ports is timed only by the timing ECO, and the ECO reads hold only in the layout's constraints.
 - The region gates' enables have no budget of their own.
