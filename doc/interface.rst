@@ -377,7 +377,7 @@ Registers are 32 bits wide at 4-byte addresses on ``clk_cfg``. Address bits 1:0 
      - ``SMP_OVERFLOW_COUNT``
      - RO
      - 0
-     - Samples missing between consecutive samples that a run reads, not counting those lost while the FIFO was gated in idle
+     - Samples missing between consecutive samples in the resampler's window while a run is in progress, including those lost while the FIFO was gated in idle where the window still holds a sample from before them
    * - 0x084
      - ``WR_DROP_COUNT``
      - RO

@@ -136,7 +136,7 @@ The resampler keeps a window of four samples. For a bin at position i it needs t
     acc = k0*x(i-1) + k1*x(i) + k2*x(i+1) + k3*x(i+2)
     y  = clamp(floor((acc + 4096) / 8192), 0, 65535)
 
-This is the Catmull-Rom cubic in 13-bit coefficients whose sum is exactly 8,192, so mu = 0 gives x(i). If the window shows that one of the four samples is missing, because the sample at i-1 is already gone or the indices are not consecutive, the bin is a filler bin: all its values are 0, ``GAP_COUNT`` counts it, ``STICKY`` bit 5 is set and its revolution is damaged. Every index step above one between consecutive samples adds the samples lost to ``SMP_OVERFLOW_COUNT`` and sets ``STICKY`` bit 0, while a run is in progress.
+This is the Catmull-Rom cubic in 13-bit coefficients whose sum is exactly 8,192, so mu = 0 gives x(i). If the window shows that one of the four samples is missing, because the sample at i-1 is already gone or the indices are not consecutive, the bin is a filler bin: all its values are 0, ``GAP_COUNT`` counts it, ``STICKY`` bit 5 is set and its revolution is damaged. While a run is in progress, every index step above one between a sample in the window and the next one taken adds the samples missing to ``SMP_OVERFLOW_COUNT`` and sets ``STICKY`` bit 0. This includes samples lost while the FIFO was gated in idle, where the window still holds a sample from before them.
 
 Outside a run, the resampler keeps its window full and drops the oldest sample whenever 8 or more further samples are waiting, its look-ahead entry included, so that the samples just before the next index edge are still there when the run starts. The resampler emits at most one bin per cycle. Its output register starts the fixed-latency pipeline below, which never stalls.
 

@@ -67,7 +67,7 @@ Each release builds from its commit.
 
 ## Open items
 
-Each has its detail in `doc/open_items.rst`. The RTL mends of release 1.4, with their directed tests, are on branch `release-1.4`, whose layout is not yet routed (runs record R34 there).
+Each has its detail in `doc/open_items.rst`.
 
 - Clock insertion depends on the placement draw: clk_core's latest leaf at the tree stage is 4.479, 4.518 and 4.531 ns at seeds 1 to 3, over 4.5 ns at two, set by the writer's FIFO in the south band (R31).
 - Six mutants survive the locked bench (29 of 30 and 15 of 20 caught); the directed tests catch the three of the gated RTL but are not counted.
