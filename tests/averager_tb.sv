@@ -13,12 +13,16 @@ module averager_tb;
     localparam logic [11:0] REG_CTRL = 12'h004;
     localparam logic [11:0] REG_STATUS = 12'h008;
     localparam logic [11:0] REG_GRID = 12'h00C;
+    localparam logic [11:0] REG_IDLE_TIMEOUT = 12'h010;
     localparam logic [11:0] REG_DRAM_BASE = 12'h018;
     localparam logic [11:0] REG_THRESH = 12'h020;
     localparam logic [11:0] REG_COUNT_CLEAR = 12'h030;
     localparam logic [11:0] REG_STICKY = 12'h034;
     localparam logic [11:0] REG_COUNTER = 12'h080;
+    localparam logic [11:0] REG_SMP_OVERFLOW_COUNT = 12'h080;
+    localparam logic [11:0] REG_INDEX_ERROR_COUNT = 12'h090;
     localparam logic [11:0] REG_GAP_COUNT = 12'h094;
+    localparam logic [11:0] REG_BIN_COUNT = 12'h098;
     localparam logic [11:0] REG_EVT_DROP_COUNT = 12'h08C;
     localparam logic [11:0] REG_LINE_TABLE = 12'h800;
     localparam int COUNTERS = 7;
@@ -146,9 +150,12 @@ module averager_tb;
         .scan_out          (scan_out)
     );
 
+    // Print the first 20 errors only, since a lost line makes every later bin wrong
     function automatic void fail(string message);
         errors++;
-        $error("averager_tb: %0.1f ns: %s", $realtime, message);
+        if (errors <= 20) begin
+            $error("averager_tb: %0.1f ns: %s", $realtime, message);
+        end
     endfunction
 
     always @(posedge clk_core) begin
@@ -223,6 +230,9 @@ module averager_tb;
     int           index_edges [$];
     longint       index_cycles [$];
     int           hold_index;
+    int           stall_edge;
+    longint       stall_time;
+    int           stop_edge;
 
     always @(posedge clk_core) begin
         if (spindle_on && longint'(smp_count) > (next_time >> 8) + edge_lag) begin
@@ -236,6 +246,14 @@ module averager_tb;
             edge_times.push_back(32'(next_time));
             enc_line = (enc_line + 1) % LINES;
             next_time += line_period;
+
+            // Hold the spindle before the given edge, or stop it there
+            if (edge_times.size() == stall_edge) begin
+                next_time += stall_time;
+            end
+            if (edge_times.size() == stop_edge) begin
+                spindle_on = 0;
+            end
 
             // Stop the receiver after the samples that make the held index edge due
             if (enc_line == LINES - 7 && index_edges.size() == hold_index) begin
@@ -333,6 +351,10 @@ module averager_tb;
     longint       bursts_done;
     int           bins_checked [4];
     int           zero_beats [4];
+    int           checked_by_rev [4][4];
+    int           zero_by_rev [4][4];
+    longint       last_zero_p [4];
+    longint       last_zero_cycle [4];
     logic [63:0]  dram [logic [31:0]];
 
     always @(posedge clk_core) begin
@@ -353,8 +375,12 @@ module averager_tb;
                     if (run >= 0 && run < 4 && address[31:24] == DRAM_BASE) begin
                         if (dram_wr_dat_data == 64'd0) begin
                             zero_beats[run]++;
+                            zero_by_rev[run][address[23:22]]++;
+                            last_zero_p[run] = longint'(address[23:22]) * longint'(LINES << runs[run].grid) + longint'(address[21:3]);
+                            last_zero_cycle[run] = core_cycle;
                         end else if (expected_bin(runs[run], int'(address[23:22]), int'(address[21:3]), value)) begin
                             bins_checked[run]++;
+                            checked_by_rev[run][address[23:22]]++;
                             if (dram_wr_dat_data !== value) begin
                                 fail($sformatf("run %0d, revolution %0d, bin %0d written as %h, expected %h",
                                                run, address[23:22], address[21:3], dram_wr_dat_data, value));
@@ -768,6 +794,194 @@ module averager_tb;
         end
     endtask
 
+    // Read the counters that the encoder tests report
+    task automatic report_counts(output logic [31:0] overflow, output logic [31:0] index_errors,
+                                 output logic [31:0] gaps, output logic [31:0] sticky);
+        read_reg(REG_SMP_OVERFLOW_COUNT, overflow);
+        read_reg(REG_INDEX_ERROR_COUNT, index_errors);
+        read_reg(REG_GAP_COUNT, gaps);
+        read_reg(REG_STICKY, sticky);
+        $display("averager_tb: SMP_OVERFLOW_COUNT %0d, INDEX_ERROR_COUNT %0d, GAP_COUNT %0d, STICKY %h",
+                 overflow, index_errors, gaps, sticky);
+    endtask
+
+    // A run whose first line spreads its bins over a 3,000-sample stop of the encoder, at 90% of the full rate
+    // at G = 2; the edges that arrive meanwhile must all be counted, so that every later line keeps its angle
+    task automatic run_long_line();
+        localparam int GRID = 2;
+        logic [31:0] overflow;
+        logic [31:0] index_errors;
+        logic [31:0] gaps;
+        logic [31:0] sticky;
+        logic [31:0] status;
+        int revolution_bins;
+        write_reg(REG_IDLE_TIMEOUT, 32'd0);
+        stall_edge = 12;
+        stall_time = 3000 * 256;
+        start_run(GRID, 1071, LINES - 12);
+        revolution_bins = LINES << GRID;
+
+        // Let revolution 3 finish, then take the counts of its slot before revolution 7 could reuse it
+        wait_edges(runs[0].first_edge + 4 * LINES + 8);
+        wait_core(200);
+        report_counts(overflow, index_errors, gaps, sticky);
+        read_reg(REG_STATUS, status);
+        $display("averager_tb: STATUS %h", status);
+        for (int r = 0; r < 4; r++) begin
+            $display("averager_tb: revolution %0d: %0d bins checked, %0d zero beats", r, checked_by_rev[0][r], zero_by_rev[0][r]);
+        end
+        $display("averager_tb: last filler bin at p = %0d (line %0d), %0d core cycles after the first index edge reached enc_*",
+                 last_zero_p[0], last_zero_p[0] >> GRID, last_zero_cycle[0] - index_cycles[0]);
+
+        if (index_errors != 0) begin
+            fail($sformatf("INDEX_ERROR_COUNT reads %0d, so a line was lost", index_errors));
+        end
+        if (!status[0] || status[19:8] != 12'd4) begin
+            fail($sformatf("STATUS %h is not running in revolution 4 of the first run", status));
+        end
+        if (checked_by_rev[0][0] < 4) begin
+            fail("the first line's bins, whose samples were kept, were not all written with data");
+        end
+        if (checked_by_rev[0][3] != revolution_bins || zero_by_rev[0][3] != 0) begin
+            fail($sformatf("revolution 3 has %0d of %0d bins right and %0d zero beats", checked_by_rev[0][3], revolution_bins, zero_by_rev[0][3]));
+        end
+        if (gaps == 0) begin
+            fail("no filler bin was counted, so the stop did not hold the first line");
+        end
+    endtask
+
+    // rst_smp_n between line 2,047 and the index edge at G = 1, with no edge between the reset and that edge:
+    // the index edge has no period on the new count, so the next run starts one revolution later
+    task automatic run_reset_period();
+        localparam int GRID = 1;
+        logic [31:0] status;
+        logic [31:0] bin_count;
+        logic [31:0] later_count;
+        logic [31:0] gaps;
+        int reset_edge;
+        start_run(GRID, 535, LINES - 8);
+
+        // Stretch line 2,047 to 120 samples and stop the encoder after it
+        stall_edge = runs[0].first_edge + LINES - 1;
+        stall_time = 120 * 256 - 535;
+        stop_edge = runs[0].first_edge + LINES;
+        wait_edges(stop_edge);
+        wait_core(20);
+        if (edge_times.size() != stop_edge) begin
+            fail("the encoder did not stop before the index edge");
+        end
+
+        // Reset the sample domain and the receiver's count for 32 cycles
+        adc_on = 0;
+        write_run = -1;
+        @(posedge clk_smp);
+        rst_smp_n = 1'b0;
+        repeat (32) @(posedge clk_smp);
+        rst_smp_n = 1'b1;
+        epoch++;
+        reset_edge = edge_times.size();
+        runs.push_back('{first_edge: reset_edge + LINES, grid: GRID, sample_epoch: epoch});
+        write_run = runs.size() - 1;
+        next_time = 256 * 3 + 41;
+        adc_on = 1;
+        spindle_on = 1;
+        $display("averager_tb: rst_smp_n pulsed for 32 cycles after line 2047, index edge next");
+
+        // No run at the index edge after the reset
+        wait_edges(reset_edge + 1000);
+        read_reg(REG_STATUS, status);
+        read_reg(REG_BIN_COUNT, bin_count);
+        wait_edges(reset_edge + 1800);
+        read_reg(REG_BIN_COUNT, later_count);
+        $display("averager_tb: 1,000 edges after the reset STATUS %h, BIN_COUNT %0d, and %0d after 800 more edges",
+                 status, bin_count, later_count);
+        if (status[0]) begin
+            fail($sformatf("a run is in progress at the index edge after the reset, STATUS %h", status));
+        end
+        if (!status[1]) begin
+            fail($sformatf("the averager is not armed after the reset, STATUS %h", status));
+        end
+
+        // The run starts at the next index edge, with every bin right
+        wait_edges(runs[1].first_edge + 1);
+        write_reg(REG_COUNT_CLEAR, 32'd1);
+        wait_edges(runs[1].first_edge + 1000);
+        wait_core(100);
+        read_reg(REG_STATUS, status);
+        read_reg(REG_GAP_COUNT, gaps);
+        $display("averager_tb: run 1 from edge %0d: STATUS %h, %0d bins checked, %0d zero beats, GAP_COUNT %0d",
+                 runs[1].first_edge, status, bins_checked[1], zero_beats[1], gaps);
+        if (!status[0] || status[7:4] != 4'(GRID) || status[19:8] != 12'd0) begin
+            fail($sformatf("STATUS %h is not running in revolution 0 at G = %0d", status, GRID));
+        end
+        if (bins_checked[1] < 1800) begin
+            fail($sformatf("only %0d bins of run 1 were written", bins_checked[1]));
+        end
+        if (zero_beats[1] != 0 || gaps != 0) begin
+            fail($sformatf("run 1 has %0d zero beats and GAP_COUNT %0d", zero_beats[1], gaps));
+        end
+    endtask
+
+    // An edge in the cycle in which idle is entered ends idle, and counts as the edge before the next index edge
+    task automatic run_idle_edge();
+        localparam int GRID = 1;
+        logic [31:0] status;
+        logic [31:0] gaps;
+        longint edge_time;
+        int index_edge;
+        write_reg(REG_IDLE_TIMEOUT, 32'd200);
+        write_reg(REG_GRID, 32'(GRID));
+        write_reg(REG_CTRL, 32'd1);
+        line_period = 535;
+        enc_line = 1900;
+        next_time = 256 * 6 + 93;
+        adc_on = 1;
+        stop_edge = LINES - 1 - 1900;
+        spindle_on = 1;
+        wait_edges(stop_edge);
+        $display("averager_tb: encoder stopped after line %0d", (enc_line + LINES - 1) % LINES);
+
+        // Send line 2,047 in the cycle that enters idle
+        do begin
+            @(negedge clk_core);
+        end while (!(u_dut.u_power_ctrl.idle_next && !u_dut.u_power_ctrl.idle));
+        edge_time = (longint'(smp_count) - 2) << 8;
+        enc_valid = 1'b1;
+        enc_index = 1'b0;
+        enc_time = 32'(edge_time);
+        edge_times.push_back(32'(edge_time));
+        enc_line = 0;
+        index_edge = edge_times.size();
+        runs.push_back('{first_edge: index_edge, grid: GRID, sample_epoch: epoch});
+        write_run = 0;
+        next_time = edge_time + 40 * 256;
+        spindle_on = 1;
+        @(posedge clk_core);
+        #1;
+        if (!u_dut.u_power_ctrl.idle) begin
+            fail("idle was not entered at the edge");
+        end
+        $display("averager_tb: line 2047 sent in the cycle that enters idle, at %0.1f ns", $realtime);
+
+        wait_edges(index_edge + 1);
+        write_reg(REG_COUNT_CLEAR, 32'd1);
+        wait_edges(index_edge + 1000);
+        wait_core(100);
+        read_reg(REG_STATUS, status);
+        read_reg(REG_GAP_COUNT, gaps);
+        $display("averager_tb: run from edge %0d: STATUS %h, %0d bins checked, %0d zero beats, GAP_COUNT %0d",
+                 index_edge, status, bins_checked[0], zero_beats[0], gaps);
+        if (!status[0] || status[19:8] != 12'd0) begin
+            fail($sformatf("STATUS %h is not running in revolution 0 after the index edge that followed idle", status));
+        end
+        if (bins_checked[0] < 1800) begin
+            fail($sformatf("only %0d bins of the run were written", bins_checked[0]));
+        end
+        if (zero_beats[0] != 0 || gaps != 0) begin
+            fail($sformatf("the run has %0d zero beats and GAP_COUNT %0d", zero_beats[0], gaps));
+        end
+    endtask
+
     initial begin
         if (!$value$plusargs("test=%s", test)) test = "drop_clear";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -780,6 +994,9 @@ module averager_tb;
         spindle_on = 0;
         edge_lag = 1;
         hold_index = -1;
+        stall_edge = -1;
+        stall_time = 0;
+        stop_edge = -1;
         host_ready = 1;
         write_run = -1;
         axi_awvalid = 1'b0;
@@ -804,6 +1021,12 @@ module averager_tb;
             run_enable_stop();
         end else if (test == "settings_copy") begin
             run_settings_copy();
+        end else if (test == "long_line") begin
+            run_long_line();
+        end else if (test == "reset_period") begin
+            run_reset_period();
+        end else if (test == "idle_edge") begin
+            run_idle_edge();
         end else begin
             fail($sformatf("unknown test %s", test));
         end

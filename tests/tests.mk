@@ -6,7 +6,8 @@ WRITER_TEST_FILES = $(filter %/clock_gate.sv %/sat_counter.sv %/sticky_flag.sv %
 BLOCK_TEST_FILES = $(RTL_FILES) tb/$(SRAM).sv tests/axi_order_tb.sv
 AVERAGER_TEST_FILES = $(RTL_FILES) tb/$(SRAM).sv tests/averager_tb.sv
 DIRECTED_TESTS := prefetch-wrap-grid0 prefetch-wrap-grid3 prefetch-drain axi-order \
-    event-drop-clear sample-reset enable-stop settings-copy writer-drop
+    event-drop-clear sample-reset enable-stop settings-copy writer-drop \
+    long-line reset-period idle-edge
 
 # Run every test, also after one fails
 .PHONY: directed-tests $(DIRECTED_TESTS)
@@ -51,3 +52,15 @@ settings-copy:
 # Writer's done position past dropped bursts, with the data port stalled and the bins paused
 writer-drop:
 	$(call directed_test,$@,bin_writer_tb,$(WRITER_TEST_FILES),)
+
+# A first line whose bins spread over a 3,000-sample stop of the encoder at G = 2, with no edge lost behind it
+long-line:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=long_line)
+
+# rst_smp_n between line 2,047 and the index edge: the run starts one revolution later
+reset-period:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=reset_period)
+
+# An edge in the cycle that enters idle counts as the edge before the next index edge
+idle-edge:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=idle_edge)
