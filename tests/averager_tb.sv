@@ -351,8 +351,9 @@ module averager_tb;
     longint       bursts_done;
     int           bins_checked [4];
     int           zero_beats [4];
-    int           checked_by_rev [4][4];
-    int           zero_by_rev [4][4];
+    int           checked_by_rev [4][8];
+    int           zero_by_rev [4][8];
+    int           last_rev [4];
     longint       last_zero_p [4];
     longint       last_zero_cycle [4];
     logic [63:0]  dram [logic [31:0]];
@@ -373,17 +374,25 @@ module averager_tb;
                     run = bursts[0].run;
                     dram[address] = dram_wr_dat_data;
                     if (run >= 0 && run < 4 && address[31:24] == DRAM_BASE) begin
+                        int rev;
+
+                        // Follow the revolution past the four regions, since bins are written in p order
+                        rev = (last_rev[run] & ~3) | int'(address[23:22]);
+                        if (rev < last_rev[run]) begin
+                            rev += 4;
+                        end
+                        last_rev[run] = rev;
                         if (dram_wr_dat_data == 64'd0) begin
                             zero_beats[run]++;
-                            zero_by_rev[run][address[23:22]]++;
-                            last_zero_p[run] = longint'(address[23:22]) * longint'(LINES << runs[run].grid) + longint'(address[21:3]);
+                            zero_by_rev[run][rev % 8]++;
+                            last_zero_p[run] = longint'(rev) * longint'(LINES << runs[run].grid) + longint'(address[21:3]);
                             last_zero_cycle[run] = core_cycle;
-                        end else if (expected_bin(runs[run], int'(address[23:22]), int'(address[21:3]), value)) begin
+                        end else if (expected_bin(runs[run], rev, int'(address[21:3]), value)) begin
                             bins_checked[run]++;
-                            checked_by_rev[run][address[23:22]]++;
+                            checked_by_rev[run][rev % 8]++;
                             if (dram_wr_dat_data !== value) begin
                                 fail($sformatf("run %0d, revolution %0d, bin %0d written as %h, expected %h",
-                                               run, address[23:22], address[21:3], dram_wr_dat_data, value));
+                                               run, rev, address[21:3], dram_wr_dat_data, value));
                             end
                         end else begin
                             fail($sformatf("run %0d: bin %0d written before its samples were sent", run, address[21:3]));
@@ -821,7 +830,7 @@ module averager_tb;
         start_run(GRID, 1071, LINES - 12);
         revolution_bins = LINES << GRID;
 
-        // Let revolution 3 finish, then take the counts of its slot before revolution 7 could reuse it
+        // Let revolution 3 finish
         wait_edges(runs[0].first_edge + 4 * LINES + 8);
         wait_core(200);
         report_counts(overflow, index_errors, gaps, sticky);
@@ -922,9 +931,10 @@ module averager_tb;
         end
     endtask
 
-    // An edge in the cycle in which idle is entered ends idle, and counts as the edge before the next index edge
+    // An edge in the cycle in which idle is entered ends idle, and counts as the edge before the next index edge.
+    // G is 0, so that the first line's bins do not spread over the 40 samples after the wake.
     task automatic run_idle_edge();
-        localparam int GRID = 1;
+        localparam int GRID = 0;
         logic [31:0] status;
         logic [31:0] gaps;
         longint edge_time;
@@ -932,7 +942,7 @@ module averager_tb;
         write_reg(REG_IDLE_TIMEOUT, 32'd200);
         write_reg(REG_GRID, 32'(GRID));
         write_reg(REG_CTRL, 32'd1);
-        line_period = 535;
+        line_period = 250;
         enc_line = 1900;
         next_time = 256 * 6 + 93;
         adc_on = 1;
@@ -974,7 +984,7 @@ module averager_tb;
         if (!status[0] || status[19:8] != 12'd0) begin
             fail($sformatf("STATUS %h is not running in revolution 0 after the index edge that followed idle", status));
         end
-        if (bins_checked[0] < 1800) begin
+        if (bins_checked[0] < 900) begin
             fail($sformatf("only %0d bins of the run were written", bins_checked[0]));
         end
         if (zero_beats[0] != 0 || gaps != 0) begin
