@@ -11,6 +11,7 @@ module enc_interp (
     input  logic [3:0]   cfg_grid,
     input  logic [2:0]   cfg_corr_shift,
     input  logic         run_stop,
+    input  logic         smp_flush,
     input  logic         idle,
     input  logic         count_clear,
     input  logic         sticky_clear,
@@ -296,11 +297,14 @@ module enc_interp (
             index_error_rev <= 2'd0;
         end else begin
             idle_seen <= idle;
-            // Forget the last edge while disabled and on entering idle
-            if (!cfg_enable || (idle && !idle_seen)) begin
+            // Forget the last edge while disabled, while the sample count restarts and on entering idle
+            // An edge released in the cycle that enters idle ends idle, so it counts for the next edge.
+            if (!cfg_enable || smp_flush) begin
                 have_period <= 1'b0;
             end else if (release_edge) begin
                 have_period <= 1'b1;
+            end else if (idle && !idle_seen) begin
+                have_period <= 1'b0;
             end
             if (stopping || line_error) begin
                 run_active <= 1'b0;

@@ -367,6 +367,7 @@ module positano_avg #(
         .cfg_grid           (cfg_grid),
         .cfg_corr_shift     (cfg_corr_shift),
         .run_stop           (run_stop),
+        .smp_flush          (smp_flush),
         .idle               (idle),
         .count_clear        (count_clear),
         .sticky_clear       (sticky_clear[4]),
