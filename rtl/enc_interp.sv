@@ -43,6 +43,8 @@ module enc_interp (
     localparam int EDGE_COUNT = $clog2(EDGE_DEPTH + 1);
     localparam logic [EDGE_POINTER-1:0] EDGE_LAST = EDGE_POINTER'(EDGE_DEPTH - 1);
     localparam int QUEUE_DEPTH = 4;
+    localparam logic [31:0] SKIP_DISTANCE = 32'h4000_0000;
+    localparam logic [15:0] SKIP_LIMIT = 16'hFFF0;
 
     typedef struct packed {
         logic        index;
@@ -76,6 +78,8 @@ module enc_interp (
     logic                    edge_pop;
     logic [2:0]              lines_ahead;
     logic                    credit;
+    logic                    pass_edge;
+    logic                    skip_edge;
     logic                    release_edge;
     logic                    release_index;
     logic [31:0]             release_time;
@@ -97,6 +101,7 @@ module enc_interp (
 
     logic        s1_valid;
     logic        s1_run;
+    logic        s1_skip;
     logic        s1_rev_first;
     logic        s1_run_start;
     logic [1:0]  s1_byte;
@@ -105,6 +110,7 @@ module enc_interp (
 
     logic        s2_valid;
     logic        s2_run;
+    logic        s2_skip;
     logic        s2_rev_first;
     logic        s2_run_start;
     logic [1:0]  s2_byte;
@@ -113,6 +119,7 @@ module enc_interp (
 
     logic        s3_valid;
     logic        s3_run;
+    logic        s3_skip;
     logic        s3_rev_first;
     logic        s3_run_start;
     logic [3:0]  s3_grid;
@@ -138,6 +145,23 @@ module enc_interp (
     logic        queue_full;
     logic        queue_push;
     logic        queue_pop;
+    logic        take_queued;
+
+    logic        skip_busy;
+    logic        skip_room;
+    logic        skip_arriving;
+    logic        skip_ready;
+    logic        skip_take;
+    logic        skip_marked;
+    logic        mark_free;
+    logic [15:0] skip_count;
+    logic [3:0]  skip_grid;
+    logic        mark_valid;
+    logic [15:0] mark_distance;
+    logic [3:0]  mark_grid;
+    logic        mark_rev_first;
+    logic        mark_run_start;
+    line_t       skipped;
 
     logic        gen_busy;
     logic        head_ready;
@@ -155,6 +179,7 @@ module enc_interp (
     logic        clk_gen_left;
     logic        clk_gen_time;
     logic        clk_gen_step;
+    logic        clk_skip;
 
     // Register the encoder pins
     always_ff @(posedge clk or negedge rst_n) begin
@@ -185,22 +210,32 @@ module enc_interp (
     assign pin_edge = pin_valid & pin_open[1];
 
     // Hold raw edges until the line queue has room for every line in flight
-    // Edges wait here, 33 bits each, while the resampler waits for their samples. An edge is released only
-    // when the line queue can take it and every line ahead of it, so no line is lost after the line count.
-    assign lines_ahead = queue_count + 3'(s1_run) + 3'(s2_run) + 3'(s3_run) - 3'(take_line);
+    // Edges wait here, 33 bits each, while the resampler waits for their samples. An edge passes only
+    // when the line queue can take it and every line ahead of it, and no skipped line is still waiting.
+    assign lines_ahead = queue_count + 3'(s1_run & ~s1_skip) + 3'(s2_run & ~s2_skip) + 3'(s3_run & ~s3_skip)
+                       - 3'(take_queued);
     assign credit = lines_ahead < 3'(QUEUE_DEPTH);
 
     assign edge_waiting = edge_count != '0;
     assign edge_full = edge_count == EDGE_COUNT'(EDGE_DEPTH);
     assign edge_head = edge_queue[edge_read_ptr];
-    assign release_edge = (edge_waiting | pin_edge) & credit;
+    assign pass_edge = (edge_waiting | pin_edge) & credit & ~skip_busy;
     assign release_index = edge_waiting ? edge_head.index : pin_index;
     assign release_time = edge_waiting ? edge_head.time_value : pin_time;
 
+    // Skip the oldest edge when a new one finds the raw queue full, and every later edge until the skipped lines have left
+    // A skipped edge still advances the line count and the run decision, so every later line keeps its angle,
+    // but its line only adds to a count of lines that leave as filler bins, because its samples are gone.
+    // The resampler reads no sample while it passes filler bins, so the edges that arrive meanwhile are
+    // skipped too, and the first line after them finds its samples. Above the sustained rate the count
+    // can fill, and an edge that finds the raw queue full is then lost.
+    assign skip_room = skip_count < SKIP_LIMIT;
+    assign skip_edge = ((pin_edge & edge_full) | (skip_busy & (edge_waiting | pin_edge))) & ~pass_edge & skip_room;
+    assign release_edge = pass_edge | skip_edge;
+
     // Write every edge into the free entry and keep it only when it cannot pass at once
-    // An edge that finds the raw queue full is lost before the line count.
     assign edge_pop = release_edge & edge_waiting;
-    assign edge_push = pin_edge & (edge_waiting | ~credit) & ~edge_full;
+    assign edge_push = pin_edge & (edge_waiting | ~release_edge) & (~edge_full | edge_pop);
 
     for (genvar i = 0; i < EDGE_DEPTH; i++) begin : g_edge_queue
         logic clk_edge_queue;
@@ -208,7 +243,7 @@ module enc_interp (
         // Gate the entry
         clock_gate u_cg_edge_queue (
             .clk_in      (clk),
-            .enable      (pin_edge && !edge_full && edge_write_ptr == EDGE_POINTER'(i)),
+            .enable      (edge_push && edge_write_ptr == EDGE_POINTER'(i)),
             .test_enable (scan_en),
             .clk_out     (clk_edge_queue)
         );
@@ -365,27 +400,33 @@ module enc_interp (
         if (!rst_n) begin
             s1_valid <= 1'b0;
             s1_run <= 1'b0;
+            s1_skip <= 1'b0;
             s1_rev_first <= 1'b0;
             s1_run_start <= 1'b0;
             s2_valid <= 1'b0;
             s2_run <= 1'b0;
+            s2_skip <= 1'b0;
             s2_rev_first <= 1'b0;
             s2_run_start <= 1'b0;
             s3_valid <= 1'b0;
             s3_run <= 1'b0;
+            s3_skip <= 1'b0;
             s3_rev_first <= 1'b0;
             s3_run_start <= 1'b0;
         end else begin
             s1_valid <= release_edge;
             s1_run <= edge_in_run;
+            s1_skip <= skip_edge;
             s1_rev_first <= run_start | rev_advance;
             s1_run_start <= run_start;
             s2_valid <= s1_valid;
             s2_run <= s1_run & ~stopping;
+            s2_skip <= s1_skip;
             s2_rev_first <= s1_rev_first;
             s2_run_start <= s1_run_start;
             s3_valid <= s2_valid;
             s3_run <= s2_run & ~stopping;
+            s3_skip <= s2_skip;
             s3_rev_first <= s2_rev_first;
             s3_run_start <= s2_run_start;
         end
@@ -422,7 +463,7 @@ module enc_interp (
     assign period_full = s3_tc - tc_before;
 
     // Queue the lines or pass one straight to an idle generator
-    assign arriving_valid = s3_run & ~stopping;
+    assign arriving_valid = s3_run & ~s3_skip & ~stopping;
     assign arriving.tc = s3_tc;
     assign arriving.period = (period_full[31:24] != 8'd0) ? 24'hFF_FFFF : period_full[23:0];
     assign arriving.grid = s3_grid;
@@ -431,13 +472,70 @@ module enc_interp (
 
     assign head = queue[read_ptr];
     assign head_ready = queue_count != 3'd0;
-    assign source = head_ready ? head : arriving;
+    assign source = head_ready ? head : (arriving_valid ? arriving : skipped);
     assign gen_busy = gen_left != 8'd0;
-    assign take_line = bin_ready & ~gen_busy & (head_ready | arriving_valid);
-    assign bypass = take_line & ~head_ready;
+    assign take_line = bin_ready & ~gen_busy & (head_ready | arriving_valid | skip_ready);
+    assign take_queued = take_line & (head_ready | arriving_valid);
+    assign bypass = take_line & ~head_ready & arriving_valid;
     assign queue_full = queue_count == 3'(QUEUE_DEPTH);
     assign queue_push = arriving_valid & ~bypass;
     assign queue_pop = take_line & head_ready;
+
+    // Count the skipped lines, which follow every queued line
+    // A skipped line is given a time far behind the last edge and no period, so that all its bins are
+    // filler bins that the resampler passes at once. One skipped index edge keeps its marks and its G.
+    assign skip_busy = (skip_count != 16'd0) | (s1_run & s1_skip) | (s2_run & s2_skip) | (s3_run & s3_skip);
+    assign skip_arriving = s3_run & s3_skip & ~stopping;
+    assign skip_ready = skip_count != 16'd0;
+    assign skip_take = take_line & ~head_ready & ~arriving_valid;
+    assign skip_marked = mark_valid & (mark_distance == 16'd0);
+    assign mark_free = ~mark_valid | (skip_take & skip_marked);
+
+    assign skipped.tc = tc_before - SKIP_DISTANCE;
+    assign skipped.period = 24'd0;
+    assign skipped.grid = skip_marked ? mark_grid : skip_grid;
+    assign skipped.rev_first = skip_marked & mark_rev_first;
+    assign skipped.run_start = skip_marked & mark_run_start;
+
+    // Gate the skip count and the mark
+    clock_gate u_cg_skip (
+        .clk_in      (clk),
+        .enable      ((stopping || skip_arriving || skip_take) || !rst_n),
+        .test_enable (scan_en),
+        .clk_out     (clk_skip)
+    );
+
+    always_ff @(posedge clk_skip or negedge rst_n) begin
+        if (!rst_n) begin
+            skip_count <= 16'd0;
+            skip_grid <= 4'd0;
+            mark_valid <= 1'b0;
+            mark_distance <= 16'd0;
+            mark_grid <= 4'd0;
+            mark_rev_first <= 1'b0;
+            mark_run_start <= 1'b0;
+        end else if (stopping) begin
+            skip_count <= 16'd0;
+            mark_valid <= 1'b0;
+        end else begin
+            skip_count <= skip_count + 16'(skip_arriving) - 16'(skip_take);
+            if (skip_take && skip_marked) begin
+                skip_grid <= mark_grid;
+            end else if (skip_arriving && !mark_valid && !s3_rev_first && !s3_run_start) begin
+                skip_grid <= s3_grid;
+            end
+            if (skip_arriving && (s3_rev_first || s3_run_start) && mark_free) begin
+                mark_valid <= 1'b1;
+                mark_distance <= skip_count - 16'(skip_take);
+                mark_grid <= s3_grid;
+                mark_rev_first <= s3_rev_first;
+                mark_run_start <= s3_run_start;
+            end else if (skip_take) begin
+                mark_valid <= mark_valid & ~skip_marked;
+                mark_distance <= mark_distance - 16'(mark_valid & ~skip_marked);
+            end
+        end
+    end
 
     // Write every arriving line into the free entry, so that the write does not wait for the generator
     // The credit keeps that entry free, and the pointer moves only when the line stays.
@@ -482,7 +580,7 @@ module enc_interp (
     assign source_start = {source.tc, 12'd0};
     assign gen_next = gen_time + 44'(gen_step);
 
-    assign bin_valid = ~stopping & (gen_busy | head_ready | arriving_valid);
+    assign bin_valid = ~stopping & (gen_busy | head_ready | arriving_valid | skip_ready);
     assign {bin_position, bin_phase} = gen_busy ? gen_next[43:8] : source_start[43:8];
     assign bin_rev_first = ~gen_busy & source.rev_first;
     assign bin_run_start = ~gen_busy & source.run_start;
@@ -546,13 +644,16 @@ module enc_interp (
 
     // Hold off the idle sample drop from the period stage of the first edge until the last bin has left
     // Starting two cycles after the run decision keeps the FIFO low at full rate and still keeps every sample that an edge at the lag bound needs.
-    assign run_busy = active_third | s3_run | head_ready | gen_busy;
+    assign run_busy = active_third | s3_run | head_ready | gen_busy | skip_ready;
 
     // Check that the credit keeps every line that enters the queue
     always_comb begin
         if (rst_n) begin
             assert (!(queue_push && queue_full));
             assert (edge_count <= EDGE_COUNT'(EDGE_DEPTH));
+            assert (!(arriving_valid && skip_ready));
+            assert (!(skip_arriving && skip_count == 16'hFFFF));
+            assert (!(pin_edge && edge_full && !edge_pop && skip_room));
         end
     end
 
