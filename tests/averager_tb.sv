@@ -859,20 +859,23 @@ module averager_tb;
         end
     endtask
 
-    // rst_smp_n between line 2,047 and the index edge at G = 1, with no edge between the reset and that edge:
-    // the index edge has no period on the new count, so the next run starts one revolution later
+    // rst_smp_n between line 2,047 and the index edge at G = 1 or 2 and 90% of the full rate, with no edge between
+    // the reset and that edge: the index edge has no period on the new count, so the next run starts one revolution later
     task automatic run_reset_period();
-        localparam int GRID = 1;
+        int GRID;
+        longint period;
         logic [31:0] status;
         logic [31:0] bin_count;
         logic [31:0] later_count;
         logic [31:0] gaps;
         int reset_edge;
-        start_run(GRID, 535, LINES - 8);
+        if (!$value$plusargs("grid=%d", GRID)) GRID = 1;
+        period = longint'(real'(256 << GRID) / 1.0625 / 0.9);
+        start_run(GRID, period, LINES - 8);
 
         // Stretch line 2,047 to 120 samples and stop the encoder after it
         stall_edge = runs[0].first_edge + LINES - 1;
-        stall_time = 120 * 256 - 535;
+        stall_time = 120 * 256 - period;
         stop_edge = runs[0].first_edge + LINES;
         wait_edges(stop_edge);
         wait_core(20);
@@ -923,7 +926,7 @@ module averager_tb;
         if (!status[0] || status[7:4] != 4'(GRID) || status[19:8] != 12'd0) begin
             fail($sformatf("STATUS %h is not running in revolution 0 at G = %0d", status, GRID));
         end
-        if (bins_checked[1] < 1800) begin
+        if (bins_checked[1] < (900 << GRID)) begin
             fail($sformatf("only %0d bins of run 1 were written", bins_checked[1]));
         end
         if (zero_beats[1] != 0 || gaps != 0) begin

@@ -7,7 +7,7 @@ BLOCK_TEST_FILES = $(RTL_FILES) tb/$(SRAM).sv tests/axi_order_tb.sv
 AVERAGER_TEST_FILES = $(RTL_FILES) tb/$(SRAM).sv tests/averager_tb.sv
 DIRECTED_TESTS := prefetch-wrap-grid0 prefetch-wrap-grid3 prefetch-drain axi-order \
     event-drop-clear sample-reset enable-stop settings-copy writer-drop \
-    long-line reset-period idle-edge
+    long-line reset-period reset-period-grid2 idle-edge
 
 # Run every test, also after one fails
 .PHONY: directed-tests $(DIRECTED_TESTS)
@@ -59,7 +59,10 @@ long-line:
 
 # rst_smp_n between line 2,047 and the index edge: the run starts one revolution later
 reset-period:
-	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=reset_period)
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=reset_period +grid=1)
+
+reset-period-grid2:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=reset_period +grid=2)
 
 # An edge in the cycle that enters idle counts as the edge before the next index edge
 idle-edge:
