@@ -7,18 +7,22 @@ module averager_tb;
     localparam int TIMEOUT_CYCLES = 100;
     localparam int LINES = 2048;
     localparam int READ_LATENCY = 24;
+    localparam int RUNS = 64;
     localparam logic [7:0] DRAM_BASE = 8'h30;
     localparam logic [1:0] OKAY = 2'b00;
 
     localparam logic [11:0] REG_CTRL = 12'h004;
     localparam logic [11:0] REG_STATUS = 12'h008;
     localparam logic [11:0] REG_GRID = 12'h00C;
+    localparam logic [11:0] REG_IDLE_TIMEOUT = 12'h010;
     localparam logic [11:0] REG_DRAM_BASE = 12'h018;
     localparam logic [11:0] REG_THRESH = 12'h020;
     localparam logic [11:0] REG_COUNT_CLEAR = 12'h030;
     localparam logic [11:0] REG_STICKY = 12'h034;
     localparam logic [11:0] REG_COUNTER = 12'h080;
     localparam logic [11:0] REG_GAP_COUNT = 12'h094;
+    localparam logic [11:0] REG_INDEX_ERROR_COUNT = 12'h090;
+    localparam logic [11:0] REG_BIN_COUNT = 12'h098;
     localparam logic [11:0] REG_EVT_DROP_COUNT = 12'h08C;
     localparam logic [11:0] REG_LINE_TABLE = 12'h800;
     localparam int COUNTERS = 7;
@@ -167,6 +171,7 @@ module averager_tb;
     // Samples of each sample-domain epoch, numbered by the ADC receiver's count
     int           epoch;
     logic [63:0]  samples [longint];
+    realtime      sample_times [longint];
     int           samples_sent [4];
     bit           adc_on;
     int unsigned  adc_limit;
@@ -202,6 +207,7 @@ module averager_tb;
                 logic [63:0] value;
                 value = sample_value(epoch, smp_count);
                 samples[(longint'(epoch) << 32) | longint'(smp_count)] = value;
+                sample_times[(longint'(epoch) << 32) | longint'(smp_count)] = $realtime;
                 samples_sent[epoch]++;
                 adc_valid <= 1'b1;
                 adc_data <= value;
@@ -224,8 +230,37 @@ module averager_tb;
     longint       index_cycles [$];
     int           hold_index;
 
+    // Draw from a hash of a running count, so that every test sees the same stimulus for a seed
+    longint       draws;
+
+    function automatic int unsigned draw(int unsigned low, int unsigned high);
+        draws++;
+        return low + 32'(mix(64'(draws) ^ {32'(seed), 32'h6A09_E667}) % 64'(high - low + 1));
+    endfunction
+
+    // Timed lag: an edge is driven at the first core edge at least edge_delay after the sample floor(T)
+    // reached adc_*, with edge_delay drawn for each edge between delay_low_ns and delay_high_ns
+    bit           timed_lag;
+    real          delay_low_ns;
+    real          delay_high_ns;
+    real          edge_delay;
+    int           pause_edge;
+    longint       pause_length;
+
+    function automatic bit edge_due();
+        longint s;
+        s = next_time >> 8;
+        if (!timed_lag) begin
+            return longint'(smp_count) > s + edge_lag;
+        end
+        if (longint'(smp_count) <= s) begin
+            return 0;
+        end
+        return $realtime >= sample_times[(longint'(epoch) << 32) | s] + edge_delay;
+    endfunction
+
     always @(posedge clk_core) begin
-        if (spindle_on && longint'(smp_count) > (next_time >> 8) + edge_lag) begin
+        if (spindle_on && edge_due()) begin
             enc_valid <= 1'b1;
             enc_index <= (enc_line == 0);
             enc_time <= 32'(next_time);
@@ -235,7 +270,8 @@ module averager_tb;
             end
             edge_times.push_back(32'(next_time));
             enc_line = (enc_line + 1) % LINES;
-            next_time += line_period;
+            next_time += (edge_times.size() == pause_edge) ? pause_length : line_period;
+            edge_delay = delay_low_ns + (delay_high_ns - delay_low_ns) * real'(draw(0, 1000)) / 1000.0;
 
             // Stop the receiver after the samples that make the held index edge due
             if (enc_line == LINES - 7 && index_edges.size() == hold_index) begin
@@ -328,11 +364,20 @@ module averager_tb;
     } burst_t;
 
     burst_t       bursts [$];
+    logic [63:0]  written [longint];
+    int           wrong_bins;
+
+    // Key of bin p of a run, from a write address of one of its first four revolutions
+    function automatic longint run_bin_key(int run, logic [31:0] address);
+        longint p;
+        p = (longint'(address[23:22]) << (11 + runs[run].grid)) + longint'(address[21:3]);
+        return (longint'(run) << 32) | p;
+    endfunction
     int           beat_number;
     longint       beats_taken;
     longint       bursts_done;
-    int           bins_checked [4];
-    int           zero_beats [4];
+    int           bins_checked [RUNS];
+    int           zero_beats [RUNS];
     logic [63:0]  dram [logic [31:0]];
 
     always @(posedge clk_core) begin
@@ -350,14 +395,23 @@ module averager_tb;
                     address = bursts[0].address + 32'(8 * beat_number);
                     run = bursts[0].run;
                     dram[address] = dram_wr_dat_data;
-                    if (run >= 0 && run < 4 && address[31:24] == DRAM_BASE) begin
+                    if (run >= 0 && run < RUNS && address[31:24] == DRAM_BASE) begin
+                        written[run_bin_key(run, address)] = dram_wr_dat_data;
+                    end
+                    if (run >= 0 && run < RUNS && address[31:24] == DRAM_BASE) begin
                         if (dram_wr_dat_data == 64'd0) begin
                             zero_beats[run]++;
                         end else if (expected_bin(runs[run], int'(address[23:22]), int'(address[21:3]), value)) begin
                             bins_checked[run]++;
                             if (dram_wr_dat_data !== value) begin
-                                fail($sformatf("run %0d, revolution %0d, bin %0d written as %h, expected %h",
-                                               run, address[23:22], address[21:3], dram_wr_dat_data, value));
+                                // Report the first few wrong bins only, and count the rest as errors
+                                wrong_bins++;
+                                if (wrong_bins <= 10) begin
+                                    fail($sformatf("run %0d, revolution %0d, bin %0d written as %h, expected %h",
+                                                   run, address[23:22], address[21:3], dram_wr_dat_data, value));
+                                end else begin
+                                    errors++;
+                                end
                             end
                         end else begin
                             fail($sformatf("run %0d: bin %0d written before its samples were sent", run, address[21:3]));
@@ -430,6 +484,8 @@ module averager_tb;
     int           records_by_rev [int];
     longint       records;
     int           last_record;
+    longint       record_bins [RUNS][$];
+    int           record_run;
 
     always @(posedge clk_core) begin
         evt_ready <= host_ready;
@@ -443,11 +499,15 @@ module averager_tb;
             if (evt_data[34:31] == 4'd0) begin
                 fail($sformatf("event record %h hits no channel", evt_data));
             end
-            if (records != 0 && int'(evt_data[30:0]) <= last_record) begin
+            if (records != 0 && record_run == write_run && int'(evt_data[30:0]) <= last_record) begin
                 fail($sformatf("event record of revolution %0d, bin %0d out of bin order", rev, evt_data[18:0]));
             end
             last_record = int'(evt_data[30:0]);
+            record_run = write_run;
             records++;
+            if (write_run >= 0 && write_run < RUNS) begin
+                record_bins[write_run].push_back((longint'(evt_data[30:19]) << (11 + runs[write_run].grid)) + longint'(evt_data[18:0]));
+            end
         end
     end
 
@@ -768,6 +828,191 @@ module averager_tb;
         end
     endtask
 
+    // Start the spindle again a few lines before an index edge, with times that follow the sample count
+    task automatic resume_spindle(int grid, longint period, int first_line);
+        runs.push_back('{first_edge: edge_times.size() + (LINES - first_line) % LINES, grid: grid, sample_epoch: epoch});
+        write_run = runs.size() - 1;
+        line_period = period;
+        enc_line = first_line;
+        next_time = (longint'(smp_count) + 4) * 256 + 93;
+        spindle_on = 1;
+        wait_edges(runs[write_run].first_edge + 1);
+    endtask
+
+    // Count the bins first to last - 1 of a run that were written with data, and those written as zero
+    task automatic count_written(int run, longint first, longint last, output int with_data, output int zero);
+        with_data = 0;
+        zero = 0;
+        for (longint p = first; p < last; p++) begin
+            longint key;
+            key = (longint'(run) << 32) | p;
+            if (written.exists(key)) begin
+                if (written[key] != 64'd0) begin
+                    with_data++;
+                end else begin
+                    zero++;
+                end
+            end
+        end
+    endtask
+
+    // Check a run of run 0: no sample is lost and no counter or sticky bit moves, and every bin of its first
+    // revolutions is written with the value that the bench interpolates, which the write port model compares
+    task automatic check_lossless(string name, int revolutions);
+        logic [31:0] overflow;
+        logic [31:0] gaps;
+        logic [31:0] index_errors;
+        logic [31:0] sticky;
+        int with_data;
+        int zero;
+        wait_edges(runs[0].first_edge + revolutions * LINES + 40);
+        wait_core(200);
+        read_reg(REG_COUNTER, overflow);
+        read_reg(REG_GAP_COUNT, gaps);
+        read_reg(REG_INDEX_ERROR_COUNT, index_errors);
+        read_reg(REG_STICKY, sticky);
+        count_written(0, 0, revolutions * LINES, with_data, zero);
+        $display("averager_tb: %s: SMP_OVERFLOW_COUNT %0d, GAP_COUNT %0d, INDEX_ERROR_COUNT %0d, STICKY %h, %0d of %0d bins written with the interpolated value, %0d as zero",
+                 name, overflow, gaps, index_errors, sticky, with_data, revolutions * LINES, zero);
+        if (overflow != 0 || gaps != 0 || index_errors != 0 || sticky != 0) begin
+            fail($sformatf("%s: a counter or sticky bit moved with every edge within the lag bound", name));
+        end
+        if (with_data != revolutions * LINES) begin
+            fail($sformatf("%s: %0d of the %0d bins of the first %0d revolutions were written with data",
+                           name, with_data, revolutions * LINES, revolutions));
+        end
+    endtask
+
+    // Edges every 20.0 samples at G = 0, each 0 to 20 ns after its sample reached adc_*, for one revolution
+    task automatic run_slow();
+        write_reg(REG_IDLE_TIMEOUT, 32'd0);
+        timed_lag = 1;
+        delay_low_ns = 0.0;
+        delay_high_ns = 20.0 - 2.0 * CORE_HALF_NS;
+        edge_delay = 0.0;
+        start_run(0, 256 * 20, LINES - 3);
+        check_lossless("slow run", 1);
+    endtask
+
+    // Edges at 90% of full rate at G = 0 with a pause of 30 samples after line 1,000, for two revolutions
+    task automatic run_pause();
+        write_reg(REG_IDLE_TIMEOUT, 32'd0);
+        timed_lag = 1;
+        delay_low_ns = 0.0;
+        delay_high_ns = 6.0;
+        edge_delay = 0.0;
+        pause_edge = edge_times.size() + 3 + 1001;
+        pause_length = 256 * 30;
+        start_run(0, 268, LINES - 3);
+        check_lossless("pause run", 2);
+    endtask
+
+    // Check that the bins of an ended run that reached the decision are the bins written with data, that
+    // every event record names one of them, and that zero beats pad the last burst after the last of them
+    task automatic check_run_end(int run, string where, inout int bad_runs);
+        logic [31:0] decided;
+        longint padded_to;
+        longint last_data;
+        longint first_zero;
+        longint last_record;
+        int missing;
+        int extra;
+        int unpadded;
+        read_reg(REG_BIN_COUNT, decided);
+        padded_to = (longint'(decided) + 15) / 16 * 16;
+        last_data = -1;
+        first_zero = -1;
+        missing = 0;
+        extra = 0;
+        unpadded = 0;
+        for (longint p = 0; p < padded_to + 32; p++) begin
+            longint key;
+            bit with_data;
+            key = (longint'(run) << 32) | p;
+            with_data = written.exists(key) && written[key] != 64'd0;
+            if (with_data) begin
+                last_data = p;
+            end else if (written.exists(key) && first_zero < 0) begin
+                first_zero = p;
+            end
+            if (p < longint'(decided) && !with_data) begin
+                missing++;
+            end
+            if (p >= longint'(decided) && with_data) begin
+                extra++;
+            end
+            if (p >= longint'(decided) && p < padded_to && !written.exists(key)) begin
+                unpadded++;
+            end
+        end
+        last_record = -1;
+        foreach (record_bins[run][k]) begin
+            if (record_bins[run][k] > last_record) begin
+                last_record = record_bins[run][k];
+            end
+        end
+        $display("averager_tb: %s: BIN_COUNT %0d, written with data up to bin %0d, zero from bin %0d, records up to bin %0d, %0d decided bins without data",
+                 where, decided, last_data, first_zero, last_record, missing);
+        if (decided == 0) begin
+            fail($sformatf("%s: no bin reached the decision, so the run end is not tested", where));
+        end
+        if (missing != 0 || extra != 0 || unpadded != 0 || last_record >= longint'(decided)) begin
+            bad_runs++;
+            fail($sformatf("%s: %0d decided bins without data, %0d undecided bins with data, %0d places of the last burst not padded, last record at bin %0d",
+                           where, missing, extra, unpadded, last_record));
+        end
+    endtask
+
+    // Runs ended by idle at IDLE_TIMEOUT 7 and G = 0, then by CTRL.enable cleared at a random moment at G = 1
+    task automatic run_end_bins();
+        int bad_runs;
+        int lengths [3];
+        bad_runs = 0;
+        lengths = '{LINES + 200, 5, 9};
+        for (int c = 0; c < 4; c++) begin
+            write_reg(REG_THRESH + 12'(4 * c), 32'd0);
+        end
+        write_reg(REG_IDLE_TIMEOUT, 32'd7);
+        timed_lag = 1;
+        delay_low_ns = 0.0;
+        delay_high_ns = 20.0 - 2.0 * CORE_HALF_NS;
+        edge_delay = 0.0;
+        for (int k = 0; k < 3; k++) begin
+            logic [31:0] status;
+            write_reg(REG_COUNT_CLEAR, 32'd1);
+            if (k == 0) begin
+                start_run(0, 268, LINES - 3);
+            end else begin
+                resume_spindle(0, 268, LINES - 3);
+            end
+            wait_edges(runs[write_run].first_edge + lengths[k]);
+            spindle_on = 0;
+            repeat (300) @(posedge clk_smp);
+            read_reg(REG_STATUS, status);
+            if (!status[2]) begin
+                fail($sformatf("STATUS %h: not idle 300 samples after the encoder stopped", status));
+            end
+            check_run_end(write_run, $sformatf("idle end after %0d lines", lengths[k]), bad_runs);
+        end
+
+        write_reg(REG_IDLE_TIMEOUT, 32'd0);
+        write_reg(REG_CTRL, 32'd0);
+        write_reg(REG_GRID, 32'd1);
+        delay_high_ns = 14.0 - 2.0 * CORE_HALF_NS;
+        for (int k = 0; k < 40; k++) begin
+            write_reg(REG_COUNT_CLEAR, 32'd1);
+            write_reg(REG_CTRL, 32'd1);
+            resume_spindle(1, longint'(draw(8 * 256, 14 * 256)), LINES - 4);
+            wait_edges(runs[write_run].first_edge + int'(draw(4, 150)));
+            wait_core(int'(draw(0, 12)));
+            write_reg(REG_CTRL, 32'd0);
+            spindle_on = 0;
+            wait_core(400);
+            check_run_end(write_run, $sformatf("enable cleared, run %0d of 40, line period %0.3f samples", k + 1, real'(line_period) / 256.0), bad_runs);
+        end
+        $display("averager_tb: run end: %0d of 43 runs with decided bins that were not written at their place", bad_runs);
+    endtask
+
     initial begin
         if (!$value$plusargs("test=%s", test)) test = "drop_clear";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -780,6 +1025,10 @@ module averager_tb;
         spindle_on = 0;
         edge_lag = 1;
         hold_index = -1;
+        timed_lag = 0;
+        pause_edge = -1;
+        draws = 0;
+        wrong_bins = 0;
         host_ready = 1;
         write_run = -1;
         axi_awvalid = 1'b0;
@@ -804,10 +1053,19 @@ module averager_tb;
             run_enable_stop();
         end else if (test == "settings_copy") begin
             run_settings_copy();
+        end else if (test == "slow_run") begin
+            run_slow();
+        end else if (test == "pause_run") begin
+            run_pause();
+        end else if (test == "run_end_bins") begin
+            run_end_bins();
         end else begin
             fail($sformatf("unknown test %s", test));
         end
 
+        if (wrong_bins > 10) begin
+            $display("averager_tb: %0d bins in all were written with a wrong value", wrong_bins);
+        end
         if (errors == 0) begin
             $display("averager_tb: PASS");
         end else begin

@@ -6,7 +6,8 @@ WRITER_TEST_FILES = $(filter %/clock_gate.sv %/sat_counter.sv %/sticky_flag.sv %
 BLOCK_TEST_FILES = $(RTL_FILES) tb/$(SRAM).sv tests/axi_order_tb.sv
 AVERAGER_TEST_FILES = $(RTL_FILES) tb/$(SRAM).sv tests/averager_tb.sv
 DIRECTED_TESTS := prefetch-wrap-grid0 prefetch-wrap-grid3 prefetch-drain axi-order \
-    event-drop-clear sample-reset enable-stop settings-copy writer-drop
+    event-drop-clear sample-reset enable-stop settings-copy writer-drop \
+    slow-run pause-run run-end-bins
 
 # Run every test, also after one fails
 .PHONY: directed-tests $(DIRECTED_TESTS)
@@ -51,3 +52,15 @@ settings-copy:
 # Writer's done position past dropped bursts, with the data port stalled and the bins paused
 writer-drop:
 	$(call directed_test,$@,bin_writer_tb,$(WRITER_TEST_FILES),)
+
+# Edges every 20 samples at G = 0 within the lag bound: no sample lost, every bin of a revolution interpolated
+slow-run:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=slow_run)
+
+# Edges at 90% of full rate with one pause of 30 samples: no sample lost over two revolutions
+pause-run:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=pause_run)
+
+# Runs ended by idle and by CTRL.enable: every bin that reaches the decision is written, padding after the last
+run-end-bins:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=run_end_bins)
