@@ -911,6 +911,7 @@ module averager_tb;
     // every event record names one of them, and that zero beats pad the last burst after the last of them
     task automatic check_run_end(int run, string where, inout int bad_runs);
         logic [31:0] decided;
+        logic [31:0] gaps;
         longint padded_to;
         longint last_data;
         longint first_zero;
@@ -919,6 +920,7 @@ module averager_tb;
         int extra;
         int unpadded;
         read_reg(REG_BIN_COUNT, decided);
+        read_reg(REG_GAP_COUNT, gaps);
         padded_to = (longint'(decided) + 15) / 16 * 16;
         last_data = -1;
         first_zero = -1;
@@ -956,6 +958,9 @@ module averager_tb;
         if (decided == 0) begin
             fail($sformatf("%s: no bin reached the decision, so the run end is not tested", where));
         end
+        if (gaps != 0) begin
+            fail($sformatf("%s: GAP_COUNT %0d, and a filler bin's zero beat cannot be told from padding", where, gaps));
+        end
         if (missing != 0 || extra != 0 || unpadded != 0 || last_record >= longint'(decided)) begin
             bad_runs++;
             fail($sformatf("%s: %0d decided bins without data, %0d undecided bins with data, %0d places of the last burst not padded, last record at bin %0d",
@@ -980,10 +985,12 @@ module averager_tb;
         for (int k = 0; k < 3; k++) begin
             logic [31:0] status;
             write_reg(REG_COUNT_CLEAR, 32'd1);
+            // Start 40 lines before the index edge, so that the samples of the run are not those that the
+            // FIFO discarded while the encoder's first edge woke the block
             if (k == 0) begin
-                start_run(0, 268, LINES - 3);
+                start_run(0, 268, LINES - 40);
             end else begin
-                resume_spindle(0, 268, LINES - 3);
+                resume_spindle(0, 268, LINES - 40);
             end
             wait_edges(runs[write_run].first_edge + lengths[k]);
             spindle_on = 0;
