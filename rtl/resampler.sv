@@ -72,6 +72,8 @@ module resampler #(
     logic                   five;
     logic                   head_link;
     logic [23:0]            step_gap;
+    logic [1:0]             offer_quiet;
+    logic                   no_offer;
     logic                   drop_waiting;
     logic                   take;
     logic                   pop;
@@ -114,8 +116,23 @@ module resampler #(
     assign five = window_valid[4];
     assign head_link = window_valid[0] & (smp_index == last_next);
 
-    // Count the look-ahead entry as waiting, so that outside a run the window keeps four samples and up to 7 wait
-    assign drop_waiting = ~run_busy & four & (smp_count + 5'(five) >= DROP_LEVEL);
+    // Count the cycles in which the interpolator offers no bin, up to three
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            offer_quiet <= 2'd0;
+        end else if (bin_valid) begin
+            offer_quiet <= 2'd0;
+        end else if (offer_quiet != 2'd3) begin
+            offer_quiet <= offer_quiet + 2'd1;
+        end
+    end
+
+    // Drop the oldest sample while no bin waits, inside a run too, once 8 or more further samples wait,
+    // the look-ahead entry included. The four cycles without an offer cover the interpolator's three edge
+    // stages, so every edge that can still bring a bin reached enc_* at most three cycles ago, and an edge
+    // within the lag bound needs no sample older than the newest visible one less 10.
+    assign no_offer = ~bin_valid & (offer_quiet == 2'd3);
+    assign drop_waiting = no_offer & four & (smp_count + 5'(five) >= DROP_LEVEL);
 
     // Decide the bin in one cycle from the window at entry 0, 1 or 2
     // The fifth entry looks ahead, so a bin two samples on still takes one cycle at full rate.
