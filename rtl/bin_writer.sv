@@ -19,6 +19,7 @@ module bin_writer #(
 
     // Run end, drain and settings
     input  logic                run_busy,
+    input  logic                rs_pending,
     input  logic                drain_req,
     input  logic [7:0]          cfg_dram_base,
     input  logic                count_clear,
@@ -47,7 +48,6 @@ module bin_writer #(
     localparam int DEPTH = 32;
     localparam int BURSTS = 4;
     localparam logic [5:0] BURST_BEATS = 6'd16;
-    localparam logic [4:0] RUN_TAIL = 5'd16;
 
     // Bits of p at and above the revolution bits, for grid g
     function automatic logic [31:0] rev_mask(input logic [3:0] g);
@@ -62,7 +62,6 @@ module bin_writer #(
     endfunction
 
     // Input side, on the gated clock
-    logic [4:0]          quiet_cycles;
     logic                run_over;
     logic [31:0]         next_p;
     logic                contiguous;
@@ -118,24 +117,20 @@ module bin_writer #(
     logic                clk_done;
     logic                clk_drop_end;
 
-    // Take the run as over once the interpolator has had no bin for longer than the
-    // resampler pipeline, so that the run's last bins are still written
+    // Take the run as over one cycle after the interpolator and the resampler hold none of its bins, on a
+    // drain too. Every bin that leaves the resampler, and so reaches the decision, then comes before the close.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            quiet_cycles <= RUN_TAIL;
-        end else if (run_busy) begin
-            quiet_cycles <= 5'd0;
-        end else if (!run_over) begin
-            quiet_cycles <= quiet_cycles + 5'd1;
+            run_over <= 1'b1;
+        end else begin
+            run_over <= ~run_busy & ~rs_pending;
         end
     end
 
-    assign run_over = quiet_cycles == RUN_TAIL;
-
     // Sort each bin: it continues the open burst, starts a burst, or is discarded.
-    // The end of a run, a drain or a jump of p closes the open burst, which the port pads.
+    // The end of a run or a jump of p closes the open burst, which the port pads.
     assign contiguous = (rs_p == next_p) & ~rs_run_start;
-    assign stop_now = run_over | drain_req;
+    assign stop_now = run_over;
     assign bin_joins = rs_valid & burst_open & contiguous & ~stop_now;
     assign pad_now = burst_open & (stop_now | (rs_valid & ~contiguous));
     assign burst_first = rs_valid & (rs_p[3:0] == 4'd0) & ~stop_now;
@@ -385,12 +380,12 @@ module bin_writer #(
         .flag  (sticky_wr_drop)
     );
 
-    // Drained once no burst is open, queued or unaccepted
+    // Drained once the run is closed and no burst is open, queued or unaccepted
     always_ff @(posedge clk_free or negedge rst_n) begin
         if (!rst_n) begin
             drain_ack <= 1'b0;
         end else begin
-            drain_ack <= drain_req & ~burst_open & (fifo_used == 6'd0) & (bursts_used == 3'd0) & ~drop_pending;
+            drain_ack <= drain_req & run_over & ~burst_open & (fifo_used == 6'd0) & (bursts_used == 3'd0) & ~drop_pending;
         end
     end
 

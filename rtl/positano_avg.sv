@@ -150,6 +150,7 @@ module positano_avg #(
     logic [3:0]            bin_g;
 
     // Resampler output register
+    logic                  rs_pending;
     logic                  rs_valid;
     logic [31:0]           rs_p;
     logic [BIN_BITS-1:0]   rs_data;
@@ -419,6 +420,7 @@ module positano_avg #(
         .gate_open             (gate_en[GATE_RESAMPLER]),
         .run_busy              (run_busy),
         .run_stop              (run_stop),
+        .run_enable            (cfg_enable),
         .bin_valid             (bin_valid),
         .bin_ready             (bin_ready),
         .bin_position          (bin_position),
@@ -435,6 +437,7 @@ module positano_avg #(
         .count_clear           (count_clear),
         .overflow_sticky_clear (sticky_clear[0]),
         .gap_sticky_clear      (sticky_clear[5]),
+        .rs_pending            (rs_pending),
         .rs_valid              (rs_valid),
         .rs_p                  (rs_p),
         .rs_data               (rs_data),
@@ -463,6 +466,7 @@ module positano_avg #(
         .rs_run_start      (rs_run_start),
         .rs_g              (rs_g),
         .run_busy          (run_busy),
+        .rs_pending        (rs_pending),
         .drain_req         (drain_req),
         .cfg_dram_base     (cfg_dram_base),
         .count_clear       (count_clear),

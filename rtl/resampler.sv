@@ -10,6 +10,7 @@ module resampler #(
     input  logic                   gate_open,
     input  logic                   run_busy,
     input  logic                   run_stop,
+    input  logic                   run_enable,
     input  logic                   bin_valid,
     output logic                   bin_ready,
     input  logic [23:0]            bin_position,
@@ -26,6 +27,7 @@ module resampler #(
     input  logic                   count_clear,
     input  logic                   overflow_sticky_clear,
     input  logic                   gap_sticky_clear,
+    output logic                   rs_pending,
     output logic                   rs_valid,
     output logic [31:0]            rs_p,
     output logic [16*CHANNELS-1:0] rs_data,
@@ -170,6 +172,8 @@ module resampler #(
     assign smp_pop = gate_open ? pop : smp_valid;
 
     // Hold the offered bin in a head and a spare register, so that the bin loop stays inside this unit and ready leaves a register
+    // A run that ends at once (stop, CTRL.enable cleared, sample reset) drops the bins that wait here. A run that ends
+    // at an index edge keeps them, and they leave once their samples arrive.
     assign offered = '{position: bin_position, phase: bin_phase, rev_first: bin_rev_first, run_start: bin_run_start, grid: bin_g};
     assign bin_ready = gate_open & ~spare_valid;
     assign accept = bin_valid & bin_ready;
@@ -179,7 +183,7 @@ module resampler #(
         if (!rst_n) begin
             head_valid <= 1'b0;
             spare_valid <= 1'b0;
-        end else if (run_stop || smp_flush) begin
+        end else if (run_stop || !run_enable || smp_flush) begin
             head_valid <= 1'b0;
             spare_valid <= 1'b0;
         end else if (head_free) begin
@@ -477,6 +481,9 @@ module resampler #(
             rs_data[16*c +: 16] <= stage_filler[STAGES-1] ? 16'd0 : value;
         end
     end
+
+    // Tell the writer that bins of the run are still waiting or in the pipeline
+    assign rs_pending = head_valid | spare_valid | (stage_valid != '0);
 
     // Register the output, which nothing downstream can stall
     always_ff @(posedge clk or negedge rst_n) begin

@@ -57,6 +57,7 @@ module bin_writer_tb;
         .rs_run_start      (rs_run_start),
         .rs_g              (GRID),
         .run_busy          (run_busy),
+        .rs_pending        (1'b0),
         .drain_req         (1'b0),
         .cfg_dram_base     (DRAM_BASE),
         .count_clear       (1'b0),
