@@ -10,6 +10,7 @@ module resampler #(
     input  logic                   gate_open,
     input  logic                   run_busy,
     input  logic                   run_stop,
+    input  logic                   run_enable,
     input  logic                   bin_valid,
     output logic                   bin_ready,
     input  logic [23:0]            bin_position,
@@ -26,6 +27,7 @@ module resampler #(
     input  logic                   count_clear,
     input  logic                   overflow_sticky_clear,
     input  logic                   gap_sticky_clear,
+    output logic                   rs_pending,
     output logic                   rs_valid,
     output logic [31:0]            rs_p,
     output logic [16*CHANNELS-1:0] rs_data,
@@ -72,6 +74,8 @@ module resampler #(
     logic                   five;
     logic                   head_link;
     logic [23:0]            step_gap;
+    logic [1:0]             offer_quiet;
+    logic                   no_offer;
     logic                   drop_waiting;
     logic                   take;
     logic                   pop;
@@ -114,8 +118,23 @@ module resampler #(
     assign five = window_valid[4];
     assign head_link = window_valid[0] & (smp_index == last_next);
 
-    // Count the look-ahead entry as waiting, so that outside a run the window keeps four samples and up to 7 wait
-    assign drop_waiting = ~run_busy & four & (smp_count + 5'(five) >= DROP_LEVEL);
+    // Count the cycles in which the interpolator offers no bin, up to three
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            offer_quiet <= 2'd0;
+        end else if (bin_valid) begin
+            offer_quiet <= 2'd0;
+        end else if (offer_quiet != 2'd3) begin
+            offer_quiet <= offer_quiet + 2'd1;
+        end
+    end
+
+    // Drop the oldest sample while no bin waits, inside a run too, once 8 or more further samples wait,
+    // the look-ahead entry included. The four cycles without an offer cover the interpolator's three edge
+    // stages, so every edge that can still bring a bin reached enc_* at most three cycles ago, and an edge
+    // within the lag bound needs no sample older than the newest visible one less 10.
+    assign no_offer = ~bin_valid & (offer_quiet == 2'd3);
+    assign drop_waiting = no_offer & four & (smp_count + 5'(five) >= DROP_LEVEL);
 
     // Decide the bin in one cycle from the window at entry 0, 1 or 2
     // The fifth entry looks ahead, so a bin two samples on still takes one cycle at full rate.
@@ -153,6 +172,8 @@ module resampler #(
     assign smp_pop = gate_open ? pop : smp_valid;
 
     // Hold the offered bin in a head and a spare register, so that the bin loop stays inside this unit and ready leaves a register
+    // A run that ends at once (stop, CTRL.enable cleared, sample reset) drops the bins that wait here. A run that ends
+    // at an index edge keeps them, and they leave once their samples arrive.
     assign offered = '{position: bin_position, phase: bin_phase, rev_first: bin_rev_first, run_start: bin_run_start, grid: bin_g};
     assign bin_ready = gate_open & ~spare_valid;
     assign accept = bin_valid & bin_ready;
@@ -162,7 +183,7 @@ module resampler #(
         if (!rst_n) begin
             head_valid <= 1'b0;
             spare_valid <= 1'b0;
-        end else if (run_stop || smp_flush) begin
+        end else if (run_stop || !run_enable || smp_flush) begin
             head_valid <= 1'b0;
             spare_valid <= 1'b0;
         end else if (head_free) begin
@@ -460,6 +481,9 @@ module resampler #(
             rs_data[16*c +: 16] <= stage_filler[STAGES-1] ? 16'd0 : value;
         end
     end
+
+    // Tell the writer that bins of the run are still waiting or in the pipeline
+    assign rs_pending = head_valid | spare_valid | (stage_valid != '0);
 
     // Register the output, which nothing downstream can stall
     always_ff @(posedge clk or negedge rst_n) begin

@@ -7,7 +7,8 @@ BLOCK_TEST_FILES = $(RTL_FILES) tb/$(SRAM).sv tests/axi_order_tb.sv
 AVERAGER_TEST_FILES = $(RTL_FILES) tb/$(SRAM).sv tests/averager_tb.sv
 DIRECTED_TESTS := prefetch-wrap-grid0 prefetch-wrap-grid3 prefetch-drain axi-order \
     event-drop-clear sample-reset enable-stop settings-copy writer-drop \
-    long-line reset-period reset-period-grid2 idle-edge
+    long-line reset-period reset-period-grid2 idle-edge \
+    slow-run pause-run run-end-bins
 
 # Run every test, also after one fails
 .PHONY: directed-tests $(DIRECTED_TESTS)
@@ -67,3 +68,15 @@ reset-period-grid2:
 # An edge in the cycle that enters idle counts as the edge before the next index edge
 idle-edge:
 	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=idle_edge)
+
+# Edges every 20 samples at G = 0 within the lag bound: no sample lost, every bin of a revolution interpolated
+slow-run:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=slow_run)
+
+# Edges at 90% of full rate with one pause of 30 samples: no sample lost over two revolutions
+pause-run:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=pause_run)
+
+# Runs ended by idle and by CTRL.enable: every bin that reaches the decision is written, padding after the last
+run-end-bins:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=run_end_bins)
