@@ -8,6 +8,9 @@ module averager_tb;
     localparam int LINES = 2048;
     localparam int READ_LATENCY = 24;
     localparam logic [7:0] DRAM_BASE = 8'h30;
+    localparam int MAX_RUNS = 8;
+    localparam int RUNS_OF_GRID_TEST = 7;
+    localparam longint FULL_RATE_PERIOD = 268;
     localparam logic [1:0] OKAY = 2'b00;
 
     localparam logic [11:0] REG_CTRL = 12'h004;
@@ -46,6 +49,7 @@ module averager_tb;
     logic         dram_wr_req_valid;
     logic [31:0]  dram_wr_req_addr;
     logic         dram_wr_dat_valid;
+    logic         wr_dat_ready;
     logic [63:0]  dram_wr_dat_data;
     logic         evt_valid;
     logic         evt_ready;
@@ -118,7 +122,7 @@ module averager_tb;
         .dram_wr_req_ready (1'b1),
         .dram_wr_req_addr  (dram_wr_req_addr),
         .dram_wr_dat_valid (dram_wr_dat_valid),
-        .dram_wr_dat_ready (1'b1),
+        .dram_wr_dat_ready (wr_dat_ready),
         .dram_wr_dat_data  (dram_wr_dat_data),
         .evt_valid         (evt_valid),
         .evt_ready         (evt_ready),
@@ -219,6 +223,7 @@ module averager_tb;
     int           enc_line;
     longint       next_time;
     longint       line_period;
+    longint       index_period;
     logic [31:0]  edge_times [$];
     int           index_edges [$];
     longint       index_cycles [$];
@@ -234,6 +239,11 @@ module averager_tb;
                 index_cycles.push_back(core_cycle);
             end
             edge_times.push_back(32'(next_time));
+
+            // Take a new line period from the index edge on, for a run at another grid
+            if (enc_line == 0 && index_period != 0) begin
+                line_period = index_period;
+            end
             enc_line = (enc_line + 1) % LINES;
             next_time += line_period;
 
@@ -281,10 +291,14 @@ module averager_tb;
         int first_edge;
         int grid;
         int sample_epoch;
+        logic [7:0] base;
     } run_t;
 
     run_t         runs [$];
+    logic [7:0]   start_base;
     int           write_run;
+    int           next_write_run;
+    int           read_run;
 
     // Expected bin b of revolution r: line and phase from the edge times, taps from the samples
     function automatic bit expected_bin(run_t run, int r, int b, output logic [63:0] value);
@@ -331,16 +345,56 @@ module averager_tb;
     int           beat_number;
     longint       beats_taken;
     longint       bursts_done;
-    int           bins_checked [4];
-    int           zero_beats [4];
+    int           bins_checked [MAX_RUNS];
+    int           zero_beats [MAX_RUNS];
+    int           write_requests [MAX_RUNS];
+    int           read_requests [MAX_RUNS];
+    int           wrong_base_writes;
+    int           wrong_base_reads;
+    int           unowned_requests;
     logic [63:0]  dram [logic [31:0]];
+
+    // Data port ready, high on half of the cycles at random while stalled
+    bit           wr_stall;
+
+    always @(posedge clk_core) begin
+        logic [63:0] draw;
+        draw = mix(64'(core_cycle) ^ (64'(seed) << 40));
+        wr_dat_ready <= !wr_stall || draw[0];
+    end
+
+    // Check a request's base against the base of the run that it belongs to
+    function automatic void check_base(string port, int run, logic [31:0] address);
+        if (run < 0) begin
+            unowned_requests++;
+        end else if (address[31:24] != runs[run].base) begin
+            if (port == "write") wrong_base_writes++;
+            else wrong_base_reads++;
+
+            // Print the first few and count the rest
+            if (wrong_base_writes + wrong_base_reads <= 10) begin
+                fail($sformatf("%s request of run %0d at %h, outside its base %h00_0000", port, run, address, runs[run].base));
+            end else begin
+                errors++;
+            end
+        end
+    endfunction
 
     always @(posedge clk_core) begin
         if (rst_core_n) begin
             if (dram_wr_req_valid) begin
+                // A run that follows another without a pause owns the requests from its first burst on
+                if (next_write_run >= 0 && dram_wr_req_addr[23:0] == 24'd0) begin
+                    write_run = next_write_run;
+                    next_write_run = -1;
+                end
+                check_base("write", write_run, dram_wr_req_addr);
+                if (write_run >= 0 && write_run < MAX_RUNS) begin
+                    write_requests[write_run]++;
+                end
                 bursts.push_back('{address: dram_wr_req_addr, run: write_run});
             end
-            if (dram_wr_dat_valid) begin
+            if (dram_wr_dat_valid && wr_dat_ready) begin
                 if (bursts.size() == 0) begin
                     fail("write beat with no accepted request");
                 end else begin
@@ -350,7 +404,7 @@ module averager_tb;
                     address = bursts[0].address + 32'(8 * beat_number);
                     run = bursts[0].run;
                     dram[address] = dram_wr_dat_data;
-                    if (run >= 0 && run < 4 && address[31:24] == DRAM_BASE) begin
+                    if (run >= 0 && run < MAX_RUNS && address[31:24] == runs[run].base) begin
                         if (dram_wr_dat_data == 64'd0) begin
                             zero_beats[run]++;
                         end else if (expected_bin(runs[run], int'(address[23:22]), int'(address[21:3]), value)) begin
@@ -382,6 +436,33 @@ module averager_tb;
     logic [31:0]  reads [$];
     longint       read_due [$];
     bit           second_beat;
+    int           read_latency_max;
+    longint       read_number;
+
+    // Draw a return latency of 1 to read_latency_max cycles. Near an index edge, returns are gathered into
+    // the cycles just after it, so that the beats queue up at the edge and the staging is full there. The
+    // gathering point moves by a cycle from one index edge to the next, to meet the staging in either phase.
+    bit           returns_at_index;
+
+    function automatic longint read_latency();
+        logic [63:0] draw;
+        longint index_time;
+        longint to_index;
+        draw = mix(64'(read_number) ^ (64'(seed) << 32));
+        index_time = next_time + longint'((LINES - enc_line) % LINES) * line_period;
+        to_index = ((index_time >> 8) + longint'(edge_lag) - longint'(smp_count)) * 10000 / 9412;
+        if (returns_at_index && spindle_on && to_index >= 0 && to_index + 15 < longint'(read_latency_max)) begin
+            return to_index + 4 + longint'(index_edges.size() % 4);
+        end
+        return 1 + longint'(draw % 64'(read_latency_max));
+    endfunction
+
+    // A run's reads begin late in its revolution 0, long after the last read of the run before it
+    always @(posedge clk_core) begin
+        if (read_run + 1 < runs.size() && edge_times.size() > runs[read_run + 1].first_edge + LINES / 2) begin
+            read_run++;
+        end
+    end
 
     function automatic logic [255:0] return_beat(logic [31:0] address);
         logic [255:0] beat;
@@ -404,8 +485,17 @@ module averager_tb;
             logic taken;
             taken = dram_rd_ret_valid && dram_rd_ret_ready;
             if (dram_rd_req_valid) begin
+                check_base("read", read_run, dram_rd_req_addr);
+                if (read_run >= 0 && read_run < MAX_RUNS) begin
+                    read_requests[read_run]++;
+                end
                 reads.push_back(dram_rd_req_addr);
-                read_due.push_back(core_cycle + READ_LATENCY);
+                if (read_latency_max > 0) begin
+                    read_due.push_back(core_cycle + read_latency());
+                end else begin
+                    read_due.push_back(core_cycle + READ_LATENCY);
+                end
+                read_number++;
             end
             if (taken) begin
                 if (second_beat) begin
@@ -564,7 +654,7 @@ module averager_tb;
     task automatic start_run(int grid, longint period, int first_line);
         write_reg(REG_GRID, 32'(grid));
         write_reg(REG_CTRL, 32'd1);
-        runs.push_back('{first_edge: edge_times.size() + (LINES - first_line) % LINES, grid: grid, sample_epoch: epoch});
+        runs.push_back('{first_edge: edge_times.size() + (LINES - first_line) % LINES, grid: grid, sample_epoch: epoch, base: start_base});
         write_run = runs.size() - 1;
         line_period = period;
         enc_line = first_line;
@@ -638,7 +728,7 @@ module averager_tb;
         adc_limit = '1;
         $display("averager_tb: rst_smp_n pulsed for 40 cycles after line %0d of run %0d, %0d samples sent before it, receiver paused for %0d cycles before it",
                  (enc_line + LINES - 1) % LINES, run, samples_sent[epoch - 1], pause);
-        runs.push_back('{first_edge: reset_edge + (LINES - enc_line) % LINES, grid: 0, sample_epoch: epoch});
+        runs.push_back('{first_edge: reset_edge + (LINES - enc_line) % LINES, grid: 0, sample_epoch: epoch, base: DRAM_BASE});
         write_run = runs.size() - 1;
         next_time = 256 + 41;
         adc_on = 1;
@@ -768,6 +858,137 @@ module averager_tb;
         end
     endtask
 
+    // Wait until the encoder is well inside a revolution, away from both index edges
+    task automatic wait_mid_revolution();
+        while (enc_line < 300 || enc_line > LINES - 600) begin
+            @(posedge clk_core);
+        end
+    endtask
+
+    // Register the run that the next index edge starts, at its grid's line period; the run that ends
+    // there keeps the write requests until the new run's first burst
+    task automatic next_run_at_index(int grid, logic [7:0] base);
+        runs.push_back('{first_edge: edge_times.size() + (LINES - enc_line) % LINES, grid: grid, sample_epoch: epoch, base: base});
+        next_write_run = runs.size() - 1;
+        index_period = FULL_RATE_PERIOD << grid;
+        wait_edges(runs[runs.size() - 1].first_edge + 1);
+        $display("averager_tb: run %0d starts at G = %0d, base %h00_0000, at edge %0d, %0d core cycles in",
+                 runs.size() - 1, grid, base, runs[runs.size() - 1].first_edge, core_cycle);
+    endtask
+
+    // Arm a run at a new base while the spindle turns
+    task automatic arm_run(int grid, logic [7:0] base);
+        wait_mid_revolution();
+        write_reg(REG_DRAM_BASE, {base, 24'd0});
+        write_reg(REG_GRID, 32'(grid));
+        write_reg(REG_CTRL, 32'd1);
+        next_run_at_index(grid, base);
+    endtask
+
+    // Stall the write data port on half of the cycles, then pulse rst_cfg_n for 16 clk_cfg cycles at a
+    // random phase of clk_core, and let the ended run's bursts drain
+    task automatic cfg_reset_behind_stall();
+        logic [63:0] draw;
+        int lead;
+        longint beats_before;
+        draw = mix(64'(seed) ^ 64'(core_cycle) ^ 64'h5747_A11);
+        lead = 30 + int'(draw[15:0] % 16'd61);
+        beats_before = beats_taken;
+        wr_stall = 1;
+        wait_core(lead);
+        #(real'(draw[31:16] % 16'd90) / 100.0 * 2.0 * CORE_HALF_NS);
+        rst_cfg_n = 1'b0;
+        repeat (16) @(posedge clk_cfg);
+        rst_cfg_n = 1'b1;
+        wait_core(100);
+        wr_stall = 0;
+        wait_core(300);
+        $display("averager_tb: rst_cfg_n pulsed in run %0d after %0d stalled cycles, %0d beats since the stall, %0d bursts waiting",
+                 write_run, lead, beats_taken - beats_before, bursts.size());
+        if (bursts.size() != 0 || dram_wr_req_valid) begin
+            fail("the write port has not drained 300 cycles after the register reset");
+        end
+    endtask
+
+    // Print each run's requests and bins
+    task automatic report_runs(int first, int last);
+        for (int run = first; run <= last; run++) begin
+            $display("averager_tb: run %0d, G = %0d, base %h00_0000: %0d write requests, %0d read requests, %0d bins checked, %0d zero beats",
+                     run, runs[run].grid, runs[run].base, write_requests[run], read_requests[run], bins_checked[run], zero_beats[run]);
+        end
+        $display("averager_tb: %0d write and %0d read requests outside their run's base, %0d requests outside any run",
+                 wrong_base_writes, wrong_base_reads, unowned_requests);
+    endtask
+
+    // Runs at several bases ended by rst_cfg_n behind a stalled write port, a DRAM_BASE write in mid-run,
+    // and a grid change that starts the next run at the new base
+    task automatic run_base_cfg_reset();
+        start_base = 8'hDA;
+        write_reg(REG_DRAM_BASE, {start_base, 24'd0});
+        start_run(0, FULL_RATE_PERIOD, LINES - 8);
+
+        // Two runs ended by the register reset in revolution 1, while reads are out
+        wait_edges(runs[0].first_edge + LINES + 700);
+        cfg_reset_behind_stall();
+        arm_run(1, 8'h5C);
+        wait_edges(runs[1].first_edge + LINES + 700);
+        cfg_reset_behind_stall();
+
+        // A base write in mid-run takes effect at the next run, which a grid change starts
+        arm_run(2, 8'h81);
+        wait_edges(runs[2].first_edge + LINES + 300);
+        write_reg(REG_DRAM_BASE, 32'h3C00_0000);
+        $display("averager_tb: DRAM_BASE written as 3c00_0000 in revolution 1 of run 2");
+        wait_mid_revolution();
+        write_reg(REG_GRID, 32'd0);
+        next_run_at_index(0, 8'h3C);
+
+        // The last run ends by the register reset too
+        wait_edges(runs[3].first_edge + LINES + 700);
+        cfg_reset_behind_stall();
+        report_runs(0, 3);
+        for (int run = 0; run < 4; run++) begin
+            if (write_requests[run] < 100 || read_requests[run] < 100 || bins_checked[run] < 1000) begin
+                fail($sformatf("run %0d has too few requests or bins to test its base", run));
+            end
+        end
+    endtask
+
+    // GRID written to 0, 1 and 2 in turn, each away from an index edge, with read returns 1 to 300 cycles late
+    task automatic run_grid_change_staging();
+        int grid;
+        longint expected_bins;
+        read_latency_max = 300;
+        returns_at_index = 1;
+        $display("averager_tb: returns 1 to %0d cycles after their request, gathered after each index edge", read_latency_max);
+        start_run(0, FULL_RATE_PERIOD, LINES - 8);
+
+        // Change the grid in revolution 0 of each run, so that every return out at the index edge is for
+        // slot 1, whose staging is then often full
+        for (int step = 1; step < RUNS_OF_GRID_TEST; step++) begin
+            grid = step % 3;
+            wait_edges(runs[step - 1].first_edge + 300);
+            wait_mid_revolution();
+            write_reg(REG_GRID, 32'(grid));
+            next_run_at_index(grid, DRAM_BASE);
+        end
+        wait_edges(runs[RUNS_OF_GRID_TEST - 1].first_edge + LINES + 300);
+        write_reg(REG_CTRL, 32'd0);
+        wait_core(2000);
+        report_runs(0, RUNS_OF_GRID_TEST - 1);
+
+        // Every run that a grid change ended has each bin of its lines written
+        for (int run = 0; run < RUNS_OF_GRID_TEST - 1; run++) begin
+            expected_bins = longint'(runs[run + 1].first_edge - runs[run].first_edge) << runs[run].grid;
+            if (bins_checked[run] != expected_bins) begin
+                fail($sformatf("run %0d has %0d of its %0d bins written", run, bins_checked[run], expected_bins));
+            end
+        end
+        if (bins_checked[RUNS_OF_GRID_TEST - 1] < LINES) begin
+            fail($sformatf("the last run has only %0d bins written", bins_checked[RUNS_OF_GRID_TEST - 1]));
+        end
+    endtask
+
     initial begin
         if (!$value$plusargs("test=%s", test)) test = "drop_clear";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -782,6 +1003,17 @@ module averager_tb;
         hold_index = -1;
         host_ready = 1;
         write_run = -1;
+        start_base = DRAM_BASE;
+        next_write_run = -1;
+        read_run = -1;
+        read_latency_max = 0;
+        returns_at_index = 0;
+        read_number = 0;
+        wr_stall = 0;
+        index_period = 0;
+        wrong_base_writes = 0;
+        wrong_base_reads = 0;
+        unowned_requests = 0;
         axi_awvalid = 1'b0;
         axi_awaddr = '0;
         axi_wvalid = 1'b0;
@@ -804,6 +1036,10 @@ module averager_tb;
             run_enable_stop();
         end else if (test == "settings_copy") begin
             run_settings_copy();
+        end else if (test == "base_cfg_reset") begin
+            run_base_cfg_reset();
+        end else if (test == "grid_change_staging") begin
+            run_grid_change_staging();
         end else begin
             fail($sformatf("unknown test %s", test));
         end

@@ -6,7 +6,8 @@ WRITER_TEST_FILES = $(filter %/clock_gate.sv %/sat_counter.sv %/sticky_flag.sv %
 BLOCK_TEST_FILES = $(RTL_FILES) tb/$(SRAM).sv tests/axi_order_tb.sv
 AVERAGER_TEST_FILES = $(RTL_FILES) tb/$(SRAM).sv tests/averager_tb.sv
 DIRECTED_TESTS := prefetch-wrap-grid0 prefetch-wrap-grid3 prefetch-drain axi-order \
-    event-drop-clear sample-reset enable-stop settings-copy writer-drop
+    event-drop-clear sample-reset enable-stop settings-copy writer-drop base-cfg-reset \
+    grid-change-staging
 
 # Run every test, also after one fails
 .PHONY: directed-tests $(DIRECTED_TESTS)
@@ -51,3 +52,11 @@ settings-copy:
 # Writer's done position past dropped bursts, with the data port stalled and the bins paused
 writer-drop:
 	$(call directed_test,$@,bin_writer_tb,$(WRITER_TEST_FILES),)
+
+# Runs at several DRAM bases ended by rst_cfg_n behind a stalled write port, and a base written in mid-run
+base-cfg-reset:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=base_cfg_reset)
+
+# GRID written 0, 1 and 2 in turn in mid-run, with read returns 1 to 300 cycles late
+grid-change-staging:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=grid_change_staging)
