@@ -600,8 +600,10 @@ module prefetch #(
     assign in_reset = ~rst_n;
 
     // Staging never takes a beat beyond its two entries
+    // A resync holds off the pop but also clears the counts and discards the arriving beat, so a full slot
+    // may meet a beat in that cycle.
     for (genvar k = 0; k < 3; k++) begin : gen_stage_check
-        assert property (@(posedge clk) disable iff (in_reset) !(stage_push[k] && !stage_pop[k] && stage_count[k] == 2'd2));
+        assert property (@(posedge clk) disable iff (in_reset) !(stage_push[k] && !stage_pop[k] && stage_count[k] == 2'd2 && !resync));
     end
 
 endmodule
