@@ -219,6 +219,7 @@ module averager_tb;
 
     // Encoder: one edge per line, each sent edge_lag samples after the sample that its time names
     int           edge_lag;
+    int           index_lead;
     bit           spindle_on;
     int           enc_line;
     longint       next_time;
@@ -230,7 +231,7 @@ module averager_tb;
     int           hold_index;
 
     always @(posedge clk_core) begin
-        if (spindle_on && longint'(smp_count) > (next_time >> 8) + edge_lag) begin
+        if (spindle_on && longint'(smp_count) > (next_time >> 8) + ((enc_line == 0 && index_lead > 0) ? -index_lead : edge_lag)) begin
             enc_valid <= 1'b1;
             enc_index <= (enc_line == 0);
             enc_time <= 32'(next_time);
@@ -920,8 +921,8 @@ module averager_tb;
                  wrong_base_writes, wrong_base_reads, unowned_requests);
     endtask
 
-    // Runs at several bases ended by rst_cfg_n behind a stalled write port, a DRAM_BASE write in mid-run,
-    // and a grid change that starts the next run at the new base
+    // Runs at several bases ended by rst_cfg_n behind a stalled write port, and DRAM_BASE writes in mid-run
+    // followed by grid changes that start the next runs at the new bases
     task automatic run_base_cfg_reset();
         start_base = 8'hDA;
         write_reg(REG_DRAM_BASE, {start_base, 24'd0});
@@ -940,14 +941,24 @@ module averager_tb;
         write_reg(REG_DRAM_BASE, 32'h3C00_0000);
         $display("averager_tb: DRAM_BASE written as 3c00_0000 in revolution 1 of run 2");
         wait_mid_revolution();
+        write_reg(REG_GRID, 32'd5);
+        next_run_at_index(5, 8'h3C);
+
+        // Send the index edge 20 samples ahead of its samples, so that at G = 5 the next run starts while
+        // the last burst of the revolution has not begun; that burst must keep the base of its own run
+        wait_edges(runs[3].first_edge + 300);
+        write_reg(REG_DRAM_BASE, 32'h4700_0000);
+        wait_mid_revolution();
         write_reg(REG_GRID, 32'd0);
-        next_run_at_index(0, 8'h3C);
+        index_lead = 20;
+        next_run_at_index(0, 8'h47);
+        index_lead = 0;
 
         // The last run ends by the register reset too
-        wait_edges(runs[3].first_edge + LINES + 700);
+        wait_edges(runs[4].first_edge + LINES + 700);
         cfg_reset_behind_stall();
-        report_runs(0, 3);
-        for (int run = 0; run < 4; run++) begin
+        report_runs(0, 4);
+        for (int run = 0; run < 5; run++) begin
             if (write_requests[run] < 100 || read_requests[run] < 100 || bins_checked[run] < 1000) begin
                 fail($sformatf("run %0d has too few requests or bins to test its base", run));
             end
@@ -1000,6 +1011,7 @@ module averager_tb;
         adc_limit = '1;
         spindle_on = 0;
         edge_lag = 1;
+        index_lead = 0;
         hold_index = -1;
         host_ready = 1;
         write_run = -1;
