@@ -20,7 +20,7 @@ module bin_writer #(
     // Run end, drain and settings
     input  logic                run_busy,
     input  logic                drain_req,
-    input  logic [7:0]          cfg_dram_base,
+    input  logic [7:0]          run_base,
     input  logic                count_clear,
     input  logic                sticky_clear,
 
@@ -80,6 +80,8 @@ module bin_writer #(
     logic                open_fills;
     logic [1:0]          new_rev;
     logic [31:0]         new_angle;
+    logic [7:0]          bin_base;
+    logic [7:0]          new_base;
     logic [5:0]          fifo_used;
     logic [2:0]          bursts_used;
 
@@ -88,6 +90,7 @@ module bin_writer #(
     // array that is written on a clock per entry.
     logic [DEPTH-1:0][BIN_BITS-1:0] fifo;
     logic [5:0]          fifo_wp;
+    logic [BURSTS-1:0][7:0]  burst_base;
     logic [BURSTS-1:0][16:0] burst_addr;
     logic [BURSTS-1:0][27:0] burst_index;
     logic [4:0]          burst_count [BURSTS];
@@ -153,6 +156,11 @@ module bin_writer #(
     assign new_angle = rs_p & ~rev_mask(rs_g);
     assign fifo_write = bin_joins | start_ok;
 
+    // Take the run's base at its first bin and keep it for the bins that follow
+    // The interpolator's copy may already belong to the next run while the last bins of a run that
+    // ended at a grid change are still on their way here.
+    assign new_base = rs_run_start ? run_base : bin_base;
+
     // A gate in front of registers with an asynchronous reset also opens in reset, so that they take
     // their reset value even where the reset is low from the start and never falls.
     // Gate the next expected p on every bin
@@ -175,6 +183,7 @@ module bin_writer #(
         if (!rst_n) begin
             burst_open <= 1'b0;
             open_rev <= 2'd0;
+            bin_base <= 8'd0;
             fifo_wp <= '0;
             burst_wp <= '0;
             for (int i = 0; i < BURSTS; i++) begin
@@ -182,6 +191,9 @@ module bin_writer #(
                 burst_closed[i] <= 1'b0;
             end
         end else begin
+            if (rs_valid && rs_run_start) begin
+                bin_base <= run_base;
+            end
             if (fifo_write) begin
                 fifo_wp <= fifo_wp + 6'd1;
             end
@@ -233,6 +245,7 @@ module bin_writer #(
         );
 
         always_ff @(posedge clk_burst) begin
+            burst_base[i] <= new_base;
             burst_addr[i] <= {new_rev, new_angle[18:4]};
             burst_index[i] <= rs_p[31:4];
         end
@@ -266,7 +279,7 @@ module bin_writer #(
             dram_wr_req_valid <= 1'b0;
         end else if (dram_wr_req_ready || !dram_wr_req_valid) begin
             dram_wr_req_valid <= (req_ptr != burst_wp) & ((req_ptr - dat_ptr) < 3'd2);
-            req_addr <= {cfg_dram_base, burst_addr[req_ptr[1:0]]};
+            req_addr <= {burst_base[req_ptr[1:0]], burst_addr[req_ptr[1:0]]};
             if ((req_ptr != burst_wp) && ((req_ptr - dat_ptr) < 3'd2)) begin
                 req_ptr <= req_ptr + 3'd1;
             end

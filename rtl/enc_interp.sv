@@ -10,6 +10,7 @@ module enc_interp (
     input  logic         cfg_enable,
     input  logic [3:0]   cfg_grid,
     input  logic [2:0]   cfg_corr_shift,
+    input  logic [7:0]   cfg_dram_base,
     input  logic         run_stop,
     input  logic         idle,
     input  logic         count_clear,
@@ -22,6 +23,7 @@ module enc_interp (
     output logic         armed,
     output logic [11:0]  rev_count,
     output logic [3:0]   g_active,
+    output logic [7:0]   run_base,
     output logic         index_error,
     output logic [1:0]   index_error_rev,
     output logic         settings_copy,
@@ -292,6 +294,7 @@ module enc_interp (
             idle_seen <= 1'b0;
             run_active <= 1'b0;
             g_active <= 4'd0;
+            run_base <= 8'd0;
             index_error <= 1'b0;
             index_error_rev <= 2'd0;
         end else begin
@@ -307,8 +310,13 @@ module enc_interp (
             end else if (run_start) begin
                 run_active <= 1'b1;
             end
+            // Copy the DRAM base with the grid, for every request of the run
+            // A register reset that asserts at this edge can load a mix of old and zero bits, but it also
+            // clears the enable, which stops the run before its first line passes the table read, so no
+            // bin or request ever uses that copy and the next run start replaces it.
             if (run_start) begin
                 g_active <= cfg_grid;
+                run_base <= cfg_dram_base;
             end
             index_error <= line_error;
             index_error_rev <= rev[1:0];

@@ -95,6 +95,7 @@ module positano_avg #(
     logic [23:0]           cfg_idle_timeout;
     logic [2:0]            cfg_corr_shift;
     logic [7:0]            cfg_dram_base;
+    logic [7:0]            run_base;
     logic                  count_clear;
     logic [5:0]            sticky_clear;
 
@@ -366,6 +367,7 @@ module positano_avg #(
         .cfg_enable         (cfg_enable),
         .cfg_grid           (cfg_grid),
         .cfg_corr_shift     (cfg_corr_shift),
+        .cfg_dram_base      (cfg_dram_base),
         .run_stop           (run_stop),
         .idle               (idle),
         .count_clear        (count_clear),
@@ -378,6 +380,7 @@ module positano_avg #(
         .armed              (armed),
         .rev_count          (rev_count),
         .g_active           (g_active),
+        .run_base           (run_base),
         .index_error        (index_error),
         .index_error_rev    (index_error_rev),
         .settings_copy      (settings_copy),
@@ -464,7 +467,7 @@ module positano_avg #(
         .rs_g              (rs_g),
         .run_busy          (run_busy),
         .drain_req         (drain_req),
-        .cfg_dram_base     (cfg_dram_base),
+        .run_base          (run_base),
         .count_clear       (count_clear),
         .sticky_clear      (sticky_clear[1]),
         .dram_wr_req_valid (dram_wr_req_valid),
@@ -499,7 +502,7 @@ module positano_avg #(
         .run_active        (run_active),
         .drain_req         (drain_req),
         .wr_done_p         (wr_done_p),
-        .cfg_dram_base     (cfg_dram_base),
+        .run_base          (run_base),
         .dram_rd_req_valid (dram_rd_req_valid),
         .dram_rd_req_ready (dram_rd_req_ready),
         .dram_rd_req_addr  (dram_rd_req_addr),

@@ -21,7 +21,7 @@ module prefetch #(
     input  logic                  run_active,
     input  logic                  drain_req,
     input  logic [31:0]           wr_done_p,
-    input  logic [7:0]            cfg_dram_base,
+    input  logic [7:0]            run_base,
 
     // DRAM read ports
     output logic                  dram_rd_req_valid,
@@ -96,6 +96,7 @@ module prefetch #(
     logic [31:0]          lead_limit;
     logic [31:0]          keep_limit;
     logic [3:0]           run_g;
+    logic [7:0]           walk_base;
     logic [28:0]          run_n8;
     logic [28:0]          run_step;
     logic                 resync;
@@ -226,10 +227,16 @@ module prefetch #(
     always_ff @(posedge clk_start or negedge rst_n) begin
         if (!rst_n) begin
             run_g <= 4'd0;
+            walk_base <= 8'd0;
             start_first <= '0;
         end else begin
             run_g <= rs_g;
             start_first <= rs_p[31:3] + 29'd3;
+
+            // Take the run's base at its first bin; the walk of an ended run goes on at its own base
+            if (rs_run_start) begin
+                walk_base <= run_base;
+            end
         end
     end
 
@@ -324,7 +331,7 @@ module prefetch #(
 
     assign prior_p = {walk_prior, 3'b000};
     assign prior_angle = prior_p & ~rev_mask(run_g, 5'd0);
-    assign push_addr = {cfg_dram_base, rev_low(prior_p, run_g), prior_angle[18:3]};
+    assign push_addr = {walk_base, rev_low(prior_p, run_g), prior_angle[18:3]};
 
     // Request queue, written on the gated clock and read by the port
     assign queue_empty = queue_wp == queue_rp;

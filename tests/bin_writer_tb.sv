@@ -58,7 +58,7 @@ module bin_writer_tb;
         .rs_g              (GRID),
         .run_busy          (run_busy),
         .drain_req         (1'b0),
-        .cfg_dram_base     (DRAM_BASE),
+        .run_base          (DRAM_BASE),
         .count_clear       (1'b0),
         .sticky_clear      (1'b0),
         .dram_wr_req_valid (dram_wr_req_valid),

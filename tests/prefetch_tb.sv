@@ -61,7 +61,7 @@ module prefetch_tb;
         .run_active        (run_active),
         .drain_req         (drain_req),
         .wr_done_p         (wr_done_p),
-        .cfg_dram_base     (DRAM_BASE),
+        .run_base          (DRAM_BASE),
         .dram_rd_req_valid (dram_rd_req_valid),
         .dram_rd_req_ready (dram_rd_req_ready),
         .dram_rd_req_addr  (dram_rd_req_addr),
