@@ -10,7 +10,8 @@ module averager_tb;
     localparam logic [7:0] DRAM_BASE = 8'h30;
     localparam int MAX_RUNS = 8;
     localparam int RUNS_OF_GRID_TEST = 7;
-    localparam longint FULL_RATE_PERIOD = 268;
+    // Line period at G = 0 in 1/256 samples for edges at 90% of the full rate
+    localparam longint PERIOD_AT_90_PERCENT = 268;
     localparam logic [1:0] OKAY = 2'b00;
 
     localparam logic [11:0] REG_CTRL = 12'h004;
@@ -871,7 +872,7 @@ module averager_tb;
     task automatic next_run_at_index(int grid, logic [7:0] base);
         runs.push_back('{first_edge: edge_times.size() + (LINES - enc_line) % LINES, grid: grid, sample_epoch: epoch, base: base});
         next_write_run = runs.size() - 1;
-        index_period = FULL_RATE_PERIOD << grid;
+        index_period = PERIOD_AT_90_PERCENT << grid;
         wait_edges(runs[runs.size() - 1].first_edge + 1);
         $display("averager_tb: run %0d starts at G = %0d, base %h00_0000, at edge %0d, %0d core cycles in",
                  runs.size() - 1, grid, base, runs[runs.size() - 1].first_edge, core_cycle);
@@ -926,7 +927,7 @@ module averager_tb;
     task automatic run_base_cfg_reset();
         start_base = 8'hDA;
         write_reg(REG_DRAM_BASE, {start_base, 24'd0});
-        start_run(0, FULL_RATE_PERIOD, LINES - 8);
+        start_run(0, PERIOD_AT_90_PERCENT, LINES - 8);
 
         // Two runs ended by the register reset in revolution 1, while reads are out
         wait_edges(runs[0].first_edge + LINES + 700);
@@ -972,7 +973,7 @@ module averager_tb;
         read_latency_max = 300;
         returns_at_index = 1;
         $display("averager_tb: returns 1 to %0d cycles after their request, gathered after each index edge", read_latency_max);
-        start_run(0, FULL_RATE_PERIOD, LINES - 8);
+        start_run(0, PERIOD_AT_90_PERCENT, LINES - 8);
 
         // Change the grid in revolution 0 of each run, so that every return out at the index edge is for
         // slot 1, whose staging is then often full
