@@ -8,7 +8,8 @@ AVERAGER_TEST_FILES = $(RTL_FILES) tb/$(SRAM).sv tests/averager_tb.sv
 DIRECTED_TESTS := prefetch-wrap-grid0 prefetch-wrap-grid3 prefetch-drain axi-order \
     event-drop-clear sample-reset enable-stop settings-copy writer-drop \
     long-line reset-period reset-period-grid2 idle-edge \
-    slow-run pause-run run-end-bins
+    slow-run pause-run run-end-bins \
+    base-cfg-reset grid-change-staging
 
 # Run every test, also after one fails
 .PHONY: directed-tests $(DIRECTED_TESTS)
@@ -80,3 +81,11 @@ pause-run:
 # Runs ended by idle and by CTRL.enable: every bin that reaches the decision is written, padding after the last
 run-end-bins:
 	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=run_end_bins)
+
+# Runs at several DRAM bases ended by rst_cfg_n behind a stalled write port, and a base written in mid-run
+base-cfg-reset:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=base_cfg_reset)
+
+# GRID written 0, 1 and 2 in turn in mid-run, with read returns 1 to 300 cycles late
+grid-change-staging:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=grid_change_staging)
