@@ -347,7 +347,7 @@ Registers are 32 bits wide at 4-byte addresses on ``clk_cfg``. Address bits 1:0 
      - ``DRAM_BASE``
      - RW
      - 0
-     - 31:24 base address bits 31:24; bits 23:0 of the base are zero
+     - 31:24 base address bits 31:24; bits 23:0 of the base are zero. Copied at each run start. A write takes effect at the next run.
    * - 0x01C
      - ``BASE_SHIFT``
      - RW
@@ -441,6 +441,8 @@ The outcome is fixed wherever two requests meet on one register, address or reso
      - Allowed. It uses the table's own port 0, so the interpolator's reads on port 1 are unchanged.
    * - Write of ``GRID``, ``WEIGHT``, ``THRESH`` or ``BASE_SHIFT`` during a revolution
      - The register reads back the new value at once. The averager uses it from the next index edge, and every bin of a revolution uses one set. A write within 16 core cycles after an index edge reaches ``enc_*`` may take effect at that edge or the next.
+   * - Write of ``DRAM_BASE`` during a run
+     - The register reads back the new value at once. The run keeps the base that it started with, for its writes and reads, and the next run uses the new one. A write within 16 core cycles after the index edge that starts a run reaches ``enc_*`` may take effect at that run or the next.
    * - An index edge at which G changes
      - Treated as a new run start: valid tags are cleared, outstanding returns are discarded, and the revolution number restarts at 0, so the next three revolutions have missing priors.
    * - ``COUNT_CLEAR`` in the same cycle as a counter increment

@@ -105,9 +105,9 @@ Every edge with ``enc_valid`` advances the line count L by one modulo 2,048, and
 
     Tc = (enc_time + (sext(corr[L]) << CORR_SHIFT)) mod 2^32
 
-where corr[L] is the table's signed 8-bit entry in units of 1/256 sample. The period of line L is P = Tc(L) - Tc(L-1) modulo 2^32, limited to 0xFF_FFFF. Edges wait in a 12-entry queue at the pins and pass into the line count only while the 4-entry line queue in front of the bin generator has room for them and for every line in flight, so no edge is lost after it has been counted. At G = 0 an edge can wait about 9 core cycles for the samples that its bin needs, with one edge arriving per cycle. An edge that finds the pin queue full is lost, which happens only beyond the lag bound below or above the sustained rate.
+where corr[L] is the table's signed 8-bit entry in units of 1/256 sample. The period of line L is P = Tc(L) - Tc(L-1) modulo 2^32, limited to 0xFF_FFFF. Edges wait in a 12-entry queue at the pins and pass into the line count while the 4-entry line queue in front of the bin generator has room for them and for every line in flight. At G = 0 an edge can wait about 9 core cycles for the samples that its bin needs, with one edge arriving per cycle. When an edge finds the pin queue full, the oldest edge in it is counted as a skipped line, and so is every later edge until the skipped lines have left the bin generator. A skipped line keeps its place in the line count and the run decision, so every later line keeps its angle, but its 2^G bins are filler bins. Skipped lines drain only through the spare bin rate. After a 3,000-sample stop of the encoder at G = 2 and 90% of full rate, filler bins run for about 2.6 revolutions (directed test long-line). Up to 65,520 skipped lines can wait, and an edge that finds that count full is lost, which happens only above the sustained rate.
 
-A run starts at the first index edge after ``CTRL.enable`` is set that has a period, that is, an edge before it since the enable, the last reset or the end of idle. That edge starts revolution 0. Every later index edge starts the next revolution. A line count that wraps without an index edge starts the next revolution of p, but copies no settings and does not advance ``STATUS`` bits 19:8. At each index edge of a run, the grid, weights, thresholds and baseline shift in the registers are copied, and every bin of the new revolution uses that copy. The weights, thresholds and shift are copied in the register domain when the edge leaves the pin queue, at most 16 core cycles after it reached the pins, so a register write within that time may take effect at this edge or the next. ``CTRL.enable`` and ``CORR_SHIFT`` take effect for the edges that leave the pin queue after the write, at most 16 core cycles after they reached ``enc_*``. ``CORR_SHIFT`` is applied 2 core cycles after an edge leaves the queue, so an edge that left it up to 2 core cycles before the write may use the new value as well. An index edge whose copied G differs from the G in use ends the run and starts a new one at that same edge. After an index error the next run starts at the next index edge, also where the erroring edge brings a new G. A run that ends at an index edge completes the bins of the lines before that edge.
+A run starts at the first index edge after ``CTRL.enable`` is set that has a period, that is, an edge before it since the enable, the last reset of any domain or the end of idle. The edge that ends idle counts. An edge that the core takes up to 4 core cycles after ``rst_smp_n`` rises falls in the FIFO's flush and gives no period. That edge starts revolution 0. Every later index edge starts the next revolution. A line count that wraps without an index edge starts the next revolution of p, but copies no settings and does not advance ``STATUS`` bits 19:8. At each index edge of a run, the grid, weights, thresholds and baseline shift in the registers are copied, and every bin of the new revolution uses that copy. The weights, thresholds and shift are copied in the register domain when the edge leaves the pin queue, at most 16 core cycles after it reached the pins, so a register write within that time may take effect at this edge or the next. ``CTRL.enable`` and ``CORR_SHIFT`` take effect for the edges that leave the pin queue after the write, at most 16 core cycles after they reached ``enc_*``. ``CORR_SHIFT`` is applied 2 core cycles after an edge leaves the queue, so an edge that left it up to 2 core cycles before the write may use the new value as well. An index edge whose copied G differs from the G in use ends the run and starts a new one at that same edge. After an index error the next run starts at the next index edge, also where the erroring edge brings a new G. A run that ends at an index edge completes the bins of the lines before that edge.
 
 Bin times
 ~~~~~~~~~
@@ -119,7 +119,7 @@ Line L of the run yields bins b = L x 2^G + k for k = 0 to 2^G - 1. Their times,
 
 so the bins of a line spread over the previous line's period. A bin's sample position is i = t[43:20] and its phase is mu = t[19:8], 12 bits.
 
-The encoder edge with time T must reach ``enc_*`` no later than 4 sample periods after the sample with index floor(T) has reached ``adc_*``. Samples that a late edge needs wait in the sample FIFO, which holds 16. Its pointer synchronizers hide up to 7 of those entries from the read side, so the bound leaves room for them. An edge later than the bound loses samples to FIFO overflow, and the bins that need them become filler bins.
+The encoder edge with time T must reach ``enc_*`` no later than 4 sample periods after the sample with index floor(T) has reached ``adc_*``. Samples that a late edge needs wait in the sample FIFO, which holds 16. Its pointer synchronizers hide up to 7 of those entries from the read side, so the bound leaves room for them. An edge later than the bound loses samples to FIFO overflow, and the bins that need them become filler bins. The bound holds for Tc as well, so a correction that moves an edge earlier shortens the lag that it may have. An edge may reach ``enc_*`` at most one sample period before the sample with index floor(T) reaches ``adc_*``.
 
 Resampling
 ----------
@@ -138,12 +138,12 @@ The resampler keeps a window of four samples. For a bin at position i it needs t
 
 This is the Catmull-Rom cubic in 13-bit coefficients whose sum is exactly 8,192, so mu = 0 gives x(i). If the window shows that one of the four samples is missing, because the sample at i-1 is already gone or the indices are not consecutive, the bin is a filler bin: all its values are 0, ``GAP_COUNT`` counts it, ``STICKY`` bit 5 is set and its revolution is damaged. While a run is in progress, every index step above one between a sample in the window and the next one taken adds the samples missing to ``SMP_OVERFLOW_COUNT`` and sets ``STICKY`` bit 0. This includes samples lost while the FIFO was gated in idle, where the window still holds a sample from before them.
 
-Outside a run, the resampler keeps its window full and drops the oldest sample whenever 8 or more further samples are waiting, its look-ahead entry included, so that the samples just before the next index edge are still there when the run starts. The resampler emits at most one bin per cycle. Its output register starts the fixed-latency pipeline below, which never stalls.
+While no bin waits at its head and the interpolator has offered no bin for 4 core cycles, inside a run or outside one, the resampler keeps its window full and drops the oldest sample whenever 8 or more further samples are waiting, its look-ahead entry included. The samples that the next bin can need are then still there, within the lag bound, also where bins lie tens of samples apart or a run is about to start. The resampler emits at most one bin per cycle. Its output register starts the fixed-latency pipeline below, which never stalls.
 
 Writing to DRAM
 ---------------
 
-The writer takes every bin, filler bins included, and writes it at its place in its revolution's region (interface specification, DRAM ports). Bins reach it in rising p, so bursts cover 16 consecutive bins that start at a multiple of 16. When a burst's first bin finds fewer than 16 free entries in the 32-beat FIFO, the whole burst is dropped and its revolution is damaged. When a run ends, by idle, by ``CTRL.enable`` cleared or by an index error, an open burst is filled up with zero beats and sent, and its revolution is damaged.
+The writer takes every bin, filler bins included, and writes it at its place in its revolution's region (interface specification, DRAM ports). Bins reach it in rising p, so bursts cover 16 consecutive bins that start at a multiple of 16. When a burst's first bin finds fewer than 16 free entries in the 32-beat FIFO, the whole burst is dropped and its revolution is damaged. When a run ends, by idle, by ``CTRL.enable`` cleared or by an index error, an open burst is filled up with zero beats and sent, and its revolution is damaged. The writer closes the run one core cycle after the interpolator and the resampler hold no bin of it, so every bin that reaches the event decision is written before the padding. A run that ends at an index edge completes the bins of its last lines, while a run ended by idle, by ``CTRL.enable`` or by a reset discards those that still wait for their samples. The writes of a run, and the prefetch's reads, use the ``DRAM_BASE`` copied at the run's start, also those sent after the run has ended.
 
 The writer's done position is the p just past the last burst whose last beat has been accepted. It moves past dropped bursts once every burst before them has had its last beat accepted, unless a burst that follows them has started by then. While such a burst is still being sent, the done position stays just past the last burst before the dropped ones.
 
@@ -198,7 +198,7 @@ At the ports the latency shows between the write request of a burst and the even
 Idle
 ----
 
-``power_ctrl`` counts core cycles since the last encoder edge. The run ends and the drain starts ``IDLE_TIMEOUT`` + 2 core cycles after the clk_core edge that took the last ``enc_valid``, when ``power_ctrl`` asks the writer, prefetch and event path to drain. The writer pads and writes its last burst, the prefetch waits until no read is outstanding, and the event path waits until its FIFO is empty and ``evt_valid`` is low. With every acknowledge in, it closes the root clock gates of the resampler, weighting, threshold, prefetch, buffer, writer and event path, turns off the macro selects, and tells the sample domain, through a synchronizer, to close the gate of its FIFO. The next encoder edge opens every gate again. A new run then starts at the next usable index edge. The sample counter, the encoder front end, the controllers and the cfg domain stay clocked. The handshake port registers sit on the ungated clock and are held at 0 while their unit is gated.
+``power_ctrl`` counts core cycles since the last encoder edge. The run ends and the drain starts ``IDLE_TIMEOUT`` + 2 core cycles after the clk_core edge that took the last ``enc_valid``, when ``power_ctrl`` asks the writer, prefetch and event path to drain. The writer waits until the resampler holds no bin of the run, then pads and writes its last burst, the prefetch waits until no read is outstanding, and the event path waits until its FIFO is empty and ``evt_valid`` is low. With every acknowledge in, it closes the root clock gates of the resampler, weighting, threshold, prefetch, buffer, writer and event path, turns off the macro selects, and tells the sample domain, through a synchronizer, to close the gate of its FIFO. The next encoder edge opens every gate again. A new run then starts at the next usable index edge. The sample counter, the encoder front end, the controllers and the cfg domain stay clocked. The handshake port registers sit on the ungated clock and are held at 0 while their unit is gated.
 
 Clocking
 --------
@@ -283,7 +283,7 @@ Each domain has its own active-low reset, asserted asynchronously and released t
      - Clears the sample count and the FIFO's write side. The core sees the reset through a synchronizer, ends the run, empties the FIFO's read side and takes no sample written before the reset. The next run starts at the next usable index edge after the reset.
    * - ``rst_cfg_n``
      - 16 clk_cfg cycles
-     - Returns every register but the counters and ``STICKY`` bits 0 to 2, 4 and 5 to its reset value, so ``CTRL.enable`` is 0 and the run ends. The AXI ports offer and accept nothing. The line table keeps its contents. The core's copies of the settings keep their values until the next index edge.
+     - Returns every register but the counters and ``STICKY`` bits 0 to 2, 4 and 5 to its reset value, so ``CTRL.enable`` is 0 and the run ends. The AXI ports offer and accept nothing. The line table keeps its contents. The core's copies of the settings keep their values until the next index edge, and the bursts and reads of the ended run keep its ``DRAM_BASE``.
 
 The minimum lengths cover each domain's own synchronizer and the other domains' reset-event synchronizers with a wide margin. At power-on all three resets are asserted together.
 
