@@ -135,7 +135,8 @@ set place_density 0.75
 set pinned_ports {dram_* evt_* axi_*}
 set port_register_inset 3.0
 # PLACE_SEED in the environment overrides the committed seed, for trials of the floorplan over several draws
-set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
+# Seed 3 is the draw whose placement of release 1.4's RTL routes without crowding (runs record R34).
+set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 3}]
 # Highest cell density in the channels between buffer macros during global placement, in percent; 0 leaves them open
 set channel_density 20
 # The wires of the table's east gap fan out into the strip at the gap's end on the side named below, so the
