@@ -11,17 +11,17 @@ Global routing of release 1.3's floorplan holds at placement seeds 1, 2 and 3, b
 Mutants that the bench lets through
 -----------------------------------
 
-Six mutants survive the locked bench in R28 and R29 (29 of 30 and 15 of 20 caught). Three are release 1.0's:
+Six mutants survive the locked bench in the sign-off's mutant run on release 1.4's RTL (28 of 30 and 16 of 20 caught, mutant 109 set aside by the command's rule). The draw follows the RTL, so it changed with the mends of release 1.4. Four of them survived release 1.3 as well:
 
 - Mutant 96, the threshold's decision valid stuck at 1 (``threshold.sv:148``), is equivalent. The threshold unit registers the event flag only for a valid bin, in the same stage and reset as the valid bit, and the event path reads the valid bit only together with that flag.
-- Mutant 95, the beat half of a kept group stuck at 1 (``prefetch.sv:471``), keeps the second beat of a group whose first beat fell outside the keep window. No legal return shows it, because a group is requested inside the window and the window only moves forward until the group's second beat arrives.
+- Mutant 95, the beat half of a kept group stuck at 1 (``prefetch.sv:478``), keeps the second beat of a group whose first beat fell outside the keep window. No legal return shows it, because a group is requested inside the window and the window only moves forward until the group's second beat arrives.
 - Mutant 17, bit 29 of the 32-bit gap counter stuck at 0 (``sat_counter.sv:17``), shows only after 2^29 filler bins, at least 5.05 s of operation and hours of simulation, and no register presets the counter.
+- Mutant 90, ``run_n8[12]`` stuck at 1 where the walk reloads its group at the wrap of p (``prefetch.sv:312``), shows only after 2^32 bins, about 40 s of a run, and not at G = 4. The directed wrap test reaches p near 2^32 by a jump of p, on which the prefetch resynchronizes, and which the block's own resampler never makes.
 
-The gated RTL draws three more, which release 1.0's RTL has as well, though its draw picked other expressions. None is equivalent, and ``make directed-tests`` fails on each of them and passes on the RTL, but those tests are not part of the sign-off's count, which stays at 15 of 20 against 70%:
+Two are new in this draw. The directed tests catch one of them, but those tests are not part of the sign-off's count:
 
-- Mutant 90, ``run_n8[12]`` stuck at 1 where the walk reloads its group at the wrap of p (``prefetch.sv:305``), shows only after 2^32 bins, about 40 s of a run, and not at G = 4. The directed wrap test reaches p near 2^32 by a jump of p, on which the prefetch resynchronizes, and which the block's own resampler never makes.
-- Mutant 109, ``w_pending`` stuck at 1 in the cfg write start (``cfg_regs.sv:171``), takes a write address without its data, which the bench never shows, because its master presents the data at most one cycle after the address.
-- Mutant 110, ``~drain_req`` stuck at 1 in the prefetch's push condition (``prefetch.sv:322``), lets one read out in the first cycle of a drain request, after which the prefetch acknowledges with the read still to come. The bench never starts a drain in that cycle with no read outstanding.
+- Mutant 100, ``~stopping`` inverted where a skipped line reaches the skip count (``enc_interp.sv:496``), loses the skipped lines, which the locked bench never makes. Directed test long-line fails on it.
+- Mutant 10, ``clear_seen`` stuck at 0 in the gap flag's clear (``sticky_flag.sv:14``), clears ``STICKY`` bit 5 in both core cycles of the two-cycle clear, so a filler bin in the first cycle is lost against the collisions row of the interface specification. The locked bench never clears that bit as a filler bin arrives.
 
 Functions outside the bench
 ---------------------------

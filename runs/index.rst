@@ -346,3 +346,13 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - 0 router, 0 DRC
      - 1,001,394
      - r33_release_run.rst
+   * - R34
+     - 35b2bf9
+     - port-fault mends of release 1.4 (RTL at b8a9eeb), their 9 directed tests failing on release 1.3 and passing after, and global routing at seeds 1 to 3 (259, 12 and 1 crowded gcells); seed 3 committed and routed
+     - +0.093
+     - 0
+     - +0.093 (ff)
+     - 1 crowded gcell
+     - 0 router, 0 antenna
+     - 1,009,100
+     - r34_port_fault_mends.rst
