@@ -18,6 +18,7 @@ module averager_tb;
     localparam logic [11:0] REG_STATUS = 12'h008;
     localparam logic [11:0] REG_GRID = 12'h00C;
     localparam logic [11:0] REG_IDLE_TIMEOUT = 12'h010;
+    localparam logic [11:0] REG_CORR_SHIFT = 12'h014;
     localparam logic [11:0] REG_DRAM_BASE = 12'h018;
     localparam logic [11:0] REG_THRESH = 12'h020;
     localparam logic [11:0] REG_COUNT_CLEAR = 12'h030;
@@ -1476,6 +1477,232 @@ module averager_tb;
         end
     endtask
 
+    // STICKY bit 5 as the collision row defines it: the clear acts once, so a filler bin counted in the clear's
+    // first core cycle or later leaves the bit set. The resampler's count event and clear input, and the register
+    // slave's read decision, are read at the falling edge of clk_core for the rising edge that follows.
+    localparam logic [9:0] STICKY_WORD = 10'h00D;
+
+    bit           gap_watch;
+    bit           gap_model;
+    bit           gap_clear_last;
+    longint       gap_fillers;
+    longint       gap_last_filler;
+    bit           access_cleared;
+    bit           access_first_filler;
+    bit           access_later_filler;
+    bit           access_set_before;
+    bit           access_captured;
+    bit           access_expected;
+    longint       access_quiet;
+
+    always @(negedge clk_core) begin
+        if (gap_watch) begin
+            bit filler;
+            bit clear;
+            bit first;
+            filler = u_dut.u_resampler.filler_taken;
+            clear = u_dut.u_resampler.gap_sticky_clear;
+            first = clear && !gap_clear_last;
+
+            // Take the read value at the clk_cfg edge that loads it, before this edge's filler bin
+            if (!clk_cfg && u_dut.u_cfg_regs.read_start && u_dut.u_cfg_regs.read_word == STICKY_WORD
+                && access_cleared && !access_captured) begin
+                access_captured = 1;
+                access_expected = gap_model;
+            end else if (first) begin
+                access_cleared = 1;
+                access_first_filler = filler;
+                access_set_before = gap_model;
+                access_quiet = core_cycle - gap_last_filler;
+            end else if (access_cleared && !access_captured && filler) begin
+                access_later_filler = 1;
+            end
+
+            if (filler) begin
+                gap_fillers++;
+                gap_last_filler = core_cycle;
+            end
+            gap_model = filler | (gap_model & !first);
+            gap_clear_last = clear;
+        end
+    end
+
+    // Offer a write of 1 to STICKY bit 5 and a read of STICKY together. The slave performs the write first,
+    // so the read returns the bit a few core cycles after the clear.
+    task automatic clear_and_read_sticky(output logic [31:0] data);
+        int cycles;
+        bit write_done;
+        bit read_done;
+        axi_awaddr <= REG_STICKY;
+        axi_wdata <= 32'h0000_0020;
+        axi_wstrb <= 4'hF;
+        axi_awvalid <= 1'b1;
+        axi_wvalid <= 1'b1;
+        axi_araddr <= REG_STICKY;
+        axi_arvalid <= 1'b1;
+        write_done = 0;
+        read_done = 0;
+        data = 'x;
+        for (cycles = 0; cycles < TIMEOUT_CYCLES && !read_done; cycles++) begin
+            @(posedge clk_cfg);
+            if (axi_awvalid && axi_awready) begin
+                axi_awvalid <= 1'b0;
+                axi_wvalid <= 1'b0;
+            end
+            if (axi_arvalid && axi_arready) begin
+                axi_arvalid <= 1'b0;
+            end
+            if (axi_bvalid && axi_bready) begin
+                write_done = 1;
+                if (axi_bresp !== OKAY) begin
+                    fail($sformatf("STICKY write answered %b", axi_bresp));
+                end
+            end
+            if (axi_rvalid && axi_rready) begin
+                read_done = 1;
+                data = axi_rdata;
+                if (axi_rresp !== OKAY) begin
+                    fail($sformatf("STICKY read answered %b", axi_rresp));
+                end
+            end
+        end
+        if (!write_done || !read_done) begin
+            fail($sformatf("STICKY write and read incomplete after %0d cycles (write %0d, read %0d)", cycles, write_done, read_done));
+            axi_awvalid <= 1'b0;
+            axi_wvalid <= 1'b0;
+            axi_arvalid <= 1'b0;
+            @(posedge clk_cfg);
+        end
+    endtask
+
+    // Pause the receiver for 5 to 40 samples every 100 to 400 samples while the test runs
+    task automatic pause_receiver();
+        while (gap_watch) begin
+            repeat (draw(100, 400)) @(posedge clk_smp);
+            adc_on = 0;
+            repeat (draw(5, 40)) @(posedge clk_smp);
+            adc_on = 1;
+        end
+    endtask
+
+    // STICKY bit 5 cleared many times while filler bins come at irregular cycles of a run at G = 0. A line
+    // every 4 to 14 lines has a correction of +127/256 << 2 samples, so the next line's bin lies one sample
+    // behind it and is a filler bin. The run's bins are not checked against the bench's edge times.
+    task automatic run_sticky_clear();
+        localparam int ACCESSES = 1000;
+        logic [31:0] words [512];
+        logic [31:0] value;
+        logic [31:0] gaps;
+        logic [31:0] status;
+        int corrected;
+        int coincidences;
+        int decisive;
+        int set_after;
+        int cleared;
+        int unjudged;
+        int wrong;
+        write_reg(REG_IDLE_TIMEOUT, 32'd0);
+        write_reg(REG_CORR_SHIFT, 32'd2);
+
+        // Write the corrections, away from the index edge
+        foreach (words[i]) begin
+            words[i] = 32'd0;
+        end
+        corrected = 0;
+        for (int line = 8; line < LINES - 16; line += int'(draw(4, 14))) begin
+            words[line / 4][8 * (line % 4) +: 8] = 8'sd127;
+            corrected++;
+        end
+        foreach (words[i]) begin
+            if (words[i] != 32'd0) begin
+                write_reg(REG_LINE_TABLE + 12'(4 * i), words[i]);
+            end
+        end
+        $display("averager_tb: %0d of %0d lines corrected by +1.98 samples, CORR_SHIFT 2", corrected, LINES);
+
+        // Start the run, with the model following the bit from here
+        gap_watch = 1;
+        write_reg(REG_GRID, 32'd0);
+        write_reg(REG_CTRL, 32'd1);
+        line_period = PERIOD_AT_90_PERCENT;
+        enc_line = LINES - 8;
+        next_time = 256 * 6 + 93;
+        adc_on = 1;
+        spindle_on = 1;
+        wait_edges(8 + 40);
+        read_reg(REG_STATUS, status);
+        if (!status[0]) begin
+            fail($sformatf("STATUS %h: no run after the index edge", status));
+        end
+        fork
+            pause_receiver();
+        join_none
+
+        coincidences = 0;
+        decisive = 0;
+        set_after = 0;
+        cleared = 0;
+        unjudged = 0;
+        wrong = 0;
+        for (int k = 0; k < ACCESSES; k++) begin
+            wait_core(int'(draw(0, 9)));
+            access_cleared = 0;
+            access_first_filler = 0;
+            access_later_filler = 0;
+            access_set_before = 0;
+            access_captured = 0;
+            access_expected = 0;
+            clear_and_read_sticky(value);
+            if (!access_cleared || !access_captured) begin
+                fail($sformatf("access %0d: the clear or the read was not seen (clear %0d, read %0d)", k, access_cleared, access_captured));
+            end else if (access_first_filler || access_later_filler) begin
+                // Set: a filler bin in the clear's first core cycle or later
+                if (access_first_filler) coincidences++;
+                if (access_first_filler && !access_later_filler) decisive++;
+                if (!access_first_filler) set_after++;
+                if (!value[5]) begin
+                    wrong++;
+                    fail($sformatf("access %0d: STICKY %h, bit 5 clear after a filler bin %s", k, value,
+                                   access_first_filler ? (access_later_filler ? "in the clear's first core cycle and later" : "in the clear's first core cycle only")
+                                                       : "after the clear's first core cycle"));
+                end
+            end else if (access_quiet > 2) begin
+                // Clear: no filler bin from the core cycle before the write's clk_cfg cycle on
+                if (access_set_before) cleared++;
+                if (value[5]) begin
+                    wrong++;
+                    fail($sformatf("access %0d: STICKY %h, bit 5 set with no filler bin for %0d core cycles up to the clear", k, value, access_quiet));
+                end
+            end else begin
+                unjudged++;
+            end
+            if ((k + 1) % 200 == 0) begin
+                $display("averager_tb: %0d accesses: %0d coincidences, %0d with no later filler bin, %0d set after the clear, %0d cleared, %0d wrong",
+                         k + 1, coincidences, decisive, set_after, cleared, wrong);
+            end
+        end
+        gap_watch = 0;
+        adc_on = 1;
+
+        // The model's events are the counted filler bins
+        wait_core(4);
+        read_reg(REG_GAP_COUNT, gaps);
+        $display("averager_tb: sticky clear: %0d accesses, %0d filler bins seen, GAP_COUNT %0d", ACCESSES, gap_fillers, gaps);
+        $display("averager_tb: sticky clear: %0d coincidences (filler bin in the clear's first core cycle), %0d of them with no later filler bin before the read",
+                 coincidences, decisive);
+        $display("averager_tb: sticky clear: %0d set by a later filler bin, %0d cleared from set, %0d not judged (filler bin just before the write), %0d wrong",
+                 set_after, cleared, unjudged, wrong);
+        if (longint'(gaps) != gap_fillers) begin
+            fail($sformatf("GAP_COUNT %0d differs from the %0d filler bins seen at the resampler", gaps, gap_fillers));
+        end
+        if (coincidences == 0 || decisive == 0) begin
+            fail("no filler bin met the clear's first core cycle alone, so the collision row is not tested");
+        end
+        if (cleared == 0) begin
+            fail("no set bit was cleared, so the clear is not tested");
+        end
+    endtask
+
     initial begin
         if (!$value$plusargs("test=%s", test)) test = "drop_clear";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1504,6 +1731,11 @@ module averager_tb;
         read_number = 0;
         wr_stall = 0;
         index_period = 0;
+        gap_watch = 0;
+        gap_model = 0;
+        gap_clear_last = 0;
+        gap_fillers = 0;
+        gap_last_filler = 0;
         wrong_base_writes = 0;
         wrong_base_reads = 0;
         unowned_requests = 0;
@@ -1547,6 +1779,8 @@ module averager_tb;
             run_base_cfg_reset();
         end else if (test == "grid_change_staging") begin
             run_grid_change_staging();
+        end else if (test == "sticky_clear") begin
+            run_sticky_clear();
         end else begin
             fail($sformatf("unknown test %s", test));
         end

@@ -9,7 +9,7 @@ DIRECTED_TESTS := prefetch-wrap-grid0 prefetch-wrap-grid3 prefetch-drain axi-ord
     event-drop-clear sample-reset enable-stop settings-copy writer-drop \
     long-line reset-period reset-period-grid2 idle-edge \
     slow-run pause-run run-end-bins \
-    base-cfg-reset grid-change-staging
+    base-cfg-reset grid-change-staging sticky-clear-collision
 
 # Run every test, also after one fails
 .PHONY: directed-tests $(DIRECTED_TESTS)
@@ -89,3 +89,7 @@ base-cfg-reset:
 # GRID written 0, 1 and 2 in turn in mid-run, with read returns 1 to 300 cycles late
 grid-change-staging:
 	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=grid_change_staging)
+
+# STICKY bit 5 written 1 while filler bins come at irregular cycles: a filler bin in the clear's first core cycle or later leaves it set
+sticky-clear-collision:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=sticky_clear)
