@@ -1586,13 +1586,15 @@ module averager_tb;
     endtask
 
     // STICKY bit 5 cleared many times while filler bins come at irregular cycles of a run at G = 0. A line
-    // every 4 to 14 lines has a correction of +127/256 << 2 samples, so the next line's bin lies one sample
-    // behind it and is a filler bin. The run's bins are not checked against the bench's edge times.
+    // every 4 to 14 lines has a correction of -127/256 << 2 samples, so its bin lies behind the previous
+    // line's and is a filler bin, while its edge stays within the lag bound. The run's bins are not checked
+    // against the bench's edge times, which leave the corrections out.
     task automatic run_sticky_clear();
         localparam int ACCESSES = 1000;
         logic [31:0] words [512];
         logic [31:0] value;
         logic [31:0] gaps;
+        logic [31:0] lost;
         logic [31:0] status;
         int corrected;
         int coincidences;
@@ -1610,7 +1612,7 @@ module averager_tb;
         end
         corrected = 0;
         for (int line = 8; line < LINES - 16; line += int'(draw(4, 14))) begin
-            words[line / 4][8 * (line % 4) +: 8] = 8'sd127;
+            words[line / 4][8 * (line % 4) +: 8] = -8'sd127;
             corrected++;
         end
         foreach (words[i]) begin
@@ -1618,7 +1620,7 @@ module averager_tb;
                 write_reg(REG_LINE_TABLE + 12'(4 * i), words[i]);
             end
         end
-        $display("averager_tb: %0d of %0d lines corrected by +1.98 samples, CORR_SHIFT 2", corrected, LINES);
+        $display("averager_tb: %0d of %0d lines corrected by -1.98 samples, CORR_SHIFT 2", corrected, LINES);
 
         // Start the run, with the model following the bit from here
         gap_watch = 1;
@@ -1653,6 +1655,9 @@ module averager_tb;
             access_captured = 0;
             access_expected = 0;
             clear_and_read_sticky(value);
+            if (value[4:0] != 5'd0) begin
+                fail($sformatf("access %0d: STICKY %h has a bit other than 5 set", k, value));
+            end
             if (!access_cleared || !access_captured) begin
                 fail($sformatf("access %0d: the clear or the read was not seen (clear %0d, read %0d)", k, access_cleared, access_captured));
             end else if (access_first_filler || access_later_filler) begin
@@ -1681,13 +1686,19 @@ module averager_tb;
                          k + 1, coincidences, decisive, set_after, cleared, wrong);
             end
         end
+
+        // End the run, so that no filler bin comes while the count is read, which must match the events seen
+        write_reg(REG_CTRL, 32'd0);
+        wait_core(200);
+        read_reg(REG_GAP_COUNT, gaps);
+        read_reg(REG_SMP_OVERFLOW_COUNT, lost);
         gap_watch = 0;
         adc_on = 1;
-
-        // The model's events are the counted filler bins
-        wait_core(4);
-        read_reg(REG_GAP_COUNT, gaps);
-        $display("averager_tb: sticky clear: %0d accesses, %0d filler bins seen, GAP_COUNT %0d", ACCESSES, gap_fillers, gaps);
+        $display("averager_tb: sticky clear: %0d accesses, %0d filler bins seen, GAP_COUNT %0d, SMP_OVERFLOW_COUNT %0d",
+                 ACCESSES, gap_fillers, gaps, lost);
+        if (lost != 0) begin
+            fail($sformatf("SMP_OVERFLOW_COUNT reads %0d, so samples were lost with every edge within the lag bound", lost));
+        end
         $display("averager_tb: sticky clear: %0d coincidences (filler bin in the clear's first core cycle), %0d of them with no later filler bin before the read",
                  coincidences, decisive);
         $display("averager_tb: sticky clear: %0d set by a later filler bin, %0d cleared from set, %0d not judged (filler bin just before the write), %0d wrong",
