@@ -18,10 +18,10 @@ Six mutants survive the locked bench in the sign-off's mutant run on release 1.4
 - Mutant 17, bit 29 of the 32-bit gap counter stuck at 0 (``sat_counter.sv:17``), shows only after 2^29 filler bins, at least 5.05 s of operation and hours of simulation, and no register presets the counter.
 - Mutant 90, ``run_n8[12]`` stuck at 1 where the walk reloads its group at the wrap of p (``prefetch.sv:312``), shows only after 2^32 bins, about 40 s of a run, and not at G = 4. The directed wrap test reaches p near 2^32 by a jump of p, on which the prefetch resynchronizes, and which the block's own resampler never makes.
 
-Two are new in this draw. The directed tests catch one of them, but those tests are not part of the sign-off's count:
+Two are new in this draw. The directed tests catch both, but those tests are not part of the sign-off's count:
 
 - Mutant 100, ``~stopping`` inverted where a skipped line reaches the skip count (``enc_interp.sv:496``), loses the skipped lines, which the locked bench never makes. Directed test long-line fails on it.
-- Mutant 10, ``clear_seen`` stuck at 0 in the gap flag's clear (``sticky_flag.sv:14``), clears ``STICKY`` bit 5 in both core cycles of the two-cycle clear, so a filler bin in the first cycle is lost against the collisions row of the interface specification. The locked bench never clears that bit as a filler bin arrives.
+- Mutant 10, ``clear_seen`` stuck at 0 in the gap flag's clear (``sticky_flag.sv:14``), clears ``STICKY`` bit 5 in both core cycles of the two-cycle clear, so a filler bin in the first cycle is lost against the collisions row of the interface specification. The locked bench never clears that bit as a filler bin arrives. Directed test sticky-clear-collision fails on it with 70 errors at seed 1, and reads internal signals to decide which outcome is due, which the sign-off's bench rules do not allow.
 
 Functions outside the bench
 ---------------------------
