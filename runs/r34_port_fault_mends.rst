@@ -81,7 +81,33 @@ The mended RTL synthesizes to 61,673 cells (release 1.3: 60,913). Global routing
      - +0.147 ns
      - 4.494 ns
 
-At seed 1, setup repair after the first route started from -1.899 ns at the data inputs of ``u_rev_buffer.u_slot1_even_1``. After it and the hold repair, the reroute left most of the crowded gcells in the first column gap at the mouths of the row gaps (x 1,476 to 1,525 um, y 500 to 580 and 990 to 1,000 um) and along the east edge beside slot 3. Seed 3 is committed. Its layout routed with 0 router and 0 antenna violations, and the timing ECO ended at +0.093 ns setup at ss and +0.093 ns hold at ff.
+At seed 1, setup repair after the first route started from -1.899 ns at the data inputs of ``u_rev_buffer.u_slot1_even_1``. After it and the hold repair, the reroute left most of the crowded gcells in the first column gap at the mouths of the row gaps (x 1,476 to 1,525 um, y 500 to 580 and 990 to 1,000 um) and along the east edge beside slot 3. The cause was read from the seed 1 databases. The placer put the 32 selects of slot 2's captured read data (``u_rev_buffer.capture[128..223]``) in slot 1's write channel instead of slot 2's read channel, beside their capture registers, at about equal wirelength. Their 60 inputs then cross the first column gap at the read channel's mouth and climb it to the write channel's, beside slot 1's write data. At the first route 116 nets cross the gap at y = 760 um (87 at seed 3), the write data of ``u_slot1_odd_0`` and ``u_slot1_even_1`` is detoured to 3,843 and 3,415 um, and setup repair adds 209 and 180 buffers in the two mouths (17 and 9 at seed 3), which the reroute cannot place. The hold buffers are not among them. The east gap beside slot 3, which carries the prefetch's return data and slot 3's write data, is at 117 to 120% of its tracks at the first route at every seed.
+
+Three trials at seed 1 tested this, none of them committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - First route
+     - After the repairs
+     - Setup at ss
+   * - The 32 selects moved beside their capture registers in a session, then the unchanged stage
+     - 0
+     - 4
+     - +0.450 ns
+   * - Slot 1's write channel held to 2% cell density in global placement
+     - 34
+     - 33
+     - +0.081 ns
+   * - A full global route after the repairs
+     - 6
+     - 813
+     - -1.549 ns
+
+The first shows the cause on this placement, but is no flow rule. The second clears the mouths but crowds the foot of the gap in the south band, and was tried at seed 1 only. A rule that keeps each read channel's selects in that channel is the cure still to be written and tried at three seeds.
+
+Seed 3 is committed. Its layout routed with 0 router and 0 antenna violations, and the timing ECO ended at +0.093 ns setup at ss and +0.093 ns hold at ff.
 
 Not covered
 -----------
