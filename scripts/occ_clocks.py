@@ -237,6 +237,26 @@ def main():
             memory = f"{arguments.scope}.{reference(name)}.memory"
             lines.append(f"    foreach ({memory}[word]) {memory}[word] = $urandom;")
         lines.append("endtask")
+
+        # Refill words that the chain load left unknown
+        # The macros are clocked in shift, and a write can take its data from registers near the chain ends
+        # before they are loaded. A capture that reads such a word spreads X into the root gate enables.
+        # The refill runs in a module of its own, so that the testbench draws the same random numbers.
+        lines.append("module macro_refill;")
+        lines.append("    initial begin")
+        lines.append("        int unknown_words;")
+        lines.append("        wait (capture_tb.counting === 1'b1);")
+        lines.append("        unknown_words = 0;")
+        for name in macros:
+            memory = f"{arguments.scope}.{reference(name)}.memory"
+            lines.append(f"        foreach ({memory}[word]) if ($isunknown({memory}[word])) begin")
+            lines.append(f"            {memory}[word] = $urandom;")
+            lines.append("            unknown_words++;")
+            lines.append("        end")
+        lines.append('        $display("capture: refilled %0d macro words that the chain load wrote with unknown data", unknown_words);')
+        lines.append("    end")
+        lines.append("endmodule")
+        lines.append("macro_refill u_macro_refill ();")
         print(f"occ_clocks: {len(macros)} instances of {arguments.fill} to fill")
 
     with open(arguments.include, "w") as handle:
