@@ -183,6 +183,75 @@ for {set round 1} {$round <= $eco_slew_rounds && $violations == 0} {incr round} 
     set violations [reroute $resized]
 }
 
+# Delay the leaf nets of clk_core whose registers come earliest, on the routed wires
+# The tree stage balances on placement estimates. At seed 3 the routes made the writer's FIFO branch
+# 0.27 ns earlier than estimated, so skew on the sign-off extraction came to 0.626 ns against the
+# specification's 0.6 ns (runs record R35). A buffer in front of a leaf net's loads moves that net alone.
+# The controllers' own registers, clocked at the pin ahead of the tree, and the clock gates are left out.
+# The slow rules read this skew about 0.12 ns smaller than the sign-off extraction does, hence the target.
+proc clock_arrival {term clock} {
+    set vertex [lindex [[sta::db_to_sta_pin $term] vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] && $name eq $clock} {
+                lappend times [expr {[$path arrival] * 1e9}]
+            }
+        }
+        $paths finish
+    }
+    if {[llength $times] != 2} { return "" }
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+}
+proc leaf_arrivals {clock} {
+    set leaves {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] && ![$master isBlock]} continue
+        if {[string match $::controller_pattern [$inst getName]] || [string match *dlclkp* [$master getName]]} continue
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] ne "CLOCK" || ![$term isInputSignal]} continue
+            set net [$term getNet]
+            if {$net eq "NULL"} continue
+            set time [clock_arrival $term $clock]
+            if {$time ne ""} { dict lappend leaves [$net getName] $time }
+        }
+    }
+    return $leaves
+}
+extract_parasitics -ext_model_file $slow_rc_rules -for_timing
+set leaves [leaf_arrivals clk_core]
+set all_times [concat {*}[dict values $leaves]]
+set latest [tcl::mathfunc::max {*}$all_times]
+set earliest [tcl::mathfunc::min {*}$all_times]
+puts "eco: clk_core leaves from [format %.3f $earliest] to [format %.3f $latest] ns on the slow rules, skew [format %.3f [expr {$latest - $earliest}]]"
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+set delayed 0
+dict for {name times} $leaves {
+    set first [tcl::mathfunc::min {*}$times]
+    set last [tcl::mathfunc::max {*}$times]
+    if {$first >= $latest - $eco_skew_target || $last + $eco_skew_room >= $latest} continue
+    set net [$block findNet $name]
+    set driver ""
+    foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver $term } }
+    if {$driver eq ""} continue
+    set pins [lmap term [$net getITerms] { expr {[$term isInputSignal] ? [sta::db_to_sta_pin $term] : [continue]} }]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $eco_skew_buffer -load_pins $pins -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+        -buffer_name eco_skew -net_name eco_skew
+    incr delayed
+}
+set skewed [legalize_changed $masters]
+set violations [expr {$violations + [reroute $skewed]}]
+extract_parasitics -ext_model_file $slow_rc_rules -for_timing
+set all_times [concat {*}[dict values [leaf_arrivals clk_core]]]
+puts "eco: $delayed leaf nets of clk_core delayed, $violations router violations; leaves now from\
+    [format %.3f [tcl::mathfunc::min {*}$all_times]] to [format %.3f [tcl::mathfunc::max {*}$all_times]] ns"
+
 # Size the cells of setup paths that miss on the routed wires, then legalize and route them again
 # Design repair buffers slew misses with no regard for timing, and a small buffer on a long wire can add
 # a third of a nanosecond to a path that met before it; sizing alone keeps every other net as routed.
@@ -190,10 +259,10 @@ for {set round 1} {$round <= $eco_slew_rounds && $violations == 0} {incr round} 
 # the scan ports read 0.1 ns later there than on the nominal rules.
 extract_parasitics -ext_model_file $slow_rc_rules -for_timing
 puts "eco: after slew repair, on the slow rules, setup WNS [format %.3f [sta::worst_slack -max -scene slow]]"
-if {[sta::worst_slack -max -scene slow] < $eco_setup_margin && $violations == 0} {
+if {[sta::worst_slack -max -scene slow] < $eco_sizing_margin && $violations == 0} {
     set masters {}
     foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-    repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup
+    repair_timing -setup -setup_margin $eco_sizing_margin -sequence sizeup
     set sized [legalize_changed $masters]
     set violations [reroute $sized]
     puts "eco: setup repair sized [llength $sized] cells, $violations router violations"

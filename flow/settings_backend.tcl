@@ -133,6 +133,16 @@ set limit_skew_ns 0.6
 set scan_ports_sdc constraints/scan_ports.sdc
 set eco_passes 4
 set eco_setup_margin 0.08
+# Slack at ss below which the ECO sizes up the cells of a setup path, on the slow rules
+# Sign-off read the path from the prefetch's staging to a slot 3 address pin 0.11 ns later than the ECO
+# did, so the sizing aims that far above the margin (runs record R35).
+set eco_sizing_margin 0.2
+# Skew that the ECO keeps clk_core's leaves within on the slow rules, the room it leaves under the latest leaf
+# for a delayed net, and the buffer that delays one
+set eco_skew_target 0.45
+set eco_skew_room 0.25
+set eco_skew_buffer sky130_fd_sc_hd__clkbuf_4
+set controller_pattern u_occ_*
 set eco_hold_margin 0.05
 # Share of the slew limit that the ECO's design repair keeps in hand, on wires extracted by the slow rules
 set eco_slew_margin 10
