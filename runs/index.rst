@@ -356,3 +356,13 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - 0 router, 0 antenna
      - 1,009,100
      - r34_port_fault_mends.rst
+   * - R35
+     - 35b2bf9
+     - first sign-off of the seed 3 layout, make signoff with --record: SIGNOFF FAIL, 29 passed, slack -0.016 ns to a slot 3 address pin, faults failing because the timed capture bench fails on the clean design (X from macro words written during the chain load), clock-report over with clk_core skew 0.626 ns; the ECO then sized paths up to 0.2 ns and delayed 81 early leaf nets (+0.128 ns, skew 0.570 ns)
+     - -0.016
+     - -0.016
+     - +0.091 (ff)
+     - 1 crowded gcell
+     - 0 router, 0 DRC
+     - 1,009,900
+     - r35_first_signoff_seed3.rst
