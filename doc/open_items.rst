@@ -3,10 +3,12 @@ Positano-AVG open items
 
 These are the known limits of the block and of its checks, with the run that shows each. The README lists them in one line each.
 
-Clock insertion depends on the placement draw
----------------------------------------------
+Routing and clock insertion depend on the placement draw
+--------------------------------------------------------
 
-Global routing of release 1.3's floorplan holds at placement seeds 1, 2 and 3, but the clock tree stage's latest clk_core leaf comes to 4.479, 4.518 and 4.531 ns there, over the 4.5 ns limit at seeds 2 and 3 (runs record R31). The committed seed is 1, whose sign-off extraction puts clk_core's insertion at 4.439 ns and its skew at 0.587 ns against the limits of 4.5 and 0.6 ns, both later than release 1.2's 4.401 and 0.556 ns (runs record R32). The latest leaves are the writer's FIFO entries in the south band under the first slot column, some 2,400 um of tree from the clock pins at the middle of the west edge, behind the writer's root gate and a copy of an entry gate. A fence that held the FIFO north of the table brought the latest leaf to 4.22 to 4.29 ns at all three seeds, but global routing then overflowed by over a thousand gcells, and four changes to the tree stage helped at some placements and hurt at others. A change that moves the placement can therefore need another draw to meet the insertion limit.
+Release 1.4's RTL is placed on release 1.3's floorplan. Global routing after the repairs leaves 259, 12 and 1 crowded gcells at placement seeds 1, 2 and 3, against the limit of 8, so only seed 3 routes and it is committed (runs record R34). At seed 1 the placer put the selects of slot 2's captured read data in slot 1's write channel, and their inputs then crowd the first column gap at the mouths of the row gaps beside slot 1's write data. Moving those 32 cells back beside their capture registers left 4 crowded gcells on that placement, but no flow rule yet keeps each read channel's selects in their channel. The east gap beside slot 3 is at 117 to 120% of its tracks at the first route at every seed.
+
+The clock tree stage puts clk_core's latest leaf at 4.376, 4.456 and 4.494 ns at seeds 1 to 3, within the 4.5 ns limit at all three. On the sign-off extraction of seed 3 the writer's FIFO leaves came out 0.27 ns earlier than the tree stage estimated, and skew reached 0.626 ns, so the timing ECO now delays the earliest leaf nets (runs record R35). Insertion stays within a few picoseconds of its limit, so a change that moves the placement can need another draw.
 
 Mutants that the bench lets through
 -----------------------------------
