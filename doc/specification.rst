@@ -224,7 +224,7 @@ Clocking
 
 Paths between clk_cfg and clk_core are synchronous in the functional mode. clk_smp crosses into clk_core only through the FIFO's Gray pointers, the idle level and the reset-event synchronizers. Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
 
-Each fast clock enters at its pin, passes a buffer and its clock controller beside the pin, and then the root clock gates, one per unit, which stand beside the controller's mux. Each gate drives its unit's tree, which is split from the gate down so that every driver lies on the way from its parent to its children, with inverters for the inner nodes and long legs. Every root gate's enable comes from a register on the ungated branch a few rows from the gate. scan_clk enters beside the functional clocks and reaches the three muxes through inverter pairs. clk_cfg is balanced to clk_core, and clk_smp is held within 0.8 ns of clk_core, because in shift both run on scan_clk and their port registers are timed against one mean arrival (runs records R08 and R10). Insertion delay is at most 4.5 ns from the pin, controllers included, and skew at most 0.6 ns per domain with the macros' clock pins counted. The macros are clocked level with their capture registers. A register that the tree's legalization leaves more than 150 um from the leaf cut for it is handed to the nearest leaf of its region, which is clocked by the same root gate in the same phase (runs record R22). Because the routes can make a branch faster than the tree stage estimated, the timing ECO then times every clk_core leaf on the routed wires and puts a clkbuf_4 in front of the loads of each leaf net whose earliest register comes more than 0.45 ns ahead of the latest. The slow rules that it uses read this skew about 0.12 ns smaller than the sign-off extraction (runs record R35).
+Each fast clock enters at its pin, passes a buffer and its clock controller beside the pin, and then the root clock gates, one per unit, which stand beside the controller's mux. Each gate drives its unit's tree, which is split from the gate down so that every driver lies on the way from its parent to its children, with inverters for the inner nodes and long legs. Every root gate's enable comes from a register on the ungated branch a few rows from the gate. scan_clk enters beside the functional clocks and reaches the three muxes through inverter pairs. clk_cfg is balanced to clk_core, and clk_smp is held within 0.8 ns of clk_core, because in shift both run on scan_clk and their port registers are timed against one mean arrival (runs records R08 and R10). Insertion delay is at most 4.5 ns from the pin, controllers included, and skew at most 0.6 ns per domain with the macros' clock pins counted. The macros are clocked level with their capture registers. A register that the tree's legalization leaves more than 150 um from the leaf cut for it is handed to the nearest leaf of its region, which is clocked by the same root gate in the same phase (runs record R22). Because the routes can make a branch faster than the tree stage estimated, the timing ECO then times every clk_core leaf on the routed wires and puts a clkbuf_16 in front of the loads of each leaf net whose earliest register comes more than 0.45 ns ahead of the latest. The slow rules that it uses read this skew about 0.12 ns smaller than the sign-off extraction (runs record R35).
 
 Inside the units, every group of 8 or more registers that loads on one condition has a leaf clock gate of its own, so that its registers take a clock edge only in the cycles in which they load (runs record R24 gives the power that this can save). The gate's enable is the group's load condition, computed from registers of the unit's own clock, or of clk_cfg, which is timed with clk_core, in the cycle before, and its test enable is scan_en. A leaf gate in front of registers with an asynchronous reset is also open while that reset is asserted, so that the registers take their reset value in a simulation whose reset is low from the start. The rule does not cover the root gates. Those of the core are open in reset, but the root gate of the sample FIFO's write side is closed while ``rst_smp_n`` is asserted. In such a simulation the FIFO's write pointer (``write_bin`` and ``write_gray``) and the synchronizers of its read pointer in the sample domain keep their power-up values until the gate opens after the release, and the FIFO's count assertion can then fire. The clock tree stage copies each leaf gate for every leaf's worth of its registers (at most 24 within 150 um), and each copy drives its cluster through a clock buffer beside it, because the gate alone holds the clock slew limit at the typical corner only up to about 45 fF. A copy hangs one level above the leaves of ungated registers, since a gate and its buffer are about as slow as a tree stage and a leaf buffer together, and the tree driver above it passes the true clock. The enable therefore loses only about one stage of the tree against its registers, and needs no register beside the gate, unlike a root gate's. Groups of fewer than 8 registers stay ungated, as do the valid and ready registers of the handshake ports, the synchronizers, the controllers and any register whose load condition comes straight from an input port.
 

@@ -141,7 +141,7 @@ set eco_sizing_margin 0.2
 # for a delayed net, and the buffer that delays one
 set eco_skew_target 0.45
 set eco_skew_room 0.25
-set eco_skew_buffer sky130_fd_sc_hd__clkbuf_4
+set eco_skew_buffer sky130_fd_sc_hd__clkbuf_16
 set controller_pattern u_occ_*
 set eco_hold_margin 0.05
 # Share of the slew limit that the ECO's design repair keeps in hand, on wires extracted by the slow rules
