@@ -371,8 +371,8 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - record run with the ECO's skew step (clkbuf_4): SIGNOFF FAIL, 30 passed, clocks failing on 881 clock pins over 150 ps at tt behind the new buffers; faults 12 of 12, clock-report and capture-pulses-timed passing; CI rehearsal 10 of 10
      - +0.128
      - 0
-     - +0.089 (ff)
+     - +0.099 (ff)
      - 1 crowded gcell
      - 0 router, 0 DRC
-     - 1,010,000
+     - not kept
      - r36_record_run_clock_slew.rst
