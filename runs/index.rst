@@ -376,3 +376,13 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - 0 router, 0 DRC
      - not kept
      - r36_record_run_clock_slew.rst
+   * - R37
+     - 7a398b2
+     - record of the figures with --record --only the nine figure checks: all passing, power_mw 253.38 mW
+     - +0.129
+     - 0
+     - +0.089 (ff)
+     - 1 crowded gcell
+     - not run
+     - 1,015,680
+     - r37_record_figures.rst

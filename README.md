@@ -4,7 +4,7 @@ Positano-AVG is the stacked-revolution signal averager of an unpatterned-wafer i
 
 ![Routed layout: the line table macro in the south-west corner, twelve buffer macros in three slot columns in the east, cell-free gaps between the columns carrying the write data, the logic in the west strip above the table and along the south band, the event and AXI pins on the west part of the north edge, the DRAM pins on the south edge, and the encoder, sample and clock pins on the west edge](runs/routed_layout.png)
 
-**Status: release 1.3 signed off, at commit 143864e.** Its release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone whose build folder started empty (runs record R33), gave SIGNOFF PASS with 31 checks; the lock check, not applicable in that clone, passed in the record run R32. Every own check passed on its build, the spare-cell check among them, and `make handoff` wrote and read back the 19 hand-off views. Release 1.3 keeps release 1.2's pins and outline, which the sign-off's frozen check holds, adds 100 groups of spare cells for metal-only changes, routes at each of three placement seeds, repairs hold in the timing ECO and watches flip-flops behind gates in series in the capture check (runs records R31 and R32). Clock insertion at every seed is still open. The picture is the routed layout of R33's build (`scripts/layout_image.tcl`, supply nets not drawn). The specification, the interface specification, the integration guide, the design review and the open items are in `doc/`, the runs records in `runs/` (table in `runs/index.rst`), and the tools and their versions in `tools/README.rst`.
+**Status: release 1.4 is made from this commit, and release 1.3 (commit 143864e) stays signed off until it passes.** Release 1.4 mends six faults at the ports of release 1.3 (runs record R34) and lays the block out again at placement seed 3, with a timing ECO that sizes setup paths up to 0.2 ns and delays clk_core's earliest leaf nets (runs records R35 to R37). Its figures are recorded in `runs/signoff.csv` by R37. The figures below are release 1.3's until the release run of 1.4 has passed. The specification, the interface specification, the integration guide, the design review and the open items are in `doc/`, the runs records in `runs/` (table in `runs/index.rst`), and the tools and their versions in `tools/README.rst`.
 
 ## Targets and results
 
