@@ -386,3 +386,13 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - not run
      - 1,015,680
      - r37_record_figures.rst
+   * - R38
+     - 8aea90c
+     - release run of release 1.4, make signoff with --release from a fresh clone: SIGNOFF PASS with 32 checks (lock and frozen passing), faults 13 of 13, record 21 of 21, power_mw 253.4 mW, idle ratio 9.8%, every own check passing
+     - +0.129
+     - 0
+     - +0.089 (ff)
+     - 1 crowded gcell
+     - 0 router, 0 DRC
+     - 1,015,680
+     - r38_release_run.rst
