@@ -20,11 +20,14 @@ module averager_tb;
     localparam logic [11:0] REG_IDLE_TIMEOUT = 12'h010;
     localparam logic [11:0] REG_CORR_SHIFT = 12'h014;
     localparam logic [11:0] REG_DRAM_BASE = 12'h018;
+    localparam logic [11:0] REG_BASE_SHIFT = 12'h01C;
     localparam logic [11:0] REG_THRESH = 12'h020;
     localparam logic [11:0] REG_COUNT_CLEAR = 12'h030;
     localparam logic [11:0] REG_STICKY = 12'h034;
+    localparam logic [11:0] REG_WEIGHT = 12'h040;
     localparam logic [11:0] REG_COUNTER = 12'h080;
     localparam logic [11:0] REG_SMP_OVERFLOW_COUNT = 12'h080;
+    localparam logic [11:0] REG_MISSING_COUNT = 12'h088;
     localparam logic [11:0] REG_INDEX_ERROR_COUNT = 12'h090;
     localparam logic [11:0] REG_GAP_COUNT = 12'h094;
     localparam logic [11:0] REG_BIN_COUNT = 12'h098;
@@ -186,13 +189,15 @@ module averager_tb;
     int unsigned  adc_limit;
     int unsigned  smp_count;
     int           smp_since_release;
+    logic [15:0]  sample_base;
+    logic [15:0]  sample_span;
 
     function automatic logic [63:0] sample_value(int which, int unsigned s);
         logic [63:0] h;
         logic [63:0] value;
         h = mix({32'(which), 32'(s)} ^ 64'(seed));
         for (int c = 0; c < 4; c++) begin
-            value[16*c +: 16] = 16'h1000 + 16'(h[16*c +: 16] % 16'hC000);
+            value[16*c +: 16] = sample_base + 16'(h[16*c +: 16] % sample_span);
         end
         return value;
     endfunction
@@ -412,6 +417,7 @@ module averager_tb;
     int           checked_by_rev [RUNS][8];
     int           zero_by_rev [RUNS][8];
     int           last_rev [RUNS];
+    bit           data_by_p [longint];
     longint       last_zero_p [RUNS];
     longint       last_zero_cycle [RUNS];
     int           write_requests [RUNS];
@@ -483,6 +489,8 @@ module averager_tb;
                             rev += 4;
                         end
                         last_rev[run] = rev;
+                        data_by_p[(longint'(run) << 40) | (longint'(rev) * longint'(LINES << runs[run].grid) + longint'(address[21:3]))]
+                            = (dram_wr_dat_data != 64'd0);
                         if (dram_wr_dat_data == 64'd0) begin
                             zero_beats[run]++;
                             zero_by_rev[run][rev % 8]++;
@@ -609,6 +617,7 @@ module averager_tb;
     longint       records;
     int           last_record;
     longint       record_bins [RUNS][$];
+    logic [63:0]  record_words [RUNS][$];
     int           record_run;
 
     always @(posedge clk_core) begin
@@ -631,6 +640,7 @@ module averager_tb;
             records++;
             if (write_run >= 0 && write_run < RUNS) begin
                 record_bins[write_run].push_back((longint'(evt_data[30:19]) << (11 + runs[write_run].grid)) + longint'(evt_data[18:0]));
+                record_words[write_run].push_back(evt_data);
             end
         end
     end
@@ -1223,6 +1233,390 @@ module averager_tb;
         check_lossless("pause run", 2);
     endtask
 
+    // Count the bins first to last - 1 of a run, at any revolution, that were written with data and as zero
+    task automatic count_beats(int run, longint first, longint last, output int with_data, output int zero);
+        with_data = 0;
+        zero = 0;
+        for (longint p = first; p < last; p++) begin
+            longint key;
+            key = (longint'(run) << 40) | p;
+            if (data_by_p.exists(key)) begin
+                if (data_by_p[key]) begin
+                    with_data++;
+                end else begin
+                    zero++;
+                end
+            end
+        end
+    endtask
+
+    // Wait for the given line of a run, with a line at each index edge on the beats written so far
+    task automatic follow_run(int run, int lines);
+        for (int r = 1; r * LINES <= lines; r++) begin
+            wait_edges(runs[run].first_edge + r * LINES);
+            $display("averager_tb: revolution %0d reached enc_* at %0.1f us: %0d bins checked, %0d zero beats, last zero beat at p = %0d",
+                     r, $realtime / 1000.0, bins_checked[run], zero_beats[run], zero_beats[run] != 0 ? last_zero_p[run] : -1);
+        end
+        wait_edges(runs[run].first_edge + lines);
+    endtask
+
+    // Skipped lines behind one long line, at G = 1 unless told, with edges at a fixed share of the full rate, each
+    // 0 to 12 ns after its sample. The long line spreads its bins over a pause of the encoder 3,300 lines into the
+    // run (start=index), over a stop that the run's index edge ends (start=stop), or over the gap before line 2,047
+    // in which CTRL.enable is written (start=enable), with the same gap before the index edge. The skipped lines
+    // must drain at the spare bin rate, and every later bin must be written with its interpolated value.
+    task automatic run_skip_drain();
+        int grid;
+        int rate;
+        int pause;
+        int revolutions;
+        string start;
+        longint period;
+        real share;
+        int long_line;
+        real long_period;
+        real wait_cycles;
+        longint estimate;
+        longint bound;
+        int end_lines;
+        longint first_long;
+        longint last_filler;
+        longint first_filler;
+        longint drain_end;
+        longint check_end;
+        int before_data;
+        int before_zero;
+        int early_data;
+        int early_zero;
+        int after_data;
+        int after_zero;
+        realtime written_at;
+        logic [31:0] overflow;
+        logic [31:0] index_errors;
+        logic [31:0] gaps;
+        logic [31:0] sticky;
+        logic [31:0] status;
+        logic [31:0] bin_count;
+        if (!$value$plusargs("grid=%d", grid)) grid = 1;
+        if (!$value$plusargs("rate=%d", rate)) rate = 84;
+        if (!$value$plusargs("pause=%d", pause)) pause = 767;
+        if (!$value$plusargs("start=%s", start)) start = "index";
+        if (!$value$plusargs("revolutions=%d", revolutions)) revolutions = 5;
+
+        // Take the line period from the share of the full rate, one bin per core cycle
+        period = longint'(real'(256 << grid) / 1.0625 / (real'(rate) / 100.0) + 0.5);
+        share = real'(256 << grid) / 1.0625 / real'(period);
+
+        write_reg(REG_IDLE_TIMEOUT, 32'd0);
+        timed_lag = 1;
+        delay_low_ns = 0.0;
+        delay_high_ns = 12.0 - 2.0 * CORE_HALF_NS;
+        edge_delay = 0.0;
+
+        if (start == "index") begin
+            // Pause after line 3,300 of the run
+            long_line = 3301;
+            long_period = real'(pause);
+            pause_edge = 3 + long_line;
+            pause_length = 256 * longint'(pause);
+            start_run(grid, period, LINES - 3);
+        end else if (start == "stop") begin
+            // Stop after line 2,047, as the long-line test does
+            long_line = 0;
+            long_period = real'(pause) + real'(period) / 256.0;
+            stall_edge = 12;
+            stall_time = 256 * longint'(pause);
+            start_run(grid, period, LINES - 12);
+        end else begin
+            // Turn the encoder from line 2,008 with the averager disabled, and leave the gap after lines 2,046 and 2,047
+            long_line = 0;
+            long_period = real'(pause);
+            pause_edge = 39;
+            pause_length = 256 * longint'(pause);
+            stall_edge = 40;
+            stall_time = 256 * longint'(pause) - period;
+            write_reg(REG_GRID, 32'(grid));
+            runs.push_back('{first_edge: 40, grid: grid, sample_epoch: epoch, base: start_base});
+            write_run = 0;
+            line_period = period;
+            enc_line = LINES - 40;
+            next_time = 256 * 6 + 93;
+            adc_on = 1;
+            spindle_on = 1;
+
+            // Arm the averager in the gap before line 2,047, which then gives the index edge its period
+            wait_edges(39);
+            written_at = $realtime;
+            write_reg(REG_CTRL, 32'd1);
+            $display("averager_tb: CTRL.enable written within %0.1f ns after line 2046 reached enc_*, line 2047 due %0d ns after it",
+                     $realtime - written_at + 2.0 * CORE_HALF_NS, 10 * pause);
+            if (edge_times.size() != 39) begin
+                fail("line 2047 reached enc_* before CTRL.enable was written");
+            end
+            wait_edges(41);
+            $display("averager_tb: run 0 starts at G = %0d, line period %0.3f samples, index edge at %0.3f samples",
+                     grid, real'(period) / 256.0, real'(edge_times[40]) / 256.0);
+        end
+        first_long = longint'(long_line) << grid;
+        $display("averager_tb: skip drain: %0.2f%% of the full rate, line %0d of the run has a period of %0.1f samples",
+                 100.0 * share, long_line, long_period);
+
+        // The long line's last bin waits (1 - 2^-G) of its period for its samples, W core cycles, while lines keep
+        // coming at the share rho of the full rate and are skipped behind it. The skipped lines then drain at the
+        // spare rate 1 - rho, so the filler bins end about rho W / (1 - rho) bins after the long line (about 2,130
+        // bins at 84% after a 767-sample pause). The bound allows a quarter more, and 64 lines for the queues and
+        // for the first lines after the drain, whose samples the FIFO may have lost while the filler bins passed.
+        wait_cycles = long_period * (1.0 - 1.0 / real'(1 << grid)) * 1.0625;
+        estimate = longint'(share * wait_cycles / (1.0 - share));
+        bound = estimate + estimate / 4 + (64 << grid);
+
+        // Run to the middle of the last revolution, well after the drain
+        end_lines = (long_line / LINES + revolutions) * LINES + LINES / 2;
+        follow_run(0, end_lines);
+        wait_core(200);
+        report_counts(overflow, index_errors, gaps, sticky);
+        read_reg(REG_BIN_COUNT, bin_count);
+        read_reg(REG_STATUS, status);
+        $display("averager_tb: BIN_COUNT %0d, STATUS %h, %0d bins checked, %0d zero beats", bin_count, status, bins_checked[0], zero_beats[0]);
+
+        // Every bin up to the long line's last is interpolated
+        count_beats(0, 0, first_long + (1 << grid), before_data, before_zero);
+        $display("averager_tb: %0d of the %0d bins up to the long line's last at p = %0d written with data, %0d as zero",
+                 before_data, first_long + (1 << grid), first_long + (1 << grid) - 1, before_zero);
+        if (before_data != first_long + (1 << grid)) begin
+            fail($sformatf("%0d of the %0d bins up to the long line's last were written with data", before_data, first_long + (1 << grid)));
+        end
+
+        // Find the first filler bin after the long line, the first interpolated bin after it, and the last filler bin
+        check_end = ((longint'(end_lines - 64) << grid) / 16) * 16;
+        last_filler = (zero_beats[0] != 0) ? last_zero_p[0] : -1;
+        first_filler = first_long + (1 << grid);
+        while (first_filler < check_end && !(data_by_p.exists((longint'(0) << 40) | first_filler) && !data_by_p[(longint'(0) << 40) | first_filler])) begin
+            first_filler++;
+        end
+        drain_end = first_filler;
+        while (drain_end < check_end && !(data_by_p.exists((longint'(0) << 40) | drain_end) && data_by_p[(longint'(0) << 40) | drain_end])) begin
+            drain_end++;
+        end
+        $display("averager_tb: filler bins from p = %0d, the last at p = %0d, %0d bins after the long line (estimate %0d, bound %0d)",
+                 first_filler, last_filler, last_filler - first_long, estimate, bound);
+        if (drain_end < check_end && drain_end <= last_filler) begin
+            count_beats(0, drain_end, last_filler + 1, early_data, early_zero);
+            $display("averager_tb: first interpolated bin after the skipped lines at p = %0d; %0d of the %0d bins from there to the last filler were filler bins",
+                     drain_end, early_zero, last_filler + 1 - drain_end);
+        end else if (drain_end < check_end) begin
+            $display("averager_tb: first interpolated bin after the skipped lines at p = %0d; no filler bin after it", drain_end);
+        end else begin
+            $display("averager_tb: no interpolated bin after the skipped lines up to p = %0d", check_end);
+        end
+
+        if (last_filler < first_long) begin
+            fail("no filler bin followed the long line, so the drain is not tested");
+        end else if (last_filler - first_long > longint'(bound)) begin
+            fail($sformatf("the last filler bin is %0d bins after the long line, beyond the bound of %0d", last_filler - first_long, bound));
+        end else begin
+            // Every bin after the last filler bin is interpolated
+            count_beats(0, last_filler + 1, check_end, after_data, after_zero);
+            $display("averager_tb: %0d of the %0d bins after the last filler up to p = %0d written with data",
+                     after_data, check_end - last_filler - 1, check_end);
+            if (longint'(after_data) != check_end - last_filler - 1) begin
+                fail($sformatf("%0d of the %0d bins after the last filler bin were written with data", after_data, check_end - last_filler - 1));
+            end
+        end
+        if (index_errors != 0) begin
+            fail($sformatf("INDEX_ERROR_COUNT reads %0d, so a line was lost", index_errors));
+        end
+        if (!status[0] || status[7:4] != 4'(grid) || status[19:8] != 12'(end_lines / LINES)) begin
+            fail($sformatf("STATUS %h is not running in revolution %0d at G = %0d", status, end_lines / LINES, grid));
+        end
+    endtask
+
+    // Weight of the current bin for channel c in revolution r, distinct in every revolution. Revolution 0's weight
+    // of 3.0 gives the run's first bin a sum of at least 43,008, and revolution 2's of 0.5 sums of 7,168 to 17,407.
+    function automatic logic [15:0] current_weight(int r, int c);
+        if (r == 0) begin
+            return 16'hC000 + 16'(c * 16'h0100);
+        end else if (r == 2) begin
+            return 16'h2000 + 16'(c * 16'h0100);
+        end
+        return 16'h1000 + 16'(r * 16'h0400) + 16'(c * 16'h0100);
+    endfunction
+
+    // Write the settings that the next index edge copies for revolution r. Only revolution 2 can make records, with
+    // every threshold 0, and the others have the maximum, which no sum can exceed. The baseline carries revolution 1's
+    // shift into revolution 2: the run's first bin loads it high, k = 15 in revolution 0 keeps it there, and k = 0 in
+    // revolution 1 takes it to 0 at its first filler bin. Revolution 2 then starts from 0 and follows at k = 15, far
+    // below each of its sums, so that every interpolated bin of it hits in all four channels. With k = 15 in
+    // revolution 1 the baseline would still hold about half of that first sum, above every sum of revolution 2.
+    task automatic write_revolution_settings(int r);
+        for (int c = 0; c < 4; c++) begin
+            write_reg(REG_THRESH + 12'(4 * c), (r == 2) ? 32'd0 : 32'h000F_FFFF);
+            write_reg(REG_WEIGHT + 12'(16 * c), 32'(current_weight(r, c)));
+        end
+        write_reg(REG_BASE_SHIFT, (r == 0 || r == 2) ? 32'd15 : 32'd0);
+    endtask
+
+    // Two index edges skipped behind one long line: a run whose line 0 spreads its bins over a long stop of the
+    // encoder, at 30% of the full rate at G = 2, so that the index edges of revolutions 1 and 2 reach the pins while
+    // the skipped lines wait. The settings of each revolution are written at the thirds of the one before, and every
+    // bin of revolution 2 must use revolution 2's copy, with that revolution's damage and priors.
+    task automatic run_skip_index_marks();
+        localparam int LEAD = 40;
+        int grid;
+        int period;
+        int stop;
+        int revolution_bins;
+        int with_data [4];
+        int zero [4];
+        int records_in [4];
+        int other_records;
+        int wrong_records;
+        int zero_total;
+        int first_line_zero;
+        int first_line_data;
+        logic [31:0] status;
+        logic [31:0] bin_count;
+        logic [31:0] missing;
+        logic [31:0] overflow;
+        logic [31:0] index_errors;
+        logic [31:0] gaps;
+        logic [31:0] sticky;
+        logic [31:0] dropped;
+        if (!$value$plusargs("grid=%d", grid)) grid = 2;
+        if (!$value$plusargs("period=%d", period)) period = 3200;
+        if (!$value$plusargs("stop=%d", stop)) stop = 65000;
+        revolution_bins = LINES << grid;
+
+        // Narrow the samples to 0x4000 to 0x7FFF, so that every interpolated value is at least 0x3800
+        sample_base = 16'h4000;
+        sample_span = 16'h4000;
+        write_reg(REG_IDLE_TIMEOUT, 32'd0);
+        write_reg(REG_GRID, 32'(grid));
+        write_revolution_settings(0);
+        timed_lag = 1;
+        delay_low_ns = 0.0;
+        delay_high_ns = 16.0 - 2.0 * CORE_HALF_NS;
+        edge_delay = 0.0;
+
+        // Turn the encoder from line 2,008, stop it after line 2,047, and stop it for good after four revolutions
+        runs.push_back('{first_edge: LEAD, grid: grid, sample_epoch: epoch, base: start_base});
+        write_run = 0;
+        line_period = period;
+        enc_line = LINES - LEAD;
+        next_time = 256 * 6 + 93;
+        stall_edge = LEAD;
+        stall_time = 256 * longint'(stop) - longint'(period);
+        stop_edge = LEAD + 4 * LINES;
+        adc_on = 1;
+        spindle_on = 1;
+
+        // Arm the averager 12 lines before line 2,047
+        wait_edges(LEAD - 12);
+        write_reg(REG_CTRL, 32'd1);
+        $display("averager_tb: CTRL.enable written after line %0d, outside a run", (enc_line + LINES - 1) % LINES);
+        wait_edges(LEAD + 1);
+        $display("averager_tb: run 0 starts at G = %0d, line period %0.3f samples, index edge at %0.3f samples after a stop of %0d samples",
+                 grid, real'(period) / 256.0, real'(edge_times[LEAD]) / 256.0, stop);
+
+        // Write the next revolution's settings at the thirds of each revolution, far from the index edges
+        for (int r = 0; r < 4; r++) begin
+            wait_edges(LEAD + r * LINES + LINES / 3);
+            write_revolution_settings(r + 1);
+            wait_edges(LEAD + r * LINES + 2 * LINES / 3);
+            write_revolution_settings(r + 1);
+            $display("averager_tb: settings of revolution %0d written at the thirds of revolution %0d at enc_*, %0.1f us: %0d bins checked, %0d zero beats, %0d records",
+                     r + 1, r, $realtime / 1000.0, bins_checked[0], zero_beats[0], records);
+        end
+
+        // Let the bins of the last line reach the decision; no index edge follows, so no bin of revolution 4 does
+        wait_edges(stop_edge);
+        repeat (300) @(posedge clk_smp);
+        wait_core(100);
+        report_counts(overflow, index_errors, gaps, sticky);
+        read_reg(REG_BIN_COUNT, bin_count);
+        read_reg(REG_MISSING_COUNT, missing);
+        read_reg(REG_EVT_DROP_COUNT, dropped);
+        read_reg(REG_STATUS, status);
+        $display("averager_tb: BIN_COUNT %0d, MISSING_COUNT %0d, EVT_DROP_COUNT %0d, STATUS %h", bin_count, missing, dropped, status);
+
+        // Sort the beats and the records by revolution
+        zero_total = 0;
+        for (int r = 0; r < 4; r++) begin
+            count_written(0, longint'(r) * revolution_bins, longint'(r + 1) * revolution_bins, with_data[r], zero[r]);
+            zero_total += zero[r];
+            records_in[r] = 0;
+        end
+        count_written(0, 2 * longint'(revolution_bins), 2 * longint'(revolution_bins) + (1 << grid), first_line_data, first_line_zero);
+        other_records = 0;
+        wrong_records = 0;
+        for (int k = 0; k < record_words[0].size(); k++) begin
+            logic [63:0] record;
+            int rev;
+            longint key;
+            logic [19:0] sum;
+            record = record_words[0][k];
+            rev = int'(record[30:19]);
+            if (rev < 4) begin
+                records_in[rev]++;
+            end
+            if (rev != 2) begin
+                other_records++;
+                continue;
+            end
+
+            // Check the record against revolution 2's settings and its written bin
+            key = (longint'(0) << 32) | (2 * longint'(revolution_bins) + longint'(record[18:0]));
+            sum = written.exists(key) ? 20'((34'(current_weight(2, 0)) * 34'(written[key][15:0])) >> 14) : 20'd0;
+            if (!written.exists(key) || written[key] == 64'd0 || record[34:31] != 4'hF || record[37:35] != 3'b111
+                || record[38] || !record[39] || record[63:60] != 4'(grid) || record[59:40] != sum) begin
+                wrong_records++;
+                if (wrong_records <= 10) begin
+                    fail($sformatf("revolution 2, bin %0d: record %h has hit %h, missing %b, filler %0d, damaged %0d, sum %h; expected hit f, missing 111, filler 0, damaged 1, sum %h%s",
+                                   record[18:0], record, record[34:31], record[37:35], record[38], record[39], record[59:40], sum,
+                                   (written.exists(key) && written[key] != 64'd0) ? "" : ", and the bin was not written with data"));
+                end else begin
+                    errors++;
+                end
+            end
+        end
+        for (int r = 0; r < 4; r++) begin
+            $display("averager_tb: revolution %0d: %0d bins written with data, %0d as zero, %0d records", r, with_data[r], zero[r], records_in[r]);
+        end
+        $display("averager_tb: %0d records outside revolution 2, %0d records of revolution 2 wrong", other_records, wrong_records);
+
+        // The case: both index edges skipped, and the skipped lines drained inside revolution 2
+        if (with_data[1] != 0 || first_line_data != 0) begin
+            fail($sformatf("revolution 1 has %0d and line 0 of revolution 2 %0d bins with data, so their index edges were not both skipped",
+                           with_data[1], first_line_data));
+        end
+        if (with_data[2] < revolution_bins / 8 || zero[2] == 0) begin
+            fail($sformatf("revolution 2 has %0d bins with data and %0d zero, so the skipped lines did not drain inside it", with_data[2], zero[2]));
+        end
+
+        // Revolution 2's copy: a record for every interpolated bin, and none in the other revolutions
+        if (other_records != 0) begin
+            fail($sformatf("%0d records outside revolution 2, whose thresholds no sum can exceed", other_records));
+        end
+        if (records_in[2] != with_data[2]) begin
+            fail($sformatf("revolution 2 has %0d records for its %0d interpolated bins, each of which exceeds every threshold",
+                           records_in[2], with_data[2]));
+        end
+
+        // Revolutions 0 to 2 are damaged by their filler bins, and revolution r has no slot d > r, so no prior is used
+        if (bin_count != 32'(4 * revolution_bins) || missing != 3 * bin_count) begin
+            fail($sformatf("BIN_COUNT %0d and MISSING_COUNT %0d, expected %0d and %0d", bin_count, missing, 4 * revolution_bins, 12 * revolution_bins));
+        end
+        if (with_data[3] != revolution_bins || zero[3] != 0) begin
+            fail($sformatf("revolution 3 has %0d of its %0d bins written with data and %0d as zero", with_data[3], revolution_bins, zero[3]));
+        end
+        if (gaps != 32'(zero_total) || index_errors != 0 || dropped != 0) begin
+            fail($sformatf("GAP_COUNT %0d for %0d zero beats, INDEX_ERROR_COUNT %0d, EVT_DROP_COUNT %0d", gaps, zero_total, index_errors, dropped));
+        end
+        if (!status[0] || status[7:4] != 4'(grid) || status[19:8] != 12'd3) begin
+            fail($sformatf("STATUS %h is not running in revolution 3 at G = %0d", status, grid));
+        end
+    endtask
+
     // Check that the bins of an ended run that reached the decision are the bins written with data, that
     // every event record names one of them, and that zero beats pad the last burst after the last of them
     task automatic check_run_end(int run, string where, inout int bad_runs);
@@ -1723,6 +2117,8 @@ module averager_tb;
         epoch = 0;
         adc_on = 0;
         adc_limit = '1;
+        sample_base = 16'h1000;
+        sample_span = 16'hC000;
         spindle_on = 0;
         edge_lag = 1;
         hold_index = -1;
@@ -1792,6 +2188,10 @@ module averager_tb;
             run_grid_change_staging();
         end else if (test == "sticky_clear") begin
             run_sticky_clear();
+        end else if (test == "skip_drain") begin
+            run_skip_drain();
+        end else if (test == "skip_index_marks") begin
+            run_skip_index_marks();
         end else begin
             fail($sformatf("unknown test %s", test));
         end

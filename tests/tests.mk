@@ -9,7 +9,9 @@ DIRECTED_TESTS := prefetch-wrap-grid0 prefetch-wrap-grid3 prefetch-drain axi-ord
     event-drop-clear sample-reset enable-stop settings-copy writer-drop \
     long-line reset-period reset-period-grid2 idle-edge \
     slow-run pause-run run-end-bins \
-    base-cfg-reset grid-change-staging sticky-clear-collision
+    base-cfg-reset grid-change-staging sticky-clear-collision \
+    skip-drain skip-drain-pause100 skip-drain-rate80 skip-drain-rate93 \
+    skip-drain-stop skip-drain-first-line skip-index-marks skip-index-marks-grid1
 
 # Run every test, also after one fails
 .PHONY: directed-tests $(DIRECTED_TESTS)
@@ -93,3 +95,35 @@ grid-change-staging:
 # STICKY bit 5 written 1 while filler bins come at irregular cycles: a filler bin in the clear's first core cycle or later leaves it set
 sticky-clear-collision:
 	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=sticky_clear)
+
+# Skipped lines behind a 767-sample pause at G = 1 and 84% of full rate drain at the spare bin rate, every later bin interpolated
+skip-drain:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=skip_drain)
+
+# The same drain after a pause of 100 samples
+skip-drain-pause100:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=skip_drain +pause=100)
+
+# The same drain at 80% of full rate
+skip-drain-rate80:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=skip_drain +rate=80)
+
+# The same drain at 93% of full rate
+skip-drain-rate93:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=skip_drain +rate=93)
+
+# A run that starts at the index edge ending a 3,000-sample stop at G = 1 and 90%, drained within seven revolutions
+skip-drain-stop:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=skip_drain +start=stop +pause=3000 +rate=90 +revolutions=7)
+
+# A run whose first line has a period of 60 samples, with CTRL.enable written in the gap before line 2,047
+skip-drain-first-line:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=skip_drain +start=enable +pause=60)
+
+# Index edges of revolutions 1 and 2 skipped behind a 65,000-sample stop at G = 2: revolution 2 uses its own settings copy
+skip-index-marks:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=skip_index_marks)
+
+# The same at G = 1, a line every 8 samples after a 64,000-sample stop
+skip-index-marks-grid1:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=skip_index_marks +grid=1 +period=2048 +stop=64000)
