@@ -31,6 +31,8 @@ module cfg_regs #(
     output logic [2:0]               cfg_corr_shift,
     output logic [7:0]               cfg_dram_base,
     input  logic                     settings_copy,
+    input  logic                     settings_hold,
+    input  logic                     settings_held,
     output logic [64*CHANNELS-1:0]   next_weight,
     output logic [20*CHANNELS-1:0]   next_thresh,
     output logic [3:0]               next_base_shift,
@@ -143,6 +145,14 @@ module cfg_regs #(
     logic        clk_axi_rdata;
     logic        clk_cfg_dram_base;
     logic        clk_next;
+    logic        clk_held;
+
+    logic [64*CHANNELS-1:0] copy_weight;
+    logic [20*CHANNELS-1:0] copy_thresh;
+    logic [3:0]             copy_base_shift;
+    logic [48*CHANNELS-1:0] held_weight;
+    logic [20*CHANNELS-1:0] held_thresh;
+    logic [3:0]             held_base_shift;
 
     // Register the address and data channels at the pins
     always_ff @(posedge clk or negedge rst_n) begin
@@ -551,13 +561,38 @@ module cfg_regs #(
     );
 
     always_ff @(posedge clk_next) begin
-        next_base_shift <= base_shift;
+        copy_base_shift <= base_shift;
         for (int c = 0; c < CHANNELS; c++) begin
-            next_thresh[20*c +: 20] <= thresh[c];
+            copy_thresh[20*c +: 20] <= thresh[c];
         end
         for (int i = 0; i < 4 * CHANNELS; i++) begin
-            next_weight[16*i +: 16] <= weight[i];
+            copy_weight[16*i +: 16] <= weight[i];
         end
+    end
+
+    // Hold the copy of a skipped index edge whose revolution has not started when the next index edge is copied
+    // Every bin of such a revolution is a filler bin, so the weights of the current bin (d = 0) are not kept.
+    clock_gate u_cg_held (
+        .clk_in      (clk),
+        .enable      (settings_copy && settings_hold),
+        .test_enable (scan_en),
+        .clk_out     (clk_held)
+    );
+
+    always_ff @(posedge clk_held) begin
+        held_base_shift <= copy_base_shift;
+        held_thresh <= copy_thresh;
+        for (int c = 0; c < CHANNELS; c++) begin
+            held_weight[48*c +: 48] <= copy_weight[64*c + 16 +: 48];
+        end
+    end
+
+    // Offer the held copy to the revolution that starts next while the core holds one
+    assign next_base_shift = settings_held ? held_base_shift : copy_base_shift;
+    assign next_thresh = settings_held ? held_thresh : copy_thresh;
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_next_weight
+        assign next_weight[64*c +: 16] = copy_weight[64*c +: 16];
+        assign next_weight[64*c + 16 +: 48] = settings_held ? held_weight[48*c +: 48] : copy_weight[64*c + 16 +: 48];
     end
 
     // Send the clears to the counting units as one-cycle pulses

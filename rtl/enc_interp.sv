@@ -28,6 +28,9 @@ module enc_interp (
     output logic         index_error,
     output logic [1:0]   index_error_rev,
     output logic         settings_copy,
+    output logic         settings_hold,
+    output logic         settings_held,
+    input  logic         rev_loaded,
     output logic [31:0]  index_error_count,
     output logic         index_error_sticky,
     output logic         bin_valid,
@@ -47,11 +50,20 @@ module enc_interp (
     localparam int QUEUE_DEPTH = 4;
     localparam logic [31:0] SKIP_DISTANCE = 32'h4000_0000;
     localparam logic [15:0] SKIP_LIMIT = 16'hFFF0;
+    localparam int MARK_DEPTH = 16;
+    localparam int MARK_POINTER = $clog2(MARK_DEPTH);
+    localparam int MARK_COUNT = $clog2(MARK_DEPTH + 1);
 
     typedef struct packed {
         logic        index;
         logic [31:0] time_value;
     } edge_t;
+
+    typedef struct packed {
+        logic [15:0] distance;
+        logic [3:0]  grid;
+        logic        run_start;
+    } mark_t;
 
     typedef struct packed {
         logic [31:0] tc;
@@ -149,21 +161,45 @@ module enc_interp (
     logic        queue_pop;
     logic        take_queued;
 
-    logic        skip_busy;
+    logic        skip_mode;
     logic        skip_room;
     logic        skip_arriving;
     logic        skip_ready;
-    logic        skip_take;
+    logic        skip_source;
+    logic        take_skip;
+    logic        take_real;
+    logic        take_tail;
+    logic        lead_first;
     logic        skip_marked;
-    logic        mark_free;
     logic [15:0] skip_count;
+    logic [15:0] skip_tail;
+    logic        tail_ready;
+    logic [15:0] lead_in;
+    logic [QUEUE_DEPTH-1:0][1:0] queue_lead;
+    logic [1:0]  head_lead;
     logic [3:0]  skip_grid;
-    logic        mark_valid;
-    logic [15:0] mark_distance;
-    logic [3:0]  mark_grid;
-    logic        mark_rev_first;
-    logic        mark_run_start;
     line_t       skipped;
+
+    logic        candidate_index;
+    logic        candidate_error;
+    logic        candidate_marked;
+    logic [1:0]  marks_in_flight;
+    logic        mark_room;
+    logic        mark_push;
+    logic        mark_pop;
+    mark_t [MARK_DEPTH-1:0] mark_queue;
+    mark_t       mark_head;
+    logic [MARK_POINTER-1:0] mark_write_ptr;
+    logic [MARK_POINTER-1:0] mark_read_ptr;
+    logic [MARK_COUNT-1:0]   mark_count;
+    logic        mark_waiting;
+    logic [15:0] mark_tail;
+    logic [15:0] head_taken;
+    logic        first_loading;
+    logic        revolution_waiting;
+    logic        copy_request;
+    logic        hold_request;
+    logic        hold_first;
 
     logic        gen_busy;
     logic        head_ready;
@@ -221,19 +257,38 @@ module enc_interp (
     assign edge_waiting = edge_count != '0;
     assign edge_full = edge_count == EDGE_COUNT'(EDGE_DEPTH);
     assign edge_head = edge_queue[edge_read_ptr];
-    assign pass_edge = (edge_waiting | pin_edge) & credit & ~skip_busy;
+    assign skip_ready = skip_count != 16'd0;
+    assign pass_edge = (edge_waiting | pin_edge) & credit & ~(skip_mode & skip_ready);
     assign release_index = edge_waiting ? edge_head.index : pin_index;
     assign release_time = edge_waiting ? edge_head.time_value : pin_time;
 
-    // Skip the oldest edge when a new one finds the raw queue full, and every later edge until the skipped lines have left
+    // Skip the oldest edge when a new one finds the raw queue full, and every later edge until one finds no skipped line waiting
     // A skipped edge still advances the line count and the run decision, so every later line keeps its angle,
     // but its line only adds to a count of lines that leave as filler bins, because its samples are gone.
-    // The resampler reads no sample while it passes filler bins, so the edges that arrive meanwhile are
-    // skipped too, and the first line after them finds its samples. Above the sustained rate the count
-    // can fill, and an edge that finds the raw queue full is then lost.
-    assign skip_room = skip_count < SKIP_LIMIT;
-    assign skip_edge = ((pin_edge & edge_full) | (skip_busy & (edge_waiting | pin_edge))) & ~pass_edge & skip_room;
+    // Skipping ends at the first edge that leaves while the count is empty, even with skipped edges still in
+    // the three edge stages, because at G = 1 an edge arrives every two or three cycles and one is nearly always
+    // in flight. The line of that edge then waits behind them. Above the sustained rate the count can fill,
+    // and an edge that finds the raw queue full is then lost, as is one that finds the mark queue full.
+    assign candidate_index = edge_waiting ? edge_head.index : pin_index;
+    assign candidate_error = run_active & (line != LAST_LINE);
+    assign candidate_marked = candidate_index & ~stopping & ~candidate_error
+                            & ((have_period & (~run_active | grid_change)) | (run_active & ~grid_change));
+    assign marks_in_flight = 2'(s1_run & s1_skip & s1_rev_first) + 2'(s2_run & s2_skip & s2_rev_first)
+                           + 2'(s3_run & s3_skip & s3_rev_first);
+    assign mark_room = 7'(mark_count) + 7'(marks_in_flight) < 7'(MARK_DEPTH);
+    assign skip_room = (skip_count < SKIP_LIMIT) & (~candidate_marked | mark_room);
+    assign skip_edge = ((pin_edge & edge_full) | (skip_mode & (edge_waiting | pin_edge))) & ~pass_edge & skip_room;
     assign release_edge = pass_edge | skip_edge;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skip_mode <= 1'b0;
+        end else if (stopping || pass_edge) begin
+            skip_mode <= 1'b0;
+        end else if (skip_edge) begin
+            skip_mode <= 1'b1;
+        end
+    end
 
     // Write every edge into the free entry and keep it only when it cannot pass at once
     assign edge_pop = release_edge & edge_waiting;
@@ -364,13 +419,43 @@ module enc_interp (
 
     // Ask the register file to copy the settings at every index edge of a run
     // The request lasts two cycles, so that an edge of the half-rate register clock sees it.
+    assign copy_request = run_start | rev_advance;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             copy_first <= 1'b0;
             settings_copy <= 1'b0;
         end else begin
-            copy_first <= run_start | rev_advance;
-            settings_copy <= run_start | rev_advance | copy_first;
+            copy_first <= copy_request;
+            settings_copy <= copy_request | copy_first;
+        end
+    end
+
+    // Ask it to hold the last copy as well while a skipped index edge's revolution has not started
+    // Only the oldest such revolution gets a held copy. The revolutions that start with the next index edge
+    // still waiting are entirely skipped, and with three or more waiting the ones between use the newest copy.
+    assign revolution_waiting = mark_waiting | (marks_in_flight != 2'd0) | first_loading;
+    assign hold_request = copy_request & revolution_waiting & (~settings_held | rev_loaded);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_first <= 1'b0;
+            settings_hold <= 1'b0;
+            settings_held <= 1'b0;
+            first_loading <= 1'b0;
+        end else begin
+            hold_first <= hold_request;
+            settings_hold <= hold_request | hold_first;
+            if (hold_request) begin
+                settings_held <= 1'b1;
+            end else if (rev_loaded || stopping) begin
+                settings_held <= 1'b0;
+            end
+            if (mark_pop) begin
+                first_loading <= 1'b1;
+            end else if (rev_loaded || stopping) begin
+                first_loading <= 1'b0;
+            end
         end
     end
 
@@ -478,37 +563,67 @@ module enc_interp (
     assign arriving.rev_first = s3_rev_first;
     assign arriving.run_start = s3_run_start;
 
+    // Take the skipped lines in their place: those ahead of the head line first, those behind every queued line last
     assign head = queue[read_ptr];
     assign head_ready = queue_count != 3'd0;
-    assign source = head_ready ? head : (arriving_valid ? arriving : skipped);
+    assign head_lead = queue_lead[read_ptr];
+    assign tail_ready = skip_tail != 16'd0;
+    assign lead_first = head_ready & (head_lead != 2'd0);
+    assign skip_source = lead_first | (~head_ready & tail_ready);
+    assign source = skip_source ? skipped : (head_ready ? head : arriving);
     assign gen_busy = gen_left != 8'd0;
-    assign take_line = bin_ready & ~gen_busy & (head_ready | arriving_valid | skip_ready);
-    assign take_queued = take_line & (head_ready | arriving_valid);
-    assign bypass = take_line & ~head_ready & arriving_valid;
+    assign take_line = bin_ready & ~gen_busy & (head_ready | arriving_valid | tail_ready);
+    assign take_skip = take_line & skip_source;
+    assign take_tail = take_skip & ~head_ready;
+    assign take_real = take_line & ~skip_source;
+    assign take_queued = take_real;
+    assign bypass = take_real & ~head_ready;
     assign queue_full = queue_count == 3'(QUEUE_DEPTH);
     assign queue_push = arriving_valid & ~bypass;
-    assign queue_pop = take_line & head_ready;
+    assign queue_pop = take_real & head_ready;
 
-    // Count the skipped lines, which follow every queued line
+    // Count the skipped lines
     // A skipped line is given a time far behind the last edge and no period, so that all its bins are
-    // filler bins that the resampler passes at once. One skipped index edge keeps its marks and its G.
-    assign skip_busy = (skip_count != 16'd0) | (s1_run & s1_skip) | (s2_run & s2_skip) | (s3_run & s3_skip);
+    // filler bins that the resampler passes at once. A line that arrives while skipped lines wait behind
+    // every queued line takes them as its lead, and the count behind the queue starts again from zero.
     assign skip_arriving = s3_run & s3_skip & ~stopping;
-    assign skip_ready = skip_count != 16'd0;
-    assign skip_take = take_line & ~head_ready & ~arriving_valid;
-    assign skip_marked = mark_valid & (mark_distance == 16'd0);
-    assign mark_free = ~mark_valid | (skip_take & skip_marked);
+    assign lead_in = skip_tail - 16'(take_tail);
 
     assign skipped.tc = tc_before - SKIP_DISTANCE;
     assign skipped.period = 24'd0;
-    assign skipped.grid = skip_marked ? mark_grid : skip_grid;
-    assign skipped.rev_first = skip_marked & mark_rev_first;
-    assign skipped.run_start = skip_marked & mark_run_start;
+    assign skipped.grid = skip_marked ? mark_head.grid : skip_grid;
+    assign skipped.rev_first = skip_marked;
+    assign skipped.run_start = skip_marked & mark_head.run_start;
 
-    // Gate the skip count and the mark
+    // Mark every skipped index edge of a run with its place among the skipped lines, its G and its run start
+    // The queue holds the marks of 16 index edges, and a skipped index edge that finds it full waits in the
+    // pin queue. Each mark counts the skipped lines between it and the mark before it.
+    assign mark_waiting = mark_count != '0;
+    assign mark_head = mark_queue[mark_read_ptr];
+    assign skip_marked = mark_waiting & (head_taken == mark_head.distance);
+    assign mark_push = skip_arriving & s3_rev_first;
+    assign mark_pop = take_skip & skip_marked;
+
+    for (genvar i = 0; i < MARK_DEPTH; i++) begin : g_mark_queue
+        logic clk_mark_queue;
+
+        // Gate the entry
+        clock_gate u_cg_mark_queue (
+            .clk_in      (clk),
+            .enable      (mark_push && mark_write_ptr == MARK_POINTER'(i)),
+            .test_enable (scan_en),
+            .clk_out     (clk_mark_queue)
+        );
+
+        always_ff @(posedge clk_mark_queue) begin
+            mark_queue[i] <= '{distance: mark_tail - 16'(take_skip & ~mark_waiting), grid: s3_grid, run_start: s3_run_start};
+        end
+    end
+
+    // Gate the skip counts and the marks
     clock_gate u_cg_skip (
         .clk_in      (clk),
-        .enable      ((stopping || skip_arriving || skip_take) || !rst_n),
+        .enable      ((stopping || skip_arriving || take_skip || arriving_valid) || !rst_n),
         .test_enable (scan_en),
         .clk_out     (clk_skip)
     );
@@ -516,32 +631,49 @@ module enc_interp (
     always_ff @(posedge clk_skip or negedge rst_n) begin
         if (!rst_n) begin
             skip_count <= 16'd0;
+            skip_tail <= 16'd0;
             skip_grid <= 4'd0;
-            mark_valid <= 1'b0;
-            mark_distance <= 16'd0;
-            mark_grid <= 4'd0;
-            mark_rev_first <= 1'b0;
-            mark_run_start <= 1'b0;
+            mark_write_ptr <= '0;
+            mark_read_ptr <= '0;
+            mark_count <= '0;
+            mark_tail <= 16'd0;
+            head_taken <= 16'd0;
         end else if (stopping) begin
             skip_count <= 16'd0;
-            mark_valid <= 1'b0;
+            skip_tail <= 16'd0;
+            mark_write_ptr <= '0;
+            mark_read_ptr <= '0;
+            mark_count <= '0;
+            mark_tail <= 16'd0;
+            head_taken <= 16'd0;
         end else begin
-            skip_count <= skip_count + 16'(skip_arriving) - 16'(skip_take);
-            if (skip_take && skip_marked) begin
-                skip_grid <= mark_grid;
-            end else if (skip_arriving && !mark_valid && !s3_rev_first && !s3_run_start) begin
+            skip_count <= skip_count + 16'(skip_arriving) - 16'(take_skip);
+            skip_tail <= arriving_valid ? 16'd0 : skip_tail + 16'(skip_arriving) - 16'(take_tail);
+
+            // Give unmarked skipped lines the G of the last mark taken, or of their own edge while no mark waits
+            if (mark_pop) begin
+                skip_grid <= mark_head.grid;
+            end else if (skip_arriving && !s3_rev_first && !mark_waiting) begin
                 skip_grid <= s3_grid;
             end
-            if (skip_arriving && (s3_rev_first || s3_run_start) && mark_free) begin
-                mark_valid <= 1'b1;
-                mark_distance <= skip_count - 16'(skip_take);
-                mark_grid <= s3_grid;
-                mark_rev_first <= s3_rev_first;
-                mark_run_start <= s3_run_start;
-            end else if (skip_take) begin
-                mark_valid <= mark_valid & ~skip_marked;
-                mark_distance <= mark_distance - 16'(mark_valid & ~skip_marked);
+
+            // Count the skipped lines behind the last mark, and those taken towards the oldest mark
+            if (mark_push) begin
+                mark_tail <= 16'd0;
+            end else begin
+                mark_tail <= mark_tail + 16'(skip_arriving) - 16'(take_skip & ~mark_waiting);
             end
+            if (take_skip) begin
+                head_taken <= (!mark_waiting || skip_marked) ? 16'd0 : head_taken + 16'd1;
+            end
+
+            if (mark_push) begin
+                mark_write_ptr <= mark_write_ptr + 1'b1;
+            end
+            if (mark_pop) begin
+                mark_read_ptr <= mark_read_ptr + 1'b1;
+            end
+            mark_count <= mark_count + MARK_COUNT'(mark_push) - MARK_COUNT'(mark_pop);
         end
     end
 
@@ -560,6 +692,15 @@ module enc_interp (
 
         always_ff @(posedge clk_queue) begin
             queue[i] <= arriving;
+        end
+
+        // Keep the skipped lines that go before the entry, taken one by one while it is the head
+        always_ff @(posedge clk) begin
+            if (queue_push && write_ptr == 2'(i)) begin
+                queue_lead[i] <= 2'(lead_in);
+            end else if (take_skip && lead_first && read_ptr == 2'(i)) begin
+                queue_lead[i] <= queue_lead[i] - 2'd1;
+            end
         end
     end
 
@@ -659,9 +800,11 @@ module enc_interp (
         if (rst_n) begin
             assert (!(queue_push && queue_full));
             assert (edge_count <= EDGE_COUNT'(EDGE_DEPTH));
-            assert (!(arriving_valid && skip_ready));
             assert (!(skip_arriving && skip_count == 16'hFFFF));
             assert (!(pin_edge && edge_full && !edge_pop && skip_room));
+            assert (!(queue_push && lead_in > 16'd3));
+            assert (!(mark_push && mark_count == MARK_COUNT'(MARK_DEPTH)));
+            assert (mark_waiting || mark_tail == skip_count);
         end
     end
 

@@ -139,6 +139,8 @@ module positano_avg #(
     logic                  index_error;
     logic [1:0]            index_error_rev;
     logic                  settings_copy;
+    logic                  settings_hold;
+    logic                  settings_held;
     logic [64*CHANNELS-1:0] next_weight;
     logic [20*CHANNELS-1:0] next_thresh;
     logic [3:0]            next_base_shift;
@@ -386,6 +388,9 @@ module positano_avg #(
         .index_error        (index_error),
         .index_error_rev    (index_error_rev),
         .settings_copy      (settings_copy),
+        .settings_hold      (settings_hold),
+        .settings_held      (settings_held),
+        .rev_loaded         (wt_valid & wt_rev_first),
         .index_error_count  (index_error_count),
         .index_error_sticky (sticky_index_error),
         .bin_valid          (bin_valid),
@@ -672,6 +677,8 @@ module positano_avg #(
         .cfg_corr_shift      (cfg_corr_shift),
         .cfg_dram_base       (cfg_dram_base),
         .settings_copy       (settings_copy),
+        .settings_hold       (settings_hold),
+        .settings_held       (settings_held),
         .next_weight         (next_weight),
         .next_thresh         (next_thresh),
         .next_base_shift     (next_base_shift),
