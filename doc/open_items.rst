@@ -6,24 +6,36 @@ These are the known limits of the block and of its checks, with the run that sho
 Routing and clock insertion depend on the placement draw
 --------------------------------------------------------
 
-Release 1.4's RTL is placed on release 1.3's floorplan. Global routing after the repairs leaves 259, 12 and 1 crowded gcells at placement seeds 1, 2 and 3, against the limit of 8, so only seed 3 routes and it is committed (runs record R34). At seed 1 the placer put the selects of slot 2's captured read data in slot 1's write channel, and their inputs then crowd the first column gap at the mouths of the row gaps beside slot 1's write data. Moving those 32 cells back beside their capture registers left 4 crowded gcells on that placement, but no flow rule yet keeps each read channel's selects in their channel. The east gap beside slot 3 is at 117 to 120% of its tracks at the first route at every seed.
+Release 1.4's RTL was placed on release 1.3's floorplan. Global routing after the repairs left 259, 12 and 1 crowded gcells at placement seeds 1, 2 and 3, against the limit of 8, so only seed 3 routed and it was committed (runs record R34). At seed 1 the placer put the selects of slot 2's captured read data in slot 1's write channel, and their inputs then crowd the first column gap at the mouths of the row gaps beside slot 1's write data. Moving those 32 cells back beside their capture registers left 4 crowded gcells on that placement, but no flow rule yet keeps each read channel's selects in their channel.
 
-The clock tree stage puts clk_core's latest leaf at 4.376, 4.456 and 4.494 ns at seeds 1 to 3, within the 4.5 ns limit at all three. On the sign-off extraction of seed 3 the writer's FIFO leaves came out 0.27 ns earlier than the tree stage estimated, and skew reached 0.626 ns, so the timing ECO now delays the earliest leaf nets (runs record R35). Insertion stays within a few picoseconds of its limit, so a change that moves the placement can need another draw.
+Release 1.5's RTL, with about 660 more flip-flops in the interpolator and the register file, was laid out at seed 3 only. It leaves 8 crowded gcells after global routing, at the limit, and seeds 1 and 2 were not tried (runs record R39). On the sign-off extraction clk_core's latest leaf is at 4.401 ns against the 4.5 ns limit, and the timing ECO delays the earliest leaf nets to hold skew at 0.536 ns (runs record R35 gives the cause). A change that moves the placement can need another draw.
 
 Mutants that the bench lets through
 -----------------------------------
 
-Six mutants survive the locked bench in the sign-off's mutant run on release 1.4's RTL (28 of 30 and 16 of 20 caught, mutant 109 set aside by the command's rule). The draw follows the RTL, so it changed with the mends of release 1.4. Four of them survived release 1.3 as well:
+Eight mutants survive the locked bench in the sign-off's mutant run on release 1.5's RTL (26 of 30 and 14 of 20 caught). The draw follows the RTL, so it changed with the mends of release 1.5, and numbers differ from earlier draws. Four of them survived release 1.4 as well:
 
-- Mutant 96, the threshold's decision valid stuck at 1 (``threshold.sv:148``), is equivalent. The threshold unit registers the event flag only for a valid bin, in the same stage and reset as the valid bit, and the event path reads the valid bit only together with that flag.
-- Mutant 95, the beat half of a kept group stuck at 1 (``prefetch.sv:478``), keeps the second beat of a group whose first beat fell outside the keep window. No legal return shows it, because a group is requested inside the window and the window only moves forward until the group's second beat arrives.
-- Mutant 17, bit 29 of the 32-bit gap counter stuck at 0 (``sat_counter.sv:17``), shows only after 2^29 filler bins, at least 5.05 s of operation and hours of simulation, and no register presets the counter.
+- Mutant 97, the threshold's decision valid stuck at 1 (``threshold.sv:148``), is equivalent. The threshold unit registers the event flag only for a valid bin, in the same stage and reset as the valid bit, and the event path reads the valid bit only together with that flag.
+- Mutant 96, the beat half of a kept group stuck at 1 (``prefetch.sv:478``), keeps the second beat of a group whose first beat fell outside the keep window. No legal return shows it, because a group is requested inside the window and the window only moves forward until the group's second beat arrives.
 - Mutant 90, ``run_n8[12]`` stuck at 1 where the walk reloads its group at the wrap of p (``prefetch.sv:312``), shows only after 2^32 bins, about 40 s of a run, and not at G = 4. The directed wrap test reaches p near 2^32 by a jump of p, on which the prefetch resynchronizes, and which the block's own resampler never makes.
-
-Two are new in this draw. The directed tests catch both, but those tests are not part of the sign-off's count:
-
-- Mutant 100, ``~stopping`` inverted where a skipped line reaches the skip count (``enc_interp.sv:496``), loses the skipped lines, which the locked bench never makes. Directed test long-line fails on it.
 - Mutant 10, ``clear_seen`` stuck at 0 in the gap flag's clear (``sticky_flag.sv:14``), clears ``STICKY`` bit 5 in both core cycles of the two-cycle clear, so a filler bin in the first cycle is lost against the collisions row of the interface specification. The locked bench never clears that bit as a filler bin arrives. Directed test sticky-clear-collision fails on it with 70 errors at seed 1, and reads internal signals to decide which outcome is due, which the sign-off's bench rules do not allow.
+
+Four are in the interpolator's skipped-line logic, which the locked bench never exercises, since it makes no skipped line:
+
+- Mutant 101, ``~stopping`` inverted where a skipped line reaches the skip count (``enc_interp.sv:589``), loses the skipped lines. Directed tests long-line and skip-drain fail on it.
+- Mutant 15, the revolution load that ends a held settings copy inverted (``positano_avg.sv:393``), gives the oldest skipped revolution the newest copy. Directed test skip-index-marks fails on it.
+- Mutant 93, bit 1 of queue entry 3's lead stuck at 0 (``enc_interp.sv:698``), and mutant 108, every entry's lead taken down with the head's (``enc_interp.sv:701``), pass every directed test. They need a queued line with a lead of two or three skipped lines, or two queued lines with leads, and no test was seen to make either. Variants of skip-drain at G = 1 to 3 and 95 and 97% of full rate, run by hand, let both through.
+
+Skipped lines
+-------------
+
+The skipped lines of a long line drain through the spare bin rate only, so filler bins can run for revolutions: about 2.6 after a 3,000-sample stop at G = 2 and 90% of full rate (directed test long-line). The first lines after the skipped ones can also be filler bins, because the samples that their edges need arrived while the sample FIFO was full. In skip-drain (G = 1, 84% of full rate) 11 of the first 43 bins after the drain were filler bins.
+
+Up to 16 skipped index edges can wait, which is about half of the 65,520 lines that the skip count holds, because the clk_core scan chains hold no more flip-flops (runs record R39). A longer stop behind one line loses edges and ends the run with an index error.
+
+A revolution whose every line is skipped takes the held settings copy of its index edge. Only the oldest such revolution has one, so with three or more revolutions of skipped index edges waiting, the revolutions between the oldest and the newest use the newest copy. No test makes that case. The held copy leaves out the weights of the current bin, which is 0 in every filler bin.
+
+The drain at G = 0 is not tested, since a line of one bin is never spread over a pause.
 
 Functions outside the bench
 ---------------------------

@@ -396,3 +396,13 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - 0 router, 0 DRC
      - 1,015,680
      - r38_release_run.rst
+   * - R39
+     - f03cd6f
+     - skipped-line mends of release 1.5, make signoff with --record: SIGNOFF PASS with 31 checks, faults 12 of 12, every own check passing; a first build with 32 marks needed 17 scan chains, so the mark queue holds 16
+     - +0.316
+     - 0
+     - +0.042 (ff)
+     - 8 crowded gcells
+     - 0 router, 0 DRC
+     - 1,039,600
+     - r39_skip_mends.rst
