@@ -242,6 +242,9 @@ module averager_tb;
     longint       line_period;
     longint       index_period;
     logic [31:0]  edge_times [$];
+    // Line count of each edge as the block keeps it from power-on, which names the edge's correction
+    int           counted_line;
+    int           edge_lines [$];
     int           index_edges [$];
     longint       index_cycles [$];
     int           hold_index;
@@ -255,6 +258,13 @@ module averager_tb;
     function automatic int unsigned draw(int unsigned low, int unsigned high);
         draws++;
         return low + 32'(mix(64'(draws) ^ {32'(seed), 32'h6A09_E667}) % 64'(high - low + 1));
+    endfunction
+
+    // Jitter of each line period in 1/256 samples, from a hash of the edge number, so that it leaves the draws alone
+    longint       period_jitter;
+
+    function automatic longint line_jitter(int edge_number);
+        return longint'(mix(64'(edge_number) ^ {32'(seed), 32'h3C6E_F372}) % 64'(2 * period_jitter + 1)) - period_jitter;
     endfunction
 
     // Timed lag: an edge is driven at the first core edge at least edge_delay after the sample floor(T)
@@ -288,6 +298,8 @@ module averager_tb;
                 index_cycles.push_back(core_cycle);
             end
             edge_times.push_back(32'(next_time));
+            counted_line = (enc_line == 0) ? 0 : (counted_line + 1) % LINES;
+            edge_lines.push_back(counted_line);
 
             // Take a new line period from the index edge on, for a run at another grid
             if (enc_line == 0 && index_period != 0) begin
@@ -295,6 +307,9 @@ module averager_tb;
             end
             enc_line = (enc_line + 1) % LINES;
             next_time += (edge_times.size() == pause_edge) ? pause_length : line_period;
+            if (period_jitter != 0) begin
+                next_time += line_jitter(edge_times.size());
+            end
             edge_delay = delay_low_ns + (delay_high_ns - delay_low_ns) * real'(draw(0, 1000)) / 1000.0;
 
             // Hold the spindle before the given edge, or stop it there
@@ -358,6 +373,9 @@ module averager_tb;
     int           next_write_run;
     int           read_run;
 
+    // Line corrections that the bench wrote, for the bins it checks; CORR_SHIFT stays 0 where they are used
+    logic signed [7:0] line_corrections [LINES];
+
     // Expected bin b of revolution r: line and phase from the edge times, taps from the samples
     function automatic bit expected_bin(run_t run, int r, int b, output logic [63:0] value);
         int edge_number;
@@ -372,8 +390,8 @@ module averager_tb;
         if (edge_number < 1 || edge_number >= edge_times.size()) begin
             return 0;
         end
-        tc = edge_times[edge_number];
-        period = edge_times[edge_number] - edge_times[edge_number - 1];
+        tc = edge_times[edge_number] + 32'(line_corrections[edge_lines[edge_number]]);
+        period = tc - (edge_times[edge_number - 1] + 32'(line_corrections[edge_lines[edge_number - 1]]));
         if (period > 32'h00FF_FFFF) begin
             period = 32'h00FF_FFFF;
         end
@@ -418,6 +436,8 @@ module averager_tb;
     int           zero_by_rev [RUNS][8];
     int           last_rev [RUNS];
     bit           data_by_p [longint];
+    logic [63:0]  beat_values [longint];
+    longint       first_bin_cycles [longint];
     longint       last_zero_p [RUNS];
     longint       last_zero_cycle [RUNS];
     int           write_requests [RUNS];
@@ -482,6 +502,7 @@ module averager_tb;
                     end
                     if (run >= 0 && run < RUNS && address[31:24] == runs[run].base) begin
                         int rev;
+                        longint key;
 
                         // Follow the revolution past the four regions, since bins are written in p order
                         rev = (last_rev[run] & ~3) | int'(address[23:22]);
@@ -489,8 +510,12 @@ module averager_tb;
                             rev += 4;
                         end
                         last_rev[run] = rev;
-                        data_by_p[(longint'(run) << 40) | (longint'(rev) * longint'(LINES << runs[run].grid) + longint'(address[21:3]))]
-                            = (dram_wr_dat_data != 64'd0);
+                        key = (longint'(run) << 40) | (longint'(rev) * longint'(LINES << runs[run].grid) + longint'(address[21:3]));
+                        data_by_p[key] = (dram_wr_dat_data != 64'd0);
+                        beat_values[key] = dram_wr_dat_data;
+                        if (address[21:3] == 19'd0) begin
+                            first_bin_cycles[key] = core_cycle;
+                        end
                         if (dram_wr_dat_data == 64'd0) begin
                             zero_beats[run]++;
                             zero_by_rev[run][rev % 8]++;
@@ -1122,6 +1147,8 @@ module averager_tb;
         enc_index = 1'b0;
         enc_time = 32'(edge_time);
         edge_times.push_back(32'(edge_time));
+        counted_line = (counted_line + 1) % LINES;
+        edge_lines.push_back(counted_line);
         enc_line = 0;
         index_edge = edge_times.size();
         runs.push_back('{first_edge: index_edge, grid: GRID, sample_epoch: epoch, base: DRAM_BASE});
@@ -2128,6 +2155,11 @@ module averager_tb;
         stop_edge = -1;
         timed_lag = 0;
         pause_edge = -1;
+        period_jitter = 0;
+        counted_line = 0;
+        foreach (line_corrections[line]) begin
+            line_corrections[line] = 8'sd0;
+        end
         draws = 0;
         wrong_bins = 0;
         start_base = DRAM_BASE;
