@@ -1644,6 +1644,539 @@ module averager_tb;
         end
     endtask
 
+    // Settings that an index edge copies, as the bench wrote them for each revolution
+    typedef struct {
+        logic [19:0] thresh [4];
+        logic [15:0] weight [4][4];
+        logic [3:0]  base_shift;
+    } settings_t;
+
+    settings_t    revolution_settings [int];
+
+    // Draw a setting from a hash of its revolution and register, so that no value depends on when it is written
+    function automatic int unsigned setting_draw(int r, int item, int unsigned low, int unsigned high);
+        return low + 32'(mix({32'(r), 32'(item)} ^ {32'(seed), 32'hA54F_F53A}) % 64'(high - low + 1));
+    endfunction
+
+    // Write the settings that revolution r is to copy: THRESH[0] 0 in odd revolutions and 0xFFFFF in even ones,
+    // the other thresholds up to 12,000, every weight from 0x400 to 0x1C00, and BASE_SHIFT 8 to 15
+    task automatic write_random_settings(int r);
+        settings_t settings;
+        for (int c = 0; c < 4; c++) begin
+            settings.thresh[c] = (c != 0) ? 20'(setting_draw(r, c, 0, 12000)) : (r % 2 == 1) ? 20'd0 : 20'hF_FFFF;
+            for (int d = 0; d < 4; d++) begin
+                settings.weight[c][d] = 16'(setting_draw(r, 4 + 4 * c + d, 32'h400, 32'h1C00));
+            end
+        end
+        settings.base_shift = 4'(setting_draw(r, 20, 8, 15));
+        for (int c = 0; c < 4; c++) begin
+            write_reg(REG_THRESH + 12'(4 * c), 32'(settings.thresh[c]));
+            for (int d = 0; d < 4; d++) begin
+                write_reg(REG_WEIGHT + 12'(16 * c + 4 * d), 32'(settings.weight[c][d]));
+            end
+        end
+        write_reg(REG_BASE_SHIFT, 32'(settings.base_shift));
+        revolution_settings[r] = settings;
+    endtask
+
+    // Name the revolutions whose written thresholds and shift the given ones are
+    function automatic string settings_owner(logic [79:0] thresh, logic [3:0] base_shift);
+        string owner;
+        owner = "";
+        foreach (revolution_settings[r]) begin
+            bit same;
+            same = (revolution_settings[r].base_shift == base_shift);
+            for (int c = 0; c < 4; c++) begin
+                same &= (revolution_settings[r].thresh[c] == thresh[20*c +: 20]);
+            end
+            if (same) begin
+                owner = {owner, (owner == "") ? "" : " ", $sformatf("%0d", r)};
+            end
+        end
+        return (owner == "") ? "no revolution's" : {"revolution ", owner, "'s"};
+    endfunction
+
+    // Settings copies and revolution loads inside the block, printed with +verbose to help debugging; no check uses them
+    bit           verbose;
+    bit           copy_seen;
+    int           copies_taken;
+
+    always @(posedge clk_core) begin
+        if (verbose && rst_core_n) begin
+            if (u_dut.settings_copy && !copy_seen) begin
+                $display("averager_tb: settings copy %0d taken at core cycle %0d", copies_taken, core_cycle);
+                copies_taken++;
+            end
+            copy_seen = u_dut.settings_copy;
+            if (u_dut.wt_valid && u_dut.wt_rev_first) begin
+                $display("averager_tb: revolution %0d loads its first bin at core cycle %0d with THRESH %h %h %h %h and BASE_SHIFT %0d, %s settings",
+                         u_dut.wt_p >> (11 + u_dut.wt_g), core_cycle, u_dut.next_thresh[19:0], u_dut.next_thresh[39:20],
+                         u_dut.next_thresh[59:40], u_dut.next_thresh[79:60], u_dut.next_base_shift,
+                         settings_owner(u_dut.next_thresh, u_dut.next_base_shift));
+            end
+        end
+    end
+
+    // Weighted sum of channel c, from the current bin and the three priors
+    function automatic logic [19:0] weighted_sum(settings_t settings, int c, logic [63:0] x [4]);
+        logic [33:0] total;
+        total = 34'd0;
+        for (int d = 0; d < 4; d++) begin
+            total += 34'(settings.weight[c][d]) * 34'(x[d][16*c +: 16]);
+        end
+        return total[33:14];
+    endfunction
+
+    // Name the revolutions whose weights give a record's sum, to tell which copy decided a wrong record
+    function automatic string sum_owner(logic [63:0] record, logic [63:0] x [4]);
+        string owner;
+        int c;
+        owner = "";
+        c = 0;
+        while (c < 3 && !record[31 + c]) begin
+            c++;
+        end
+        foreach (revolution_settings[r]) begin
+            if (weighted_sum(revolution_settings[r], c, x) == record[59:40]) begin
+                owner = {owner, (owner == "") ? "" : " ", $sformatf("%0d", r)};
+            end
+        end
+        return (owner == "") ? "no revolution's weights" : {"the weights of revolution ", owner};
+    endfunction
+
+    // Per-revolution results of the decision check
+    int           decided_by_rev [int];
+    int           fillers_by_rev [int];
+    int           expected_by_rev [int];
+    int           matched_by_rev [int];
+    int           wrong_by_rev [int];
+    int           lost_by_rev [int];
+    int           extra_by_rev [int];
+    bit           sums_by_rev [int];
+    longint       first_filler [int];
+
+    // Inputs of bin p: the written beat, 0 for a filler bin, and the beat of revolution r - d for slot d, used
+    // where r >= d and revolution r - d has no filler bin. The DRAM returns within 24 cycles, so every other
+    // prior is in the buffer in time.
+    function automatic void bin_inputs(longint p, longint revolution_bins, output logic [63:0] x [4], output logic [2:0] missing);
+        int r;
+        r = int'(p / revolution_bins);
+        x[0] = beat_values[p];
+        for (int d = 1; d <= 3; d++) begin
+            missing[d - 1] = (r < d) || first_filler.exists(r - d);
+            x[d] = missing[d - 1] ? 64'd0 : beat_values[p - longint'(d) * revolution_bins];
+        end
+    endfunction
+
+    // Decide the bins below bin_total in p order and give the records due, in bin order. Each revolution uses its
+    // own settings, except that revolution changed uses those of revolution copy. The damaged bit is left unchecked
+    // around a revolution's first filler bin, where it takes effect.
+    task automatic model_records(int grid, longint bin_total, int changed, int copy,
+                                 ref longint due_bins [$], ref logic [63:0] due_words [$], ref bit damage_known [$]);
+        longint revolution_bins;
+        logic [35:0] baseline [4];
+        revolution_bins = LINES << grid;
+        due_bins.delete();
+        due_words.delete();
+        damage_known.delete();
+        for (longint p = 0; p < bin_total; p++) begin
+            int r;
+            logic [63:0] x [4];
+            logic [2:0] missing;
+            logic [19:0] sums [4];
+            logic [3:0] hit;
+            logic [63:0] expected;
+            settings_t settings;
+            int c;
+            r = int'(p / revolution_bins);
+            settings = revolution_settings[(r == changed) ? copy : r];
+            bin_inputs(p, revolution_bins, x, missing);
+
+            // Weighting, then the decision; the run's first bin loads the baseline
+            hit = 4'd0;
+            for (c = 0; c < 4; c++) begin
+                sums[c] = weighted_sum(settings, c, x);
+            end
+            if (p == 0) begin
+                for (c = 0; c < 4; c++) begin
+                    baseline[c] = {sums[c], 16'd0};
+                end
+            end else begin
+                for (c = 0; c < 4; c++) begin
+                    logic signed [37:0] difference;
+                    hit[c] = 21'(sums[c]) > 21'(baseline[c][35:16]) + 21'(settings.thresh[c]);
+                    difference = $signed({2'b00, sums[c], 16'd0}) - $signed({2'b00, baseline[c]});
+                    baseline[c] = 36'($signed({2'b00, baseline[c]}) + (difference >>> settings.base_shift));
+                end
+            end
+            if (hit == 4'd0) begin
+                continue;
+            end
+
+            // Record of the bin, with the sum of its lowest channel that hit
+            c = 0;
+            while (!hit[c]) begin
+                c++;
+            end
+            expected = {4'(grid), sums[c], 1'b0, x[0] == 64'd0, missing, hit, 12'(r), 19'(p % revolution_bins)};
+            due_bins.push_back(p);
+            if (first_filler.exists(r)) begin
+                expected[39] = (p >= first_filler[r]);
+                damage_known.push_back(!(p + 16 >= first_filler[r] && p < first_filler[r] + 32));
+            end else begin
+                damage_known.push_back(1);
+            end
+            due_words.push_back(expected);
+        end
+    endtask
+
+    // Bins of revolution r, and of the later ones, whose record changes where revolution r uses the settings of
+    // revolution copy
+    task automatic copy_differences(int grid, longint bin_total, int r, int copy, ref longint due_bins [$],
+                                    ref logic [63:0] due_words [$], output int differences, output int later_differences);
+        longint other_bins [$];
+        logic [63:0] other_words [$];
+        bit other_known [$];
+        longint revolution_bins;
+        int i;
+        int j;
+        revolution_bins = LINES << grid;
+        model_records(grid, bin_total, r, copy, other_bins, other_words, other_known);
+        differences = 0;
+        later_differences = 0;
+        i = 0;
+        j = 0;
+        while (i < due_bins.size() || j < other_bins.size()) begin
+            longint own;
+            longint other;
+            own = (i < due_bins.size()) ? due_bins[i] : bin_total;
+            other = (j < other_bins.size()) ? other_bins[j] : bin_total;
+            if (own == other) begin
+                if ({due_words[i][63:40], due_words[i][38:0]} != {other_words[j][63:40], other_words[j][38:0]}) begin
+                    differences += (own / revolution_bins == r);
+                    later_differences += (own / revolution_bins > r);
+                end
+                i++;
+                j++;
+            end else begin
+                differences += (((own < other) ? own : other) / revolution_bins == r);
+                later_differences += (((own < other) ? own : other) / revolution_bins > r);
+                if (own < other) begin
+                    i++;
+                end else begin
+                    j++;
+                end
+            end
+        end
+    endtask
+
+    // Decide every bin of run 0 below bin_total with its own revolution's settings, and compare the event records
+    task automatic check_decisions(int grid, longint bin_total, ref longint due_bins [$], ref logic [63:0] due_words [$],
+                                   output longint missing_total, output longint fillers);
+        longint revolution_bins;
+        bit damage_known [$];
+        int i;
+        int j;
+        int wrong;
+        revolution_bins = LINES << grid;
+        missing_total = 0;
+        fillers = 0;
+        wrong = 0;
+
+        // Find each revolution's first filler bin, and count the bins, fillers and missing priors
+        first_filler.delete();
+        for (longint p = 0; p < bin_total; p++) begin
+            int r;
+            r = int'(p / revolution_bins);
+            if (!beat_values.exists(p)) begin
+                fail($sformatf("revolution %0d, bin %0d reached the decision but was not written", r, p % revolution_bins));
+                return;
+            end
+            if (!decided_by_rev.exists(r)) begin
+                decided_by_rev[r] = 0;
+                fillers_by_rev[r] = 0;
+                expected_by_rev[r] = 0;
+                matched_by_rev[r] = 0;
+                wrong_by_rev[r] = 0;
+                lost_by_rev[r] = 0;
+                extra_by_rev[r] = 0;
+                sums_by_rev[r] = 0;
+            end
+            decided_by_rev[r]++;
+            if (beat_values[p] == 64'd0) begin
+                fillers++;
+                fillers_by_rev[r]++;
+                if (!first_filler.exists(r)) begin
+                    first_filler[r] = p;
+                end
+            end
+        end
+        for (longint p = 0; p < bin_total; p++) begin
+            int r;
+            logic [63:0] x [4];
+            logic [2:0] missing;
+            r = int'(p / revolution_bins);
+            bin_inputs(p, revolution_bins, x, missing);
+            missing_total += missing[0] + missing[1] + missing[2];
+            for (int c = 0; c < 4; c++) begin
+                sums_by_rev[r] |= (weighted_sum(revolution_settings[r], c, x) != 20'd0);
+            end
+        end
+        model_records(grid, bin_total, -1, -1, due_bins, due_words, damage_known);
+        foreach (due_bins[k]) begin
+            expected_by_rev[int'(due_bins[k] / revolution_bins)]++;
+        end
+
+        // Compare the records taken with the records due, both in bin order
+        i = 0;
+        j = 0;
+        while (i < record_words[0].size() || j < due_bins.size()) begin
+            longint taken;
+            longint due;
+            logic [63:0] record;
+            logic [63:0] x [4];
+            logic [2:0] missing;
+            string seen;
+            string given;
+            int r;
+            record = (i < record_words[0].size()) ? record_words[0][i] : 64'd0;
+            taken = (i < record_words[0].size()) ? longint'(record[30:19]) * revolution_bins + longint'(record[18:0]) : longint'(1) << 62;
+            due = (j < due_bins.size()) ? due_bins[j] : longint'(1) << 62;
+            if (taken == due && (record == due_words[j] || (!damage_known[j] && {record[63:40], record[38:0]} == {due_words[j][63:40], due_words[j][38:0]}))) begin
+                matched_by_rev[int'(due / revolution_bins)]++;
+                i++;
+                j++;
+                continue;
+            end
+
+            // Name what was taken and what the bin's own revolution gives
+            r = int'(((taken < due) ? taken : due) / revolution_bins);
+            given = "";
+            if (taken <= due && taken >= bin_total) begin
+                seen = $sformatf(": record %h of a bin that did not reach the decision", record);
+            end else begin
+                bin_inputs((taken < due) ? taken : due, revolution_bins, x, missing);
+                if (taken <= due) begin
+                    seen = $sformatf("record %h: hit %h, missing %b, filler %0d, damaged %0d, sum %h from %s", record, record[34:31],
+                                     record[37:35], record[38], record[39], record[59:40], sum_owner(record, x));
+                end else begin
+                    seen = "no record";
+                end
+                if (due <= taken) begin
+                    given = $sformatf("; revolution %0d's settings give hit %h, missing %b, damaged %s, sum %h", r, due_words[j][34:31],
+                                      due_words[j][37:35], damage_known[j] ? (due_words[j][39] ? "1" : "0") : "either", due_words[j][59:40]);
+                end else begin
+                    given = $sformatf("; revolution %0d's settings give no hit", r);
+                end
+                seen = $sformatf(" (%s bin, %s): %s", (x[0] == 64'd0) ? "filler" : "interpolated",
+                                 (missing == 3'b000) ? "priors 1 to 3 used" : $sformatf("priors missing %b", missing), seen);
+            end
+            if (taken == due) begin
+                wrong_by_rev[r]++;
+                i++;
+                j++;
+            end else if (taken < due) begin
+                extra_by_rev[r]++;
+                i++;
+            end else begin
+                lost_by_rev[r]++;
+                j++;
+            end
+            wrong++;
+            if (wrong <= 12) begin
+                fail($sformatf("revolution %0d, bin %0d%s%s", r, ((taken < due) ? taken : due) % revolution_bins, seen, given));
+            end else begin
+                errors++;
+            end
+        end
+    endtask
+
+    // Settings of every revolution against index edges that wait behind a long line. The encoder gives a line every
+    // period / 256 samples, with 0.2% jitter, and stops in revolution 3 before line stop_line for stop samples. The
+    // long line's bins spread over that stop, and its last bin waits for its samples while lines keep coming and are
+    // skipped behind it, so index edges of later revolutions reach the pins and are copied before the first bin of an
+    // earlier revolution is decided. Each revolution's random settings are written about 600 core cycles after the
+    // index edge before it, far from any copy, and every decided bin must use its own revolution's copy.
+    task automatic run_settings_per_revolution(string name, int default_grid, int default_stop_line, int default_stop,
+                                               int default_after, int default_waiting);
+        localparam int SETTINGS_DELAY = 600;
+        localparam int WAIT_MARGIN = 200;
+        localparam int MINIMUM_RECORDS = 20;
+        int grid;
+        int period;
+        int stop_line;
+        int stop;
+        int after;
+        int waiting;
+        int revolutions;
+        int first_edge;
+        longint revolution_bins;
+        longint missing_total;
+        longint fillers;
+        longint first_written [int];
+        int later_edges [int];
+        int affected;
+        int affected_due;
+        int mismatches;
+        longint due_bins [$];
+        logic [63:0] due_words [$];
+        logic [31:0] words [512];
+        logic [31:0] status;
+        logic [31:0] bin_count;
+        logic [31:0] missing;
+        logic [31:0] dropped;
+        logic [31:0] write_drops;
+        logic [31:0] overflow;
+        logic [31:0] index_errors;
+        logic [31:0] gaps;
+        logic [31:0] sticky;
+        if (!$value$plusargs("grid=%d", grid)) grid = default_grid;
+        if (!$value$plusargs("period=%d", period)) period = 256 * 8;
+        if (!$value$plusargs("stop_line=%d", stop_line)) stop_line = default_stop_line;
+        if (!$value$plusargs("stop=%d", stop)) stop = default_stop;
+        if (!$value$plusargs("after=%d", after)) after = default_after;
+        if (!$value$plusargs("waiting=%d", waiting)) waiting = default_waiting;
+        revolutions = 4 + after;
+        revolution_bins = LINES << grid;
+
+        // Write corrections of up to 39/256 sample, which the bench adds to the edge times of the bins it checks
+        for (int line = 0; line < LINES; line++) begin
+            line_corrections[line] = 8'(int'(setting_draw(-1, line, 0, 78)) - 39);
+            words[line / 4][8 * (line % 4) +: 8] = line_corrections[line];
+        end
+        foreach (words[i]) begin
+            write_reg(REG_LINE_TABLE + 12'(4 * i), words[i]);
+        end
+        write_reg(REG_CORR_SHIFT, 32'd0);
+        write_reg(REG_IDLE_TIMEOUT, 32'd0);
+        write_random_settings(0);
+        $display("averager_tb: %s: line table written with corrections of -39 to 39 / 256 sample, settings of revolution 0 written", name);
+
+        // Edges 0 to 16 ns after their samples, a stop in revolution 3, and the encoder stopped after the last revolution
+        timed_lag = 1;
+        delay_low_ns = 0.0;
+        delay_high_ns = 16.0 - 2.0 * CORE_HALF_NS;
+        edge_delay = 0.0;
+        period_jitter = longint'(period) / 500;
+        first_edge = edge_times.size() + 8;
+        stall_edge = first_edge + 3 * LINES + stop_line;
+        stall_time = 256 * longint'(stop) - longint'(period);
+        stop_edge = first_edge + revolutions * LINES;
+        start_run(grid, longint'(period), LINES - 8);
+        $display("averager_tb: %s: the encoder stops for %0d samples before line %0d of revolution 3 and runs %0d revolutions after it",
+                 name, stop, stop_line, after);
+
+        // Write each revolution's settings after the index edge before it
+        for (int r = 0; r < revolutions; r++) begin
+            wait_edges(first_edge + r * LINES + 1);
+            while (core_cycle < index_cycles[r] + SETTINGS_DELAY) begin
+                @(posedge clk_core);
+            end
+            if (r + 1 < revolutions) begin
+                write_random_settings(r + 1);
+            end
+            $display("averager_tb: revolution %0d: index edge at enc_* in core cycle %0d, %s by cycle %0d; %0d bins checked, %0d zero beats, %0d records",
+                     r, index_cycles[r], (r + 1 < revolutions) ? $sformatf("settings of revolution %0d written", r + 1) : "last revolution",
+                     core_cycle, bins_checked[0], zero_beats[0], records);
+        end
+
+        // Let the last line's bins reach the decision and the writer
+        wait_edges(stop_edge);
+        repeat (300) @(posedge clk_smp);
+        wait_core(200);
+        report_counts(overflow, index_errors, gaps, sticky);
+        read_reg(REG_BIN_COUNT, bin_count);
+        read_reg(REG_MISSING_COUNT, missing);
+        read_reg(REG_EVT_DROP_COUNT, dropped);
+        read_reg(REG_COUNTER + 12'h004, write_drops);
+        read_reg(REG_STATUS, status);
+        $display("averager_tb: BIN_COUNT %0d, MISSING_COUNT %0d, EVT_DROP_COUNT %0d, WR_DROP_COUNT %0d, STATUS %h, %0d records",
+                 bin_count, missing, dropped, write_drops, status, records);
+
+        // Index edges that reached the pins well before each revolution's first bin was written
+        for (int r = 0; r < revolutions; r++) begin
+            longint key;
+            key = longint'(r) * revolution_bins;
+            first_written[r] = first_bin_cycles.exists(key) ? first_bin_cycles[key] : -1;
+            later_edges[r] = 0;
+            for (int later = r + 1; later < revolutions; later++) begin
+                if (first_written[r] >= 0 && index_cycles[later] + WAIT_MARGIN < first_written[r]) begin
+                    later_edges[r]++;
+                end
+            end
+        end
+
+        // Check every decided bin against its revolution's settings
+        check_decisions(grid, longint'(bin_count), due_bins, due_words, missing_total, fillers);
+        affected = 0;
+        affected_due = 0;
+        mismatches = 0;
+        for (int r = 0; r < revolutions; r++) begin
+            if (!decided_by_rev.exists(r)) begin
+                continue;
+            end
+            mismatches += wrong_by_rev[r] + lost_by_rev[r] + extra_by_rev[r];
+            $display("averager_tb: revolution %0d: first bin written at core cycle %0d, %0d later index edges at enc_* before it; %0d bins decided, %0d filler; %0d records due, %0d right, %0d wrong, %0d missing, %0d unexpected%s",
+                     r, first_written[r], later_edges[r], decided_by_rev[r], fillers_by_rev[r], expected_by_rev[r], matched_by_rev[r],
+                     wrong_by_rev[r], lost_by_rev[r], extra_by_rev[r], sums_by_rev[r] ? "" : ", every sum 0");
+        end
+
+        // Each revolution decided after later index edges: every bin checked, and the copy of each of those
+        // revolutions would change its records, unless its every sum is 0 and only BASE_SHIFT can show
+        for (int r = 0; r < revolutions; r++) begin
+            if (!decided_by_rev.exists(r) || later_edges[r] == 0) begin
+                continue;
+            end
+            affected++;
+            affected_due += expected_by_rev[r];
+            if (decided_by_rev[r] != revolution_bins) begin
+                fail($sformatf("revolution %0d, decided after later index edges, has %0d of its %0d bins decided", r, decided_by_rev[r], revolution_bins));
+            end
+            for (int later = r + 1; later <= r + later_edges[r]; later++) begin
+                int differences;
+                int later_differences;
+                copy_differences(grid, longint'(bin_count), r, later, due_bins, due_words, differences, later_differences);
+                $display("averager_tb: revolution %0d with the settings of revolution %0d would change the records of %0d of its bins%s and %0d of later bins",
+                         r, later, differences, sums_by_rev[r] ? "" : ", every sum being 0,", later_differences);
+                if (sums_by_rev[r] && differences < MINIMUM_RECORDS) begin
+                    fail($sformatf("revolution %0d with the settings of revolution %0d changes %0d records, fewer than %0d, so that copy is not tested",
+                                   r, later, differences, MINIMUM_RECORDS));
+                end
+            end
+        end
+        $display("averager_tb: %s: %0d revolutions decided after a later index edge, %0d records due in them; %0d of %0d decided bins filler; %0d records wrong, missing or unexpected",
+                 name, affected, affected_due, fillers, bin_count, mismatches);
+        if (affected_due < MINIMUM_RECORDS) begin
+            fail($sformatf("%0d records due in the revolutions decided after a later index edge, fewer than %0d", affected_due, MINIMUM_RECORDS));
+        end
+
+        // The case: revolutions 4 on decided after the index edges of the next waiting - 1 revolutions
+        for (int r = 4; r < 4 + waiting - 1; r++) begin
+            if (later_edges[r] < 4 + waiting - 1 - r) begin
+                fail($sformatf("revolution %0d's first bin was written at core cycle %0d, not %0d cycles after the index edge of revolution %0d reached enc_* at cycle %0d, so %0d index edges did not wait at once",
+                               r, first_written[r], WAIT_MARGIN, 4 + waiting - 1, index_cycles[4 + waiting - 1], waiting));
+            end
+        end
+        if (fillers_by_rev[revolutions - 1] != 0 || fillers_by_rev[revolutions - 2] != 0) begin
+            fail($sformatf("the last two revolutions have %0d and %0d filler bins, so the skipped lines did not drain",
+                           fillers_by_rev[revolutions - 2], fillers_by_rev[revolutions - 1]));
+        end
+
+        // Counters of the run
+        if (bin_count != 32'(longint'(revolutions) * revolution_bins)) begin
+            fail($sformatf("BIN_COUNT %0d, expected %0d for %0d revolutions", bin_count, longint'(revolutions) * revolution_bins, revolutions));
+        end
+        if (longint'(missing) != missing_total || longint'(gaps) != fillers) begin
+            fail($sformatf("MISSING_COUNT %0d and GAP_COUNT %0d, the decided bins give %0d and %0d", missing, gaps, missing_total, fillers));
+        end
+        if (dropped != 0 || write_drops != 0 || index_errors != 0) begin
+            fail($sformatf("EVT_DROP_COUNT %0d, WR_DROP_COUNT %0d, INDEX_ERROR_COUNT %0d", dropped, write_drops, index_errors));
+        end
+        if (!status[0] || status[7:4] != 4'(grid) || status[19:8] != 12'(revolutions - 1)) begin
+            fail($sformatf("STATUS %h is not running in revolution %0d at G = %0d", status, revolutions - 1, grid));
+        end
+    endtask
+
     // Check that the bins of an ended run that reached the decision are the bins written with data, that
     // every event record names one of them, and that zero beats pad the last burst after the last of them
     task automatic check_run_end(int run, string where, inout int bad_runs);
@@ -2160,6 +2693,9 @@ module averager_tb;
         foreach (line_corrections[line]) begin
             line_corrections[line] = 8'sd0;
         end
+        verbose = $test$plusargs("verbose");
+        copy_seen = 0;
+        copies_taken = 0;
         draws = 0;
         wrong_bins = 0;
         start_base = DRAM_BASE;
@@ -2224,6 +2760,10 @@ module averager_tb;
             run_skip_drain();
         end else if (test == "skip_index_marks") begin
             run_skip_index_marks();
+        end else if (test == "settings_index_line") begin
+            run_settings_per_revolution("settings index line", 1, 2046, 36700, 5, 2);
+        end else if (test == "settings_waiting_marks") begin
+            run_settings_per_revolution("settings waiting marks", 2, 900, 65000, 9, 3);
         end else begin
             fail($sformatf("unknown test %s", test));
         end
