@@ -11,7 +11,8 @@ DIRECTED_TESTS := prefetch-wrap-grid0 prefetch-wrap-grid3 prefetch-drain axi-ord
     slow-run pause-run run-end-bins \
     base-cfg-reset grid-change-staging sticky-clear-collision \
     skip-drain skip-drain-pause100 skip-drain-rate80 skip-drain-rate93 \
-    skip-drain-stop skip-drain-first-line skip-index-marks skip-index-marks-grid1
+    skip-drain-stop skip-drain-first-line skip-index-marks skip-index-marks-grid1 \
+    settings-index-line settings-index-line-grid2 settings-waiting-marks settings-waiting-marks-grid1
 
 # Run every test, also after one fails
 .PHONY: directed-tests $(DIRECTED_TESTS)
@@ -127,3 +128,20 @@ skip-index-marks:
 # The same at G = 1, a line every 8 samples after a 64,000-sample stop
 skip-index-marks-grid1:
 	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=skip_index_marks +grid=1 +period=2048 +stop=64000)
+
+# Revolution 4's index line waits in the line queue behind a 36,700-sample stop at G = 1 while revolution 5's index
+# edge is skipped and copied: every bin of every revolution is decided with its own revolution's settings
+settings-index-line:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=settings_index_line)
+
+# The same at G = 2, a line every 12.5 samples and a 35,000-sample stop before line 2,045
+settings-index-line-grid2:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=settings_index_line +grid=2 +period=3200 +stop=35000 +stop_line=2045)
+
+# Index edges of revolutions 4 to 6 skipped and waiting at once behind a 65,000-sample stop at G = 2: each uses its own copy
+settings-waiting-marks:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=settings_waiting_marks)
+
+# The same at G = 1, a line every 4 samples
+settings-waiting-marks-grid1:
+	$(call directed_test,$@,averager_tb,$(AVERAGER_TEST_FILES),+test=settings_waiting_marks +grid=1 +period=1024)
