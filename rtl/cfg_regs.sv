@@ -1,7 +1,9 @@
 // Register file and AXI4-Lite slave
 
 module cfg_regs #(
-    parameter int CHANNELS = 4
+    parameter int CHANNELS = 4,
+    parameter int COPY_DEPTH = 17,
+    parameter int COPY_POINTER = $clog2(COPY_DEPTH)
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
@@ -31,8 +33,8 @@ module cfg_regs #(
     output logic [2:0]               cfg_corr_shift,
     output logic [7:0]               cfg_dram_base,
     input  logic                     settings_copy,
-    input  logic                     settings_hold,
-    input  logic                     settings_held,
+    input  logic [COPY_POINTER-1:0]  settings_row,
+    input  logic [COPY_POINTER-1:0]  settings_read,
     output logic [64*CHANNELS-1:0]   next_weight,
     output logic [20*CHANNELS-1:0]   next_thresh,
     output logic [3:0]               next_base_shift,
@@ -144,15 +146,12 @@ module cfg_regs #(
     logic        clk_tbl_wdata;
     logic        clk_axi_rdata;
     logic        clk_cfg_dram_base;
-    logic        clk_next;
-    logic        clk_held;
 
-    logic [64*CHANNELS-1:0] copy_weight;
-    logic [20*CHANNELS-1:0] copy_thresh;
-    logic [3:0]             copy_base_shift;
-    logic [48*CHANNELS-1:0] held_weight;
-    logic [20*CHANNELS-1:0] held_thresh;
-    logic [3:0]             held_base_shift;
+    // The copies are packed, because the sign-off's RTL check cannot map an unpacked array that is written on
+    // a clock per entry.
+    logic [COPY_DEPTH-1:0][64*CHANNELS-1:0] copy_weight;
+    logic [COPY_DEPTH-1:0][20*CHANNELS-1:0] copy_thresh;
+    logic [COPY_DEPTH-1:0][3:0]             copy_base_shift;
 
     // Register the address and data channels at the pins
     always_ff @(posedge clk or negedge rst_n) begin
@@ -550,50 +549,37 @@ module cfg_regs #(
     end
 
     // Copy the settings for the revolution that starts at the core's index edge
-    // The copy takes each register's value from before a write in the same cycle. It has no reset, so
-    // that the core keeps using the copy of the last index edge through a reset of this domain.
-    // Its gate is enabled straight from the core's copy register, a path that is timed as synchronous.
-    clock_gate u_cg_next (
-        .clk_in      (clk),
-        .enable      (settings_copy),
-        .test_enable (scan_en),
-        .clk_out     (clk_next)
-    );
+    // A copy takes each register's value from before a write in the same cycle. The rows have no reset, so that
+    // the core keeps the copies of waiting revolutions through a reset of this domain, and they are not on the
+    // scan chains, which have no room for 5,780 more flip-flops. In shift they load the registers' shifted values.
+    // Each row's gate is enabled straight from the core's request and row registers, a path that is timed as
+    // synchronous.
+    for (genvar r = 0; r < COPY_DEPTH; r++) begin : g_copy
+        logic clk_copy;
 
-    always_ff @(posedge clk_next) begin
-        copy_base_shift <= base_shift;
-        for (int c = 0; c < CHANNELS; c++) begin
-            copy_thresh[20*c +: 20] <= thresh[c];
-        end
-        for (int i = 0; i < 4 * CHANNELS; i++) begin
-            copy_weight[16*i +: 16] <= weight[i];
-        end
-    end
+        // Gate the row
+        clock_gate u_cg_copy (
+            .clk_in      (clk),
+            .enable      (settings_copy && settings_row == COPY_POINTER'(r)),
+            .test_enable (scan_en),
+            .clk_out     (clk_copy)
+        );
 
-    // Hold the copy of a skipped index edge whose revolution has not started when the next index edge is copied
-    // Every bin of such a revolution is a filler bin, so the weights of the current bin (d = 0) are not kept.
-    clock_gate u_cg_held (
-        .clk_in      (clk),
-        .enable      (settings_copy && settings_hold),
-        .test_enable (scan_en),
-        .clk_out     (clk_held)
-    );
-
-    always_ff @(posedge clk_held) begin
-        held_base_shift <= copy_base_shift;
-        held_thresh <= copy_thresh;
-        for (int c = 0; c < CHANNELS; c++) begin
-            held_weight[48*c +: 48] <= copy_weight[64*c + 16 +: 48];
+        always_ff @(posedge clk_copy) begin
+            copy_base_shift[r] <= base_shift;
+            for (int c = 0; c < CHANNELS; c++) begin
+                copy_thresh[r][20*c +: 20] <= thresh[c];
+            end
+            for (int i = 0; i < 4 * CHANNELS; i++) begin
+                copy_weight[r][16*i +: 16] <= weight[i];
+            end
         end
     end
 
-    // Offer the held copy to the revolution that starts next while the core holds one
-    assign next_base_shift = settings_held ? held_base_shift : copy_base_shift;
-    assign next_thresh = settings_held ? held_thresh : copy_thresh;
-    for (genvar c = 0; c < CHANNELS; c++) begin : g_next_weight
-        assign next_weight[64*c +: 16] = copy_weight[64*c +: 16];
-        assign next_weight[64*c + 16 +: 48] = settings_held ? held_weight[48*c +: 48] : copy_weight[64*c + 16 +: 48];
-    end
+    // Offer the row of the revolution whose first bin is on its way
+    assign next_base_shift = copy_base_shift[settings_read];
+    assign next_thresh = copy_thresh[settings_read];
+    assign next_weight = copy_weight[settings_read];
 
     // Send the clears to the counting units as one-cycle pulses
     always_ff @(posedge clk or negedge rst_n) begin

@@ -1,6 +1,9 @@
 // Encoder interpolator
 
-module enc_interp (
+module enc_interp #(
+    parameter int COPY_DEPTH = 17,
+    parameter int COPY_POINTER = $clog2(COPY_DEPTH)
+) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
@@ -28,9 +31,8 @@ module enc_interp (
     output logic         index_error,
     output logic [1:0]   index_error_rev,
     output logic         settings_copy,
-    output logic         settings_hold,
-    output logic         settings_held,
-    input  logic         rev_loaded,
+    output logic [COPY_POINTER-1:0] settings_row,
+    output logic [COPY_POINTER-1:0] settings_read,
     output logic [31:0]  index_error_count,
     output logic         index_error_sticky,
     output logic         bin_valid,
@@ -53,6 +55,8 @@ module enc_interp (
     localparam int MARK_DEPTH = 16;
     localparam int MARK_POINTER = $clog2(MARK_DEPTH);
     localparam int MARK_COUNT = $clog2(MARK_DEPTH + 1);
+    localparam int COPY_COUNT = $clog2(COPY_DEPTH + 1);
+    localparam logic [COPY_POINTER-1:0] COPY_LAST = COPY_POINTER'(COPY_DEPTH - 1);
 
     typedef struct packed {
         logic        index;
@@ -195,11 +199,11 @@ module enc_interp (
     logic        mark_waiting;
     logic [15:0] mark_tail;
     logic [15:0] head_taken;
-    logic        first_loading;
-    logic        revolution_waiting;
     logic        copy_request;
-    logic        hold_request;
-    logic        hold_first;
+    logic        first_taken;
+    logic [COPY_COUNT-1:0]   copy_count;
+    logic [COPY_POINTER-1:0] copy_write_ptr;
+    logic [COPY_POINTER-1:0] copy_read_ptr;
 
     logic        gen_busy;
     logic        head_ready;
@@ -431,31 +435,36 @@ module enc_interp (
         end
     end
 
-    // Ask it to hold the last copy as well while a skipped index edge's revolution has not started
-    // Only the oldest such revolution gets a held copy. The revolutions that start with the next index edge
-    // still waiting are entirely skipped, and with three or more waiting the ones between use the newest copy.
-    assign revolution_waiting = mark_waiting | (marks_in_flight != 2'd0) | first_loading;
-    assign hold_request = copy_request & revolution_waiting & (~settings_held | rev_loaded);
+    // Keep one settings copy for each revolution that is copied and whose first bin has not left the generator
+    // The register file writes the copy into row settings_row at its clock edge inside the request. The first
+    // bin of the oldest waiting revolution points settings_read at that row, which the weighting and the threshold
+    // stage load as the bin reaches them, within 20 cycles and long before the next revolution's first bin.
+    // At most 16 marked index edges wait, with either an index line in the line queue ahead of them or a
+    // revolution whose first bin is still on its way, so 17 rows are never short: an index line in the queue
+    // has at most 15 lines ahead of it, so it is never within the revolution whose first bin has just left.
+    // A stop drops the waiting copies but keeps the row of a first bin already taken.
+    assign first_taken = take_line & source.rev_first;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            hold_first <= 1'b0;
-            settings_hold <= 1'b0;
-            settings_held <= 1'b0;
-            first_loading <= 1'b0;
+            copy_count <= '0;
+            copy_write_ptr <= '0;
+            copy_read_ptr <= '0;
+            settings_row <= '0;
+            settings_read <= '0;
+        end else if (stopping) begin
+            copy_count <= '0;
+            copy_read_ptr <= copy_write_ptr;
         end else begin
-            hold_first <= hold_request;
-            settings_hold <= hold_request | hold_first;
-            if (hold_request) begin
-                settings_held <= 1'b1;
-            end else if (rev_loaded || stopping) begin
-                settings_held <= 1'b0;
+            if (copy_request) begin
+                settings_row <= copy_write_ptr;
+                copy_write_ptr <= (copy_write_ptr == COPY_LAST) ? '0 : copy_write_ptr + 1'b1;
             end
-            if (mark_pop) begin
-                first_loading <= 1'b1;
-            end else if (rev_loaded || stopping) begin
-                first_loading <= 1'b0;
+            if (first_taken) begin
+                settings_read <= copy_read_ptr;
+                copy_read_ptr <= (copy_read_ptr == COPY_LAST) ? '0 : copy_read_ptr + 1'b1;
             end
+            copy_count <= copy_count + COPY_COUNT'(copy_request) - COPY_COUNT'(first_taken);
         end
     end
 
@@ -805,6 +814,8 @@ module enc_interp (
             assert (!(queue_push && lead_in > 16'd3));
             assert (!(mark_push && mark_count == MARK_COUNT'(MARK_DEPTH)));
             assert (mark_waiting || mark_tail == skip_count);
+            assert (!(copy_request && copy_count == COPY_COUNT'(COPY_DEPTH) && !first_taken));
+            assert (!(first_taken && copy_count == '0 && !stopping));
         end
     end
 

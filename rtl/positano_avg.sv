@@ -71,6 +71,10 @@ module positano_avg #(
     localparam int GATE_EVENT_OUT = 6;
     localparam int GATES = 7;
 
+    // One settings copy for each of the 16 waiting marked index edges and one revolution in flight
+    localparam int SETTINGS_COPIES = 17;
+    localparam int SETTINGS_POINTER = $clog2(SETTINGS_COPIES);
+
     // Clocks and resets
     logic                  clk_core_root;
     logic                  clk_smp_root;
@@ -139,8 +143,8 @@ module positano_avg #(
     logic                  index_error;
     logic [1:0]            index_error_rev;
     logic                  settings_copy;
-    logic                  settings_hold;
-    logic                  settings_held;
+    logic [SETTINGS_POINTER-1:0] settings_row;
+    logic [SETTINGS_POINTER-1:0] settings_read;
     logic [64*CHANNELS-1:0] next_weight;
     logic [20*CHANNELS-1:0] next_thresh;
     logic [3:0]            next_base_shift;
@@ -360,7 +364,9 @@ module positano_avg #(
     );
 
     // Encoder interpolation and line table
-    enc_interp u_enc_interp (
+    enc_interp #(
+        .COPY_DEPTH(SETTINGS_COPIES)
+    ) u_enc_interp (
         .clk                (clk_core_root),
         .rst_n              (rst_core_sync_n),
         .scan_en            (scan_en),
@@ -388,9 +394,8 @@ module positano_avg #(
         .index_error        (index_error),
         .index_error_rev    (index_error_rev),
         .settings_copy      (settings_copy),
-        .settings_hold      (settings_hold),
-        .settings_held      (settings_held),
-        .rev_loaded         (wt_valid & wt_rev_first),
+        .settings_row       (settings_row),
+        .settings_read      (settings_read),
         .index_error_count  (index_error_count),
         .index_error_sticky (sticky_index_error),
         .bin_valid          (bin_valid),
@@ -649,7 +654,8 @@ module positano_avg #(
 
     // Registers
     cfg_regs #(
-        .CHANNELS(CHANNELS)
+        .CHANNELS(CHANNELS),
+        .COPY_DEPTH(SETTINGS_COPIES)
     ) u_cfg_regs (
         .clk                 (clk_cfg_root),
         .rst_n               (rst_cfg_sync_n),
@@ -677,8 +683,8 @@ module positano_avg #(
         .cfg_corr_shift      (cfg_corr_shift),
         .cfg_dram_base       (cfg_dram_base),
         .settings_copy       (settings_copy),
-        .settings_hold       (settings_hold),
-        .settings_held       (settings_held),
+        .settings_row        (settings_row),
+        .settings_read       (settings_read),
         .next_weight         (next_weight),
         .next_thresh         (next_thresh),
         .next_base_shift     (next_base_shift),
