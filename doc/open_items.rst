@@ -33,7 +33,7 @@ The skipped lines of a long line drain through the spare bin rate only, so fille
 
 Up to 16 skipped index edges can wait, which is about half of the 65,520 lines that the skip count holds, because the clk_core scan chains hold no more flip-flops (runs record R39). A longer stop behind one line loses edges and ends the run with an index error.
 
-A revolution whose every line is skipped takes the held settings copy of its index edge. Only the oldest such revolution has one, so with three or more revolutions of skipped index edges waiting, the revolutions between the oldest and the newest use the newest copy. No test makes that case. The held copy leaves out the weights of the current bin, which is 0 in every filler bin.
+Each revolution keeps its own settings copy in one of the register file's 17 rows until its first bin leaves the generator. Directed tests settings-index-line and settings-waiting-marks make an index line that waits in the line queue and three or four waiting skipped index edges, but no test fills all 17 rows, so the bound of 17 is argued in the specification (Encoder interpolation) and checked only by the interpolator's assertion in the runs that reach it. In settings-waiting-marks the revolutions after the fifth are filler bins whose priors are all damaged, so their sums are 0 and a wrong copy there would change no record.
 
 The drain at G = 0 is not tested, since a line of one bin is never spread over a pause.
 

@@ -107,7 +107,7 @@ Every edge with ``enc_valid`` advances the line count L by one modulo 2,048, and
 
 where corr[L] is the table's signed 8-bit entry in units of 1/256 sample. The period of line L is P = Tc(L) - Tc(L-1) modulo 2^32, limited to 0xFF_FFFF. Edges wait in a 12-entry queue at the pins and pass into the line count while the 4-entry line queue in front of the bin generator has room for them and for every line in flight. At G = 0 an edge can wait about 9 core cycles for the samples that its bin needs, with one edge arriving per cycle. When an edge finds the pin queue full, the oldest edge in it is counted as a skipped line, and so is every later edge until an edge leaves the pin queue while no skipped line waits in the count. That edge and every later one pass again. Skipped edges still in the three stages between the pin queue and the count are taken before it, so its line waits behind at most three skipped lines. A skipped line keeps its place in the line count and the run decision, so every later line keeps its angle, but its 2^G bins are filler bins. A skipped index edge keeps its revolution start, its run start and its G, so the first bin of its revolution loads the revolution's settings and clears its damage as it would for an edge that passed. Skipped lines drain only through the spare bin rate. After a 3,000-sample stop of the encoder at G = 2 and 90% of full rate, filler bins run for about 2.6 revolutions (directed test long-line). After a 767-sample pause at G = 1 and 84% of full rate they end about 2,200 bins after the line that spans the pause (directed test skip-drain). The first lines after the skipped ones can lose samples that arrived while the sample FIFO was full, which made 11 filler bins in that test. Up to 16 skipped index edges can wait, which is about 32,800 skipped lines with an index edge every 2,048 lines, and the count holds at most 65,520 lines. An index edge that would be the 17th waits in the pin queue, and an edge that finds the pin queue full while the count or the marks are full is lost. This happens only above the sustained rate, or where the bins of one line wait long enough for 16 revolutions of edges to arrive behind it.
 
-The settings are copied when an index edge leaves the pin queue, also where it is skipped. The first bin of a revolution can then be decided after the next index edge has been copied, which happens only where every line of that revolution is skipped. The register file then holds the older copy for it: the thresholds, the baseline shift and the weights of the three priors, since the current bin of a filler bin is 0 (directed test skip-index-marks). Only the oldest such revolution has a held copy. With three or more revolutions of skipped index edges waiting, the revolutions between the oldest and the newest use the newest copy.
+The settings are copied when an index edge leaves the pin queue, also where it is skipped. The first bin of a revolution can then be decided after later index edges have been copied: where its index line waits in the line queue behind a long line while the next index edge is skipped, and where its own index edge is skipped and waits. The register file therefore writes each copy into one of 17 rows, one for each revolution that can be copied before its first bin leaves the generator: the 16 waiting skipped index edges and one more, either an index line waiting in the line queue ahead of them or a revolution whose first bin is on its way to the threshold stage. An index line in the line queue has at most 15 lines ahead of it, so it never waits while the first bin of the revolution before it is on its way. The first bin of each revolution selects its own row as it leaves the generator, and the weighting and threshold stages load that row as the bin reaches them (directed tests settings-index-line and settings-waiting-marks). A stop drops the copies of revolutions whose first bin has not left the generator. The rows have no reset and are not on the scan chains (Test modes).
 
 A run starts at the first index edge after ``CTRL.enable`` is set that has a period, that is, an edge before it since the enable, the last reset of any domain or the end of idle. The edge that ends idle counts. An edge that the core takes up to 4 core cycles after ``rst_smp_n`` rises falls in the FIFO's flush and gives no period. That edge starts revolution 0. Every later index edge starts the next revolution. A line count that wraps without an index edge starts the next revolution of p, but copies no settings and does not advance ``STATUS`` bits 19:8. At each index edge of a run, the grid, weights, thresholds and baseline shift in the registers are copied, and every bin of the new revolution uses that copy. The weights, thresholds and shift are copied in the register domain when the edge leaves the pin queue, at most 16 core cycles after it reached the pins, so a register write within that time may take effect at this edge or the next. ``CTRL.enable`` and ``CORR_SHIFT`` take effect for the edges that leave the pin queue after the write, at most 16 core cycles after they reached ``enc_*``. ``CORR_SHIFT`` is applied 2 core cycles after an edge leaves the queue, so an edge that left it up to 2 core cycles before the write may use the new value as well. An index edge whose copied G differs from the G in use ends the run and starts a new one at that same edge. After an index error the next run starts at the next index edge, also where the erroring edge brings a new G. A run that ends at an index edge completes the bins of the lines before that edge.
 
@@ -263,7 +263,7 @@ The tester must follow these rules, which the programming notes of the integrati
 - after scan_en falls, wait at least 400 ns before the cfg capture pulse on scan_clk, which covers both controllers' synchronizers and pulses;
 - keep test_mode static for the whole test.
 
-There are 16 scan chains, each inside one clock domain and none longer than 1,200 flip-flops, from ``scan_in[i]`` to ``scan_out[i]``. The RTL has the scan ports with the outputs tied low, and the flow inserts the chains after the first global placement.
+There are 16 scan chains, each inside one clock domain and none longer than 1,200 flip-flops, from ``scan_in[i]`` to ``scan_out[i]``. The RTL has the scan ports with the outputs tied low, and the flow inserts the chains after the first global placement. The 17 settings copy rows of the register file (5,780 flip-flops, ``u_cfg_regs.copy_*``) are left off the chains, which hold 17,549 other flip-flops and would need five more chains for them. Their gates open in shift, so the rows load the shifted values of the registers and are known in capture, but a fault inside a row is not seen by scan.
 
 Resets
 ------

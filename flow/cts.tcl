@@ -318,7 +318,9 @@ proc split_tree {items {size ""} {span ""}} {
     if {$span eq ""} { set span $::cts_leaf_span }
     set box [box_of $items]
     lassign $box west south east north
-    if {[llength $items] <= $size && [um [expr {max($east - $west, $north - $south)}]] <= $span || [llength $items] == 1} {
+    set gate_count [llength [lsearch -all -index 3 -exact $items gate]]
+    if {[llength $items] <= $size && $gate_count <= $::cts_leaf_gates && [um [expr {max($east - $west, $north - $south)}]] <= $span \
+        || [llength $items] == 1} {
         set gates [lsearch -all -inline -index 3 -exact $items gate]
         if {[llength $gates] == 0} { return [list leaf $box $items] }
 

@@ -90,6 +90,42 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
 # Repair slew on wires extracted by the slow rules, and legalize only the cells that the repair adds or resizes
 # The nominal extraction above read 0.77 ns on south-band nets where sign-off's slow extraction read 1.13 ns.
 extract_parasitics -ext_model_file $slow_rc_rules -for_timing
+
+# Keep design repair off the reset trees, from each reset pin and synchronizer through the bypass mux and
+# its buffers. Their paths from the reset pins are bounded at one core period in test mode, and on release
+# 1.6's layout the repair strung 12 buffers in series on one branch of rst_core_n's tree, which then missed
+# that bound by 3.7 ns (runs record R40). The layout stages repair these nets for slew.
+proc buffer_tree_nets {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend found $net
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {![regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} { lappend queue $output }
+        }
+    }
+    return $found
+}
+set reset_nets {}
+foreach port {rst_core_n rst_smp_n rst_cfg_n} {
+    foreach net [buffer_tree_nets [[$block findBTerm $port] getNet]] {
+        lappend reset_nets $net
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {[$term isInputSignal] && [string match *__mux2_* [[$inst getMaster] getName]]} {
+                lappend reset_nets {*}[buffer_tree_nets [[$inst findITerm X] getNet]]
+            }
+        }
+    }
+}
+foreach net $reset_nets { set_dont_touch [get_nets [$net getName]] }
+puts "eco: [llength $reset_nets] nets of the reset trees kept from design repair"
+
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 repair_design -slew_margin $eco_slew_margin

@@ -55,11 +55,6 @@ if {$channel_density > 0} {
     lappend blockages [list $buffer_west [$core yMin] [lindex $column_edges 1] $buffer_south]
     lappend blockages [list [$table_box xMax] [$table_box yMin] $buffer_west [$table_box yMax]]
 
-    # Keep the band between the table and the core's south edge to the read-data capture of its port facing it
-    if {[$table_box yMin] - [$core yMin] < [$core yMax] - [$table_box yMax]} {
-        lappend blockages [list [$core xMin] [$core yMin] [$table_box xMax] [$table_box yMin]]
-    }
-
     # Hold the mouth of the table's east gap thin, where its wires turn into the strip
     lassign $table_gap_mouth mouth_west mouth_depth
     set mouth_west [expr {[$table_box xMax] - round($mouth_west * $dbu)}]
@@ -80,6 +75,35 @@ if {$channel_density > 0} {
         lappend channel_blockages [create_blockage -region [lmap value $box { um $value }] -max_density $channel_density]
     }
     puts "place: [llength $blockages] channel blockages at $channel_density% density"
+
+    # Hold the rest of the south band under slots 2 and 3 below the strip's density, where the return data
+    # meets its staging registers
+    set band_blockages {}
+    foreach {west east} [lrange $column_edges 2 end] {
+        if {$east == [lindex $column_edges end]} { set east [$core xMax] }
+        lappend band_blockages [list [expr {$west + round($column_gap_mouth * $dbu)}] [$core yMin] $east $buffer_south]
+    }
+
+    # Hold the band between the table and the core's south edge at that density too, not as a channel: with
+    # the settings copy rows in the strip, the writer's FIFO otherwise went under slot 1, and its clock
+    # leaves came last in clk_core (runs record R40)
+    if {[$table_box yMin] - [$core yMin] < [$core yMax] - [$table_box yMax]} {
+        lappend band_blockages [list [$core xMin] [$core yMin] [$table_box xMax] [$table_box yMin]]
+    }
+    foreach box $band_blockages {
+        lappend channel_blockages [create_blockage -region [lmap value $box { um $value }] -max_density $south_band_density]
+    }
+    puts "place: [llength $band_blockages] south band blockages at $south_band_density% density"
+
+    # Keep room beside the clk_core pin, where the tree stage stands the controllers, the root gates and their
+    # enable registers: legalized among dense logic they spread, and their loads slowed every leaf
+    lassign $clock_root_room room_width room_height room_density
+    set clock_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
+    set pin_y [expr {([[$clock_pin getBBox] yMin] + [[$clock_pin getBBox] yMax]) / 2}]
+    set room [list [$core xMin] [expr {$pin_y - round($room_height / 2.0 * $dbu)}] \
+        [expr {[$core xMin] + round($room_width * $dbu)}] [expr {$pin_y + round($room_height / 2.0 * $dbu)}]]
+    lappend channel_blockages [create_blockage -region [lmap value $room { um $value }] -max_density $room_density]
+    puts "place: room of [join $clock_root_room { x }]% at the clk_core pin"
 }
 
 # Place once with floating pins, then put the pins where the cells want them

@@ -125,18 +125,21 @@ set clock_layers met3-met4
 # Scan
 set scan_chain_count 16
 set scan_chain_limit 1200
-set scan_excluded {u_occ_core.* u_occ_smp.*}
+set scan_excluded {u_occ_core.* u_occ_smp.* u_cfg_regs.copy_*}
 
 # Placement
 # Aim above the average use of 0.6, so that each unit stays together in the west strip instead of
-# spreading through the macro channels, which then keep the capture, staging and write logic.
-set place_density 0.75
+# spreading through the macro channels, which then keep the capture, staging and write logic. The strip
+# and the band under the table hold about 0.91 mm2 of cells, the settings copy rows among them, in about
+# 1.18 mm2 (runs record R40).
+set place_density 0.80
 # Ports whose registers are held at their pins during placement, and their distance from the core edge in um
 set pinned_ports {dram_* evt_* axi_*}
 set port_register_inset 3.0
 # PLACE_SEED in the environment overrides the committed seed, for trials of the floorplan over several draws
-# Seed 3 is the draw whose placement of release 1.4's RTL routes without crowding (runs record R34).
-set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 3}]
+# Seed 1 is the draw whose placement of release 1.6's RTL routes without crowding and keeps clk_core's
+# insertion nearest its limit (runs record R40).
+set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
 # Highest cell density in the channels between buffer macros during global placement, in percent; 0 leaves them open
 set channel_density 20
 # The wires of the table's east gap fan out into the strip at the gap's end on the side named below, so the
@@ -147,6 +150,10 @@ set table_gap_mouth_side north
 # The south band is held to the channel density at the foot of the column gaps west of slots 2 and 3,
 # from the gap to this far east of it, in um (the band under slot 1 is a channel already)
 set column_gap_mouth 110.0
+# The rest of the south band under slots 2 and 3 is held to the density at which release 1.5 routed, in percent
+set south_band_density 75
+# Room beside the clk_core pin for the clock controllers and root gates: width and height in um, density in percent
+set clock_root_room {80.0 160.0 30}
 set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 
 # Spare cells: groups for metal-only changes, placed after global placement

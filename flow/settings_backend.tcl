@@ -37,6 +37,10 @@ set cts_scan_hub_reach 300.0
 # (cts_wire_cap pF per um). Internal nodes and long legs are inverters, which cost about a third of a
 # buffer's delay at the slow corner, and each leaf restores the polarity.
 set cts_leaf_size 24
+# A cluster holds at most this many leaf gates, because its gates hang on its parent together with those of
+# its sibling cluster: in the writer's FIFO 39 gate copies on one buf_16 gave a slew of 0.52 ns at ss, and
+# its leaves came last in clk_core by 0.5 ns (runs record R40)
+set cts_leaf_gates 8
 set cts_leaf_span 150.0
 set cts_leaf_buffer sky130_fd_sc_hd__buf_16
 set cts_leaf_inverter sky130_fd_sc_hd__clkinv_8
