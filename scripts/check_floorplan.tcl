@@ -26,10 +26,32 @@ set target(table_orient) MX
 set target(table_west_gap) 6.9
 set target(table_row) 0
 
+# Read the misses that the pending list holds for this check, under keys check-floorplan/ITEM
+set pending {}
+if {[file exists signoff/pending]} {
+    foreach line [split [read [open signoff/pending]] "\n"] {
+        if {[regexp {^check-floorplan/(\S+)\s+(.*)$} $line -> item reason]} { dict set pending $item $reason }
+    }
+}
+
+# Count a miss as a failure unless the pending list holds it, and a listed item that passes as one too
 set failures 0
+set open 0
 proc check {name ok detail} {
-    puts [format "check_floorplan: %-4s %-34s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-    if {!$ok} { incr ::failures }
+    if {[dict exists $::pending $name]} {
+        set state [expr {$ok ? "FAIL" : "OPEN"}]
+        if {$ok} {
+            set detail "$detail; passes, so remove its row from signoff/pending"
+            incr ::failures
+        } else {
+            set detail "$detail; listed in signoff/pending"
+            incr ::open
+        }
+    } else {
+        set state [expr {$ok ? "PASS" : "FAIL"}]
+        if {!$ok} { incr ::failures }
+    }
+    puts [format "check_floorplan: %-4s %-34s %s" $state $name $detail]
 }
 
 # Read the limits that bind the layers
@@ -381,4 +403,8 @@ if {$failures} {
     puts "check_floorplan: FAIL, $failures checks failed"
     exit 1
 }
-puts "check_floorplan: PASS"
+if {$open} {
+    puts "check_floorplan: PASS, with $open [expr {$open == 1 ? "item" : "items"}] open in signoff/pending"
+} else {
+    puts "check_floorplan: PASS"
+}
