@@ -6,6 +6,9 @@ KIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 IMAGE_RUN ?= openroad -no_splash -exit
+# The open tool's antenna check of the nets into the macros, which the ECO runs on a DEF of each round
+ANTENNA_CHECK_RUN ?= openroad -no_splash -exit
+export ANTENNA_CHECK_RUN
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(word 1,$(VIEWS))
 GDS := $(BUILD)/gds/positano_avg.gds
 CELL_CUTS := $(BUILD)/views/sky130_fd_sc_hd_cuts.txt
@@ -23,6 +26,7 @@ $(eval $(call stage,finish,$(BUILD)/eco/eco.odb,$(BUILD)/finish/final.odb))
 # Count the backend settings among the inputs of these stages, and the guides and cell cuts among those of the router
 $(foreach name,cts global_route detail_route eco finish,$(BUILD)/$(name).inputs): $(BACKEND_SETTINGS)
 $(BUILD)/detail_route.inputs: $(BUILD)/global_route/global_route.guide $(CELL_CUTS)
+$(BUILD)/eco.inputs: scripts/antenna_pins.tcl
 $(BUILD)/global_route/global_route.guide: $(BUILD)/global_route/global_route.odb
 $(BUILD)/finish/final.def $(BUILD)/finish/final.v $(BUILD)/finish/final.pg.v: $(BUILD)/finish/final.odb
 

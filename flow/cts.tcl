@@ -489,8 +489,12 @@ set boosters {}
 proc gate_leaves {term} {
     set gate [$term getInst]
     set items [lmap sink [loads [output_net $gate]] { list {*}[pin_xy $sink] $sink sink }]
+    set size $::cts_gate_leaf_size
+    foreach {pattern unit_size} $::cts_gate_leaf_unit_sizes {
+        if {[string match $pattern [$gate getName]]} { set size $unit_size }
+    }
     set found {}
-    foreach cluster [tree_leaves [split_tree $items $::cts_gate_leaf_size $::cts_gate_leaf_span]] {
+    foreach cluster [tree_leaves [split_tree $items $size $::cts_gate_leaf_span]] {
         set point [on_rows [center [lmap item [lindex $cluster 2] { lrange $item 0 1 }]]]
         if {[llength $found] == 0} {
             set copy $gate

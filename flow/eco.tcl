@@ -6,8 +6,9 @@ set_thread_count $threads
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-define_corners {*}$corners
-foreach corner $corners {
+# The typical corner is timed beside the others for the clock slew limit, which holds there
+define_corners {*}$corners typical
+foreach corner [concat $corners typical] {
     read_liberty -corner $corner $corner_lib($corner)
     read_liberty -corner $corner $sram_lib
 }
@@ -288,6 +289,32 @@ set all_times [concat {*}[dict values [leaf_arrivals clk_core]]]
 puts "eco: $delayed leaf nets of clk_core delayed, $violations router violations; leaves now from\
     [format %.3f [tcl::mathfunc::min {*}$all_times]] to [format %.3f [tcl::mathfunc::max {*}$all_times]] ns"
 
+# Report the register clock pins within the margin of the clock slew limit at the typical corner
+# The typical corner is read on the nominal extraction, as sign-off reads it. Routing such a leaf again at twice
+# the spacing gave it a longer route and 8 ps more (runs record R41), so the ECO leaves the leaves as routed.
+extract_parasitics -ext_model_file $nom_rc_rules -for_timing
+write_spef $output.typical.spef
+extract_parasitics -ext_model_file $slow_rc_rules -for_timing
+read_spef -corner typical $output.typical.spef
+set_max_transition -clock_path [expr {$clock_slew_limit * (1 - $eco_clock_slew_margin / 100.0)}] [all_clocks]
+report_check_types -max_slew -violators -digits 4 -scenes typical > $output.clock_slew.rpt
+set_max_transition -clock_path $constraint_max_transition [all_clocks]
+set source [open $output.clock_slew.rpt]
+set clock_slew_report [read $source]
+close $source
+set slow_leaves {}
+set worst_clock_slew 0
+foreach {line name slew} [regexp -all -inline -line {^(\S+/\S+)\s+[-\d.]+\s+([-\d.]+)\s+-[\d.]+ \(VIOLATED\)} $clock_slew_report] {
+    set term [$block findITerm $name]
+    if {$term eq "NULL" || ![[[$term getInst] getMaster] isSequential]} continue
+    if {[string match *dlclkp* [[[$term getInst] getMaster] getName]]} continue
+    set worst_clock_slew [expr {max($worst_clock_slew, $slew)}]
+    dict set slow_leaves [[$term getNet] getName] 1
+}
+puts "eco: [dict size $slow_leaves] clock leaf nets with register pins over\
+    [format %.1f [expr {$clock_slew_limit * (1000 - 10 * $eco_clock_slew_margin)}]] ps at the typical corner,\
+    worst [format %.1f [expr {$worst_clock_slew * 1000}]] ps"
+
 # Size the cells of setup paths that miss on the routed wires, then legalize and route them again
 # Design repair buffers slew misses with no regard for timing, and a small buffer on a long wire can add
 # a third of a nanosecond to a path that met before it; sizing alone keeps every other net as routed.
@@ -320,7 +347,60 @@ for {set round 1} {$round <= $eco_hold_rounds && $hold_worst < $eco_hold_margin 
 }
 if {$hold_worst < 0} { puts "eco: hold misses by [format %.3f [expr {-$hold_worst}]] ns after $eco_hold_rounds rounds" }
 
+# Buffer each macro input whose wire the open checker fails for antennas, beside the macro's edge
+# The router's checker sums the gates on a wire, and passed a 377 um met4 wire into a data pin of the table
+# macro that the open checker, which takes the pin's gate alone, read at a ratio of 10,620 against 400
+# (runs record R41). With a buffer beside the pin, the long wire ends at a cell's gate and the pin's own
+# wire is a few microns. The open checker runs on a DEF of each round.
+proc outside_edge {term} {
+    set box [[$term getInst] getBBox]
+    lassign [$term getAvgXY] found x y
+    set dbu [$::block getDbUnitsPerMicron]
+    set step [expr {($::macro_halo + 3.0) * $dbu}]
+    set sides [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    set nearest [lsearch -exact $sides [tcl::mathfunc::min {*}$sides]]
+    switch $nearest {
+        0 { set x [expr {[$box xMin] - $step}] }
+        1 { set x [expr {[$box xMax] + $step}] }
+        2 { set y [expr {[$box yMin] - $step}] }
+        3 { set y [expr {[$box yMax] + $step}] }
+    }
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+set ::env(ANTENNA_LEFS) [list $tech_lef $cell_lef $sram_lef]
+set ::env(ANTENNA_DEF) $output.antenna_check.def
+set ::env(ANTENNA_OUTPUT) $output.antenna_pins.txt
+set macro_antennas -1
+for {set round 1} {$round <= $eco_antenna_rounds + 1 && $violations == 0} {incr round} {
+    write_def $output.antenna_check.def
+    if {[catch {exec {*}$::env(ANTENNA_CHECK_RUN) scripts/antenna_pins.tcl >& $output.antenna_check.log} message]} {
+        puts "eco: the open antenna check failed: $message"
+        set macro_antennas -1
+        break
+    }
+    set source [open $output.antenna_pins.txt]
+    set failing [lmap line [split [string trim [read $source]] "\n"] { expr {$line eq "" ? [continue] : [lindex $line 0]} }]
+    close $source
+    set macro_antennas [llength $failing]
+    puts "eco: antenna round $round, [llength $failing] macro input pins fail the open check"
+    if {$macro_antennas == 0 || $round > $eco_antenna_rounds} break
+    set masters {}
+    foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    foreach name $failing {
+        set term [$block findITerm $name]
+        if {$term eq "NULL"} { puts "eco: failing pin $name is not in the design"; set macro_antennas -1; break }
+        if {![[[$term getInst] getMaster] isBlock]} { puts "eco: failing pin $name is not a macro's, left to the stage's failure"; continue }
+        insert_buffer -buffer_cell $eco_antenna_buffer -load_pins [sta::db_to_sta_pin $term] -location [outside_edge $term] \
+            -buffer_name eco_antenna -net_name eco_antenna
+    }
+    set buffered [legalize_changed $masters]
+    set violations [reroute $buffered]
+    puts "eco: [llength $buffered] antenna buffers placed, $violations router violations"
+}
+if {$macro_antennas != 0} { puts "eco: macro inputs still fail the open antenna check, or the check did not run" }
+
 set antennas [check_antennas -report_file $output.antenna.rpt]
+if {$macro_antennas != 0} { incr antennas [expr {max($macro_antennas, 1)}] }
 puts "eco: $violations router violations, $antennas antenna violations"
 check_wiring
 

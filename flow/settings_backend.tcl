@@ -62,6 +62,10 @@ set cts_split_least 0.1
 # to about 45 fF. A tree driver above leaf gates is a buffer where an inverter would give them the inverted clock.
 set cts_gate_master sky130_fd_sc_hd__sdlclkp_4
 set cts_gate_leaf_size 24
+# The sample FIFO's copies drive at most 20 registers. Its entries stand in the strip's densest rows, where a
+# leaf of 24 spreads over 100 to 145 um and 360 to 540 um of wire, and only its leaves came within 7% of the
+# clock slew limit at the typical corner: 150.01 ps against 150 at sign-off (runs record R41).
+set cts_gate_leaf_unit_sizes {u_smp_fifo.* 20}
 set cts_gate_leaf_span 150.0
 set cts_gate_booster sky130_fd_sc_hd__clkbuf_16
 set cts_gate_parent_buffer sky130_fd_sc_hd__buf_16
@@ -153,11 +157,18 @@ set eco_slew_margin 10
 # Slew limit of the constraints, and the buffer that the ECO puts halfway along a wire that stays over it
 set constraint_max_transition 1.0
 set eco_slew_buffer sky130_fd_sc_hd__buf_8
+# Clock slew limit at registers' clock pins at the typical corner, and the share of it over which the ECO lists them
+set clock_slew_limit 0.150
+set eco_clock_slew_margin 7
+# Rounds of buffering at macro inputs that the open antenna check fails, and the buffer
+set eco_antenna_rounds 2
+set eco_antenna_buffer sky130_fd_sc_hd__buf_2
 # Rounds of slew repair on the routes that the ECO's own changes make
 set eco_slew_rounds 2
 # Rounds of hold repair after the setup sizing, on each corner's own extraction; a miss left after them fails the stage
 set eco_hold_rounds 2
 set fast_rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+set nom_rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 set eco_delay_ladder {
     sky130_fd_sc_hd__dlygate4sd3_1
     sky130_fd_sc_hd__clkdlybuf4s50_1
