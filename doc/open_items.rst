@@ -6,25 +6,33 @@ These are the known limits of the block and of its checks, with the run that sho
 Routing and clock insertion depend on the placement draw
 --------------------------------------------------------
 
-Release 1.4's RTL was placed on release 1.3's floorplan. Global routing after the repairs left 259, 12 and 1 crowded gcells at placement seeds 1, 2 and 3, against the limit of 8, so only seed 3 routed and it was committed (runs record R34). At seed 1 the placer put the selects of slot 2's captured read data in slot 1's write channel, and their inputs then crowd the first column gap at the mouths of the row gaps beside slot 1's write data. Moving those 32 cells back beside their capture registers left 4 crowded gcells on that placement, but no flow rule yet keeps each read channel's selects in their channel.
+Release 1.6's RTL, with 5,780 more flip-flops in the settings copy rows, was laid out at placement seed 1 after twelve trials at global routing (runs record R40). With its final settings the draw still decides the result: seeds 1, 2 and 3 left 0, 4 and 20 crowded gcells after global routing, against the limit of 8, and clk_core's latest leaf at the tree stage came to 4.519, 4.710 and 4.483 ns against 4.5 ns. Seed 1 was committed. The sample FIFO's leaves of at most 20 registers (runs record R41) then gave 2 crowded gcells and 4.494 ns at seed 1, and were not tried at seeds 2 and 3. Release 1.4's RTL routed at seed 3 only, where at seed 1 the placer put the selects of slot 2's captured read data in slot 1's write channel (runs record R34), and no flow rule yet keeps each read channel's selects in their channel.
 
-Release 1.5's RTL, with about 660 more flip-flops in the interpolator and the register file, was laid out at seed 3 only. It leaves 8 crowded gcells after global routing, at the limit, and seeds 1 and 2 were not tried (runs record R39). On the sign-off extraction clk_core's latest leaf is at 4.401 ns against the 4.5 ns limit, and the timing ECO delays the earliest leaf nets to hold skew at 0.536 ns (runs record R35 gives the cause). A change that moves the placement can need another draw.
+The timing ECO delays the earliest leaf nets of clk_core to hold its skew within 0.6 ns on the sign-off extraction (runs record R35 gives the cause). A change that moves the placement can need another draw.
+
+Utilization and scan of the settings copy rows
+----------------------------------------------
+
+The 17 settings copy rows of release 1.6 hold 5,780 flip-flops. With their read selection they add about 134,500 um2 of cells in the outline that was frozen at RTL freeze, and the floorplan measures 58.5% against the specification's 55% starting utilization. Latches in place of the flip-flops would give 56.7%, so no storage cell of the kit meets 55% in this outline. The item is listed open in ``signoff/pending``, where ``make check-floorplan`` reads it (runs record R41).
+
+The rows are on no scan chain (``scan_excluded`` in ``flow/settings.tcl``), because the clk_cfg chain has room for 655 more flip-flops and clk_core's for about 140 within the limit of 1,200 per chain. A manufacturing test reaches their contents only through the functional path, by a register write and a revolution that loads the row.
 
 Mutants that the bench lets through
 -----------------------------------
 
-Eight mutants survive the locked bench in the sign-off's mutant run on release 1.5's RTL (26 of 30 and 14 of 20 caught). The draw follows the RTL, so it changed with the mends of release 1.5, and numbers differ from earlier draws. Four of them survived release 1.4 as well:
+Nine mutants survive the locked bench in the sign-off's mutant run on release 1.6's RTL (27 of 30 and 14 of 20 caught, runs record R41). The draw follows the RTL, so its numbers differ from earlier draws. Four of them survived release 1.5 as well and are argued or caught as before:
 
 - Mutant 97, the threshold's decision valid stuck at 1 (``threshold.sv:148``), is equivalent. The threshold unit registers the event flag only for a valid bin, in the same stage and reset as the valid bit, and the event path reads the valid bit only together with that flag.
 - Mutant 96, the beat half of a kept group stuck at 1 (``prefetch.sv:478``), keeps the second beat of a group whose first beat fell outside the keep window. No legal return shows it, because a group is requested inside the window and the window only moves forward until the group's second beat arrives.
 - Mutant 90, ``run_n8[12]`` stuck at 1 where the walk reloads its group at the wrap of p (``prefetch.sv:312``), shows only after 2^32 bins, about 40 s of a run, and not at G = 4. The directed wrap test reaches p near 2^32 by a jump of p, on which the prefetch resynchronizes, and which the block's own resampler never makes.
-- Mutant 10, ``clear_seen`` stuck at 0 in the gap flag's clear (``sticky_flag.sv:14``), clears ``STICKY`` bit 5 in both core cycles of the two-cycle clear, so a filler bin in the first cycle is lost against the collisions row of the interface specification. The locked bench never clears that bit as a filler bin arrives. Directed test sticky-clear-collision fails on it with 70 errors at seed 1, and reads internal signals to decide which outcome is due, which the sign-off's bench rules do not allow.
+- Mutant 10, ``clear_seen`` stuck at 0 in the gap flag's clear (``sticky_flag.sv:14``), clears ``STICKY`` bit 5 in both core cycles of the two-cycle clear, so a filler bin in the first cycle is lost against the collisions row of the interface specification. Directed test sticky-clear-collision fails on it, and reads internal signals to decide which outcome is due, which the sign-off's bench rules do not allow.
 
-Four are in the interpolator's skipped-line logic, which the locked bench never exercises, since it makes no skipped line:
+The others:
 
-- Mutant 101, ``~stopping`` inverted where a skipped line reaches the skip count (``enc_interp.sv:589``), loses the skipped lines. Directed tests long-line and skip-drain fail on it.
-- Mutant 15, the revolution load that ends a held settings copy inverted (``positano_avg.sv:393``), gives the oldest skipped revolution the newest copy. Directed test skip-index-marks fails on it.
-- Mutant 93, bit 1 of queue entry 3's lead stuck at 0 (``enc_interp.sv:698``), and mutant 108, every entry's lead taken down with the head's (``enc_interp.sv:701``), pass every directed test. They need a queued line with a lead of two or three skipped lines, or two queued lines with leads, and no test was seen to make either. Variants of skip-drain at G = 1 to 3 and 95 and 97% of full rate, run by hand, let both through.
+- Mutant 17, bit 29 of the gap count stuck at 0 in its adder (``sat_counter.sv:17``), shows only after 2^29 gap bins, about 5 s of filler bins, which no test makes.
+- Mutant 5, bit 5 of the skipped lines taken behind the head mark stuck at 0 (``enc_interp.sv:676``), needs more than 32 skipped lines taken while a mark waits. The locked bench makes no skipped line. Directed tests skip-index-marks and settings-waiting-marks fail on it at both of their grids, and settings-index-line at G = 1; long-line and skip-drain-stop pass.
+- Mutant 101, ``~stopping`` inverted where a skipped line reaches the skip count (``enc_interp.sv:598``), loses the skipped lines. Directed tests long-line and skip-drain fail on it.
+- Mutant 93, bit 1 of queue entry 3's lead stuck at 0 (``enc_interp.sv:707``), and mutant 109, every entry's lead taken down with the head's (``enc_interp.sv:710``), pass every directed test. They need a queued line with a lead of two or three skipped lines, or two queued lines with leads, and no test was seen to make either.
 
 Skipped lines
 -------------
@@ -78,6 +86,6 @@ The hand-off timing views carry no on-chip variation derate, since the model wri
 Size and unreachable code
 -------------------------
 
-The synthesized count is about 61,000 cells at CHANNELS = 4, the largest value that the specification accepts. The estimate of about 90,000 cells is not reached, and no logic is added to reach it. The specification's ceiling is 125,000 cells, twice the planned size as corrected to 62,458 cells (runs records R05 and R07).
+The synthesized count is about 72,000 cells at CHANNELS = 4, the largest value that the specification accepts. The estimate of about 90,000 cells is not reached, and no logic is added to reach it. The specification's ceiling is 125,000 cells, twice the planned size as corrected to 62,458 cells (runs records R05 and R07).
 
 The coverage review found unreachable or very long branches: the default arms of ``cfg_regs.sv:369`` and ``rev_at_least`` (``prefetch.sv:67``, ``rev_buffer.sv:74``), the resync arms of ``prefetch.sv:216``, the walk wrap at p = 2^32 and the 2^24-cycle idle time-out. They stay in the RTL.

@@ -228,7 +228,7 @@ Paths between clk_cfg and clk_core are synchronous in the functional mode. clk_s
 
 Each fast clock enters at its pin, passes a buffer and its clock controller beside the pin, and then the root clock gates, one per unit, which stand beside the controller's mux. Each gate drives its unit's tree, which is split from the gate down so that every driver lies on the way from its parent to its children, with inverters for the inner nodes and long legs. Every root gate's enable comes from a register on the ungated branch a few rows from the gate. scan_clk enters beside the functional clocks and reaches the three muxes through inverter pairs. clk_cfg is balanced to clk_core, and clk_smp is held within 0.8 ns of clk_core, because in shift both run on scan_clk and their port registers are timed against one mean arrival (runs records R08 and R10). Insertion delay is at most 4.5 ns from the pin, controllers included, and skew at most 0.6 ns per domain with the macros' clock pins counted. The macros are clocked level with their capture registers. A register that the tree's legalization leaves more than 150 um from the leaf cut for it is handed to the nearest leaf of its region, which is clocked by the same root gate in the same phase (runs record R22). Because the routes can make a branch faster than the tree stage estimated, the timing ECO then times every clk_core leaf on the routed wires and puts a clkbuf_16 in front of the loads of each leaf net whose earliest register comes more than 0.45 ns ahead of the latest. The slow rules that it uses read this skew about 0.12 ns smaller than the sign-off extraction (runs record R35).
 
-Inside the units, every group of 8 or more registers that loads on one condition has a leaf clock gate of its own, so that its registers take a clock edge only in the cycles in which they load (runs record R24 gives the power that this can save). The gate's enable is the group's load condition, computed from registers of the unit's own clock, or of clk_cfg, which is timed with clk_core, in the cycle before, and its test enable is scan_en. A leaf gate in front of registers with an asynchronous reset is also open while that reset is asserted, so that the registers take their reset value in a simulation whose reset is low from the start. The rule does not cover the root gates. Those of the core are open in reset, but the root gate of the sample FIFO's write side is closed while ``rst_smp_n`` is asserted. In such a simulation the FIFO's write pointer (``write_bin`` and ``write_gray``) and the synchronizers of its read pointer in the sample domain keep their power-up values until the gate opens after the release, and the FIFO's count assertion can then fire. The clock tree stage copies each leaf gate for every leaf's worth of its registers (at most 24 within 150 um), and each copy drives its cluster through a clock buffer beside it, because the gate alone holds the clock slew limit at the typical corner only up to about 45 fF. A copy hangs one level above the leaves of ungated registers, since a gate and its buffer are about as slow as a tree stage and a leaf buffer together, and the tree driver above it passes the true clock. The enable therefore loses only about one stage of the tree against its registers, and needs no register beside the gate, unlike a root gate's. Groups of fewer than 8 registers stay ungated, as do the valid and ready registers of the handshake ports, the synchronizers, the controllers and any register whose load condition comes straight from an input port.
+Inside the units, every group of 8 or more registers that loads on one condition has a leaf clock gate of its own, so that its registers take a clock edge only in the cycles in which they load (runs record R24 gives the power that this can save). The gate's enable is the group's load condition, computed from registers of the unit's own clock, or of clk_cfg, which is timed with clk_core, in the cycle before, and its test enable is scan_en. A leaf gate in front of registers with an asynchronous reset is also open while that reset is asserted, so that the registers take their reset value in a simulation whose reset is low from the start. The rule does not cover the root gates. Those of the core are open in reset, but the root gate of the sample FIFO's write side is closed while ``rst_smp_n`` is asserted. In such a simulation the FIFO's write pointer (``write_bin`` and ``write_gray``) and the synchronizers of its read pointer in the sample domain keep their power-up values until the gate opens after the release, and the FIFO's count assertion can then fire. The clock tree stage copies each leaf gate for every leaf's worth of its registers (at most 24 within 150 um, and at most 20 in the sample FIFO), and each copy drives its cluster through a clock buffer beside it, because the gate alone holds the clock slew limit at the typical corner only up to about 45 fF. The sample FIFO's entries stand in the strip's densest rows, where a leaf of 24 spread over up to 145 um and came to 150.01 ps at the typical corner against the limit of 150 ps (runs record R41). A copy hangs one level above the leaves of ungated registers, since a gate and its buffer are about as slow as a tree stage and a leaf buffer together, and the tree driver above it passes the true clock. The enable therefore loses only about one stage of the tree against its registers, and needs no register beside the gate, unlike a root gate's. Groups of fewer than 8 registers stay ungated, as do the valid and ready registers of the handshake ports, the synchronizers, the controllers and any register whose load condition comes straight from an input port.
 
 The prefetch and the buffer stand in the far corner from the clock pins, and a leaf gate there made clk_core's latest branch later than the insertion limit allows. Their gates are region gates instead: each takes the free clock and the unit's root-gate enable with its own (``gate_en & enable``), stands beside the controller's mux with the root gates, and drives a tree of its own, so that its registers are no more stages from the pin than those of any other region. A region gate's enable loses the whole insertion delay against its registers, like a root gate's, but comes from the unit's logic, which stays where placement put it (runs record R26). The SRAM clock pins of a region get a tree of their own from the region's root, beside its registers' tree, and where a controller's mux feeds more than four root gates it drives them through two clkinv_16. The clock tree stage estimates wires with the slow extraction rules that sign-off uses.
 
@@ -343,9 +343,9 @@ The outline was fixed at RTL freeze from the cell area that the floorplan measur
    * - Utilization at the floorplan
      - 54.8%
 
-The core is 0.1% larger than the sum, because its width is set by the table, its 80 um gap and the three columns, and the south band steps by the 6.9 um grid of the macro edges. Release 1.2 narrowed the gap between the first two columns to 40 um inside the same core, which widened the table's east gap from 73.1 to 93.1 um. Since the table moved 6.9 um into the core, its west halo covers 3,012 um2 more of the core, and the floorplan measures 54.9% on the netlist above, that of the RTL at freeze (runs record R09). The current netlist, synthesized from the gated RTL of release 1.1 (60,913 cells, 809,500 um2 with scan flip-flops), measures 48.8% in the same core (``make floorplan``, runs record R32).
+The core is 0.1% larger than the sum, because its width is set by the table, its 80 um gap and the three columns, and the south band steps by the 6.9 um grid of the macro edges. Release 1.2 narrowed the gap between the first two columns to 40 um inside the same core, which widened the table's east gap from 73.1 to 93.1 um. Since the table moved 6.9 um into the core, its west halo covers 3,012 um2 more of the core, and the floorplan measures 54.9% on the netlist above, that of the RTL at freeze (runs record R09). The current netlist, synthesized from the RTL of release 1.6 (72,013 cells, 970,099 um2 at the floorplan), measures 58.5% in the same core, above the 55% starting utilization, because the 17 settings copy rows add 5,780 flip-flops and their read selection, about 134,500 um2. No storage cell of the kit holds them within 55%, so the miss is listed open (runs record R41).
 
-Signals route on met1 to met4. The grid has met1 rails, met4 vertical and met5 horizontal straps, and a macro grid that crosses each macro's supply pins on met5. The supplies enter at both ends of every met5 strap on the west and east edges. Static drop stays within 3% per rail with 6 mW per macro. The sign-off adds these 6 mW to each macro's power from its typical view, so the measured drop is an estimate.
+Signals route on met1 to met4. The router's antenna check sums the gate area of every pin on a wire, while the sign-off's check takes a macro input's small gate alone, so the timing ECO runs the open checker on every net into a macro input and puts a buffer outside the halo beside each pin that fails (runs record R41). The grid has met1 rails, met4 vertical and met5 horizontal straps, and a macro grid that crosses each macro's supply pins on met5. The supplies enter at both ends of every met5 strap on the west and east edges. Static drop stays within 3% per rail with 6 mW per macro. The sign-off adds these 6 mW to each macro's power from its typical view, so the measured drop is an estimate.
 
 The met4 straps are 1.6 um wide at a 27.14 um pitch, and the met5 straps 1.6 um wide at a 27.2 um pitch. Across each SRAM the met5 straps widen to 4.8 um, so that each via4 onto an SRAM supply pin has three cuts. A 1.6 um strap has room for one cut there, and beside the edge feeds the SRAMs' outer supply pins drew up to 5 mA through it, twice the technology LEF's DC limit of 2.49 mA per cut. All 11 via4s over the limit, and 30 of the 31 above 0.6 of it, were onto SRAM pins. The straps therefore stay narrow over the cells, where a wide strap adds capacitance to the met4 wires beneath it. The SRAMs block met4, so no signal runs beneath the wide pieces. ``make grid-current`` holds every wire and via of the grid to those limits, with the currents of the sign-off's static drop analysis.
 

@@ -406,3 +406,23 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - 0 router, 0 DRC
      - 1,039,600
      - r39_skip_mends.rst
+   * - R40
+     - 7653d44
+     - layout trials of the settings copy rows of release 1.6 at global routing, 12 changes at up to three seeds; the last leaves 0 crowded gcells at seed 1 and clk_core's latest leaf at 4.519 ns at the tree stage
+     - 
+     - 
+     - 
+     - 0 crowded gcells (seed 1)
+     - not run
+     - 
+     - r40_settings_rows.rst
+   * - R41
+     - 7653d44
+     - make signoff with --record: SIGNOFF FAIL, 28 passed; antenna (one macro input at a ratio of 10,620), clocks (150.01 ps at tt against 150) and faults (the floorplan check failing the clean design at 58.5% utilization) failed; every own check passing
+     - +0.419
+     - 0
+     - +0.087 (ff)
+     - 0 crowded gcells
+     - 0 router, 0 DRC
+     - 1,191,080
+     - r41_record_run_antenna_slew.rst
