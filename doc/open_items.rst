@@ -6,7 +6,7 @@ These are the known limits of the block and of its checks, with the run that sho
 Routing and clock insertion depend on the placement draw
 --------------------------------------------------------
 
-Release 1.6's RTL, with 5,780 more flip-flops in the settings copy rows, was laid out at placement seed 1 after twelve trials at global routing (runs record R40). With its final settings the draw still decides the result: seeds 1, 2 and 3 left 0, 4 and 20 crowded gcells after global routing, against the limit of 8, and clk_core's latest leaf at the tree stage came to 4.519, 4.710 and 4.483 ns against 4.5 ns. Seed 1 was committed. The sample FIFO's leaves of at most 20 registers (runs record R41) then gave 2 crowded gcells and 4.494 ns at seed 1, and were not tried at seeds 2 and 3. Release 1.4's RTL routed at seed 3 only, where at seed 1 the placer put the selects of slot 2's captured read data in slot 1's write channel (runs record R34), and no flow rule yet keeps each read channel's selects in their channel.
+Release 1.6's RTL, with 5,780 more flip-flops in the settings copy rows, was laid out at placement seed 1 after twelve trials at global routing (runs record R40). With its final settings the draw still decides the result: seeds 1, 2 and 3 left 0, 4 and 20 crowded gcells after global routing, against the limit of 8, and clk_core's latest leaf at the tree stage came to 4.519, 4.710 and 4.483 ns against 4.5 ns. Seed 1 was committed. With the sample FIFO's leaves of at most 20 registers (runs record R41), seeds 1, 2 and 3 leave 2, 10 and 38 crowded gcells, and the tree stage gives 4.494, 4.626 and 4.450 ns (runs record R42), so the layout meets both limits at seed 1 alone. Release 1.4's RTL routed at seed 3 only, where at seed 1 the placer put the selects of slot 2's captured read data in slot 1's write channel (runs record R34), and no flow rule yet keeps each read channel's selects in their channel.
 
 The timing ECO delays the earliest leaf nets of clk_core to hold its skew within 0.6 ns on the sign-off extraction (runs record R35 gives the cause). A change that moves the placement can need another draw.
 
