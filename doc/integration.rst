@@ -1,12 +1,12 @@
 Positano-AVG integration guide
 ==============================
 
-Positano-AVG is delivered as one hardened sky130hd block, ``positano_avg``, placed beside the DRAM controller of the detection processor. This guide tells you what the chip around it must provide, how to connect and balance it, and how the test team drives its clock controllers. Ports and registers are defined in the interface specification, and the function in the specification. Figures name the runs record that made them. The hand-off views and the tables below come from the build of release 1.4, the release run of runs record R38.
+Positano-AVG is delivered as one hardened sky130hd block, ``positano_avg``, placed beside the DRAM controller of the detection processor. This guide tells you what the chip around it must provide, how to connect and balance it, and how the test team drives its clock controllers. Ports and registers are defined in the interface specification, and the function in the specification. Figures name the runs record that made them. The tables below come from the build of release 1.6's record run (runs record R42), and the hand-off views from its release run (runs record R43).
 
 Views
 -----
 
-``make signoff`` and then ``make handoff`` build every view into ``build/handoff/`` from a clean checkout. The parasitics come from that sign-off run, and ``make handoff`` stops without it, or when the run extracted another layout. The views of release 1.4 were written by ``make handoff`` on the build of the release run (runs record R38), from its layout and the parasitics of its sign-off run, and each was read back by the hand-off check. Each timing view is written with one corner loaded, so the fast view carries the fast corner's delays.
+``make signoff`` and then ``make handoff`` build every view into ``build/handoff/`` from a clean checkout. The parasitics come from that sign-off run, and ``make handoff`` stops without it, or when the run extracted another layout. The views of release 1.6 were written by ``make handoff`` on the build of the release run (runs record R43), from its layout and the parasitics of its sign-off run, and each was read back by the hand-off check. Each timing view is written with one corner loaded, so the fast view carries the fast corner's delays.
 
 .. list-table::
    :header-rows: 1
@@ -44,13 +44,13 @@ Pins
 
 Signals use met2 on the north and south edges and met3 on the west edge. The east edge has no pins. The test pins stand in the east part of the north edge, except ``scan_clk``, which stands on the west edge beside the functional clocks so that its way to the clock controllers is short.
 
-Release 1.4 is pin-compatible with releases 1.3 and 1.2 and replaces them. Every pin stands at release 1.2's place with release 1.2's shape, in the same order, and the outline is the same; the sign-off's frozen check holds both against a start view of release 1.2's routed layout (runs record R38), so the chip's abstract keeps its channels. Release 1.3 moved the buffer macros inside 10 um east, which the chip does not see, and release 1.4 keeps that floorplan. Release 1.2's ``evt_*`` and ``axi_*`` pins stand on the north edge at the same x positions and in the same order as in release 1.0; their shapes are 0.14 x 0.49 um on met2, against 0.14 x 0.485 um in release 1.0, and the pins on the south edge and the test pins are 0.14 x 0.485 um. Release 1.1 had the ``evt_*`` and ``axi_*`` pins on the west edge, against the requirements' interfaces, and is not pin-compatible with any other release. Against release 1.0, clk_core, clk_cfg, rst_core_n, rst_cfg_n and scan_clk moved from the west part of the north edge to the middle of the west edge, where the clock trees' insertion delay stays within 4.5 ns (specification, Floorplan), and the pin placer chose the positions of the other pins inside their stretches anew in release 1.2, so take every position from the table below. ``make integration-pins`` writes these tables from the routed DEF, with the build's runs record given as ``INTEGRATION_RUN``.
+Release 1.6 is pin-compatible with releases 1.5 to 1.2 and replaces them. Every pin stands at release 1.2's place with release 1.2's shape, in the same order, and the outline is the same; the sign-off's frozen check holds both against a start view of release 1.2's routed layout (runs record R42), so the chip's abstract keeps its channels. Release 1.3 moved the buffer macros inside 10 um east, which the chip does not see, and later releases keep that floorplan. Release 1.2's ``evt_*`` and ``axi_*`` pins stand on the north edge at the same x positions and in the same order as in release 1.0; their shapes are 0.14 x 0.49 um on met2, against 0.14 x 0.485 um in release 1.0, and the pins on the south edge and the test pins are 0.14 x 0.485 um. Release 1.1 had the ``evt_*`` and ``axi_*`` pins on the west edge, against the requirements' interfaces, and is not pin-compatible with any other release. Against release 1.0, clk_core, clk_cfg, rst_core_n, rst_cfg_n and scan_clk moved from the west part of the north edge to the middle of the west edge, where the clock trees' insertion delay stays within 4.5 ns (specification, Floorplan), and the pin placer chose the positions of the other pins inside their stretches anew in release 1.2, so take every position from the table below. ``make integration-pins`` writes these tables from the routed DEF, with the build's runs record given as ``INTEGRATION_RUN``.
 
 .. generated pins table begins
 
 .. Written by scripts/integration_tables.py pins from build/flow/finish/final.def; edit the script, not this table.
 
-The tables below are generated by ``scripts/integration_tables.py`` from the routed DEF of runs record R38. Positions are pin centres in um from the lower-left corner of the die, which is 2,987.46 x 1,993.32 um.
+The tables below are generated by ``scripts/integration_tables.py`` from the routed DEF of runs record R42. Positions are pin centres in um from the lower-left corner of the die, which is 2,987.46 x 1,993.32 um.
 
 .. list-table::
    :header-rows: 1
@@ -591,13 +591,13 @@ Clocks
 
 ``clk_core`` comes from the chip PLL at 106.25 MHz and ``clk_cfg`` from the same PLL at exactly half that rate, with rising edges aligned at the block's pins. ``clk_smp`` comes from the ADC receiver and is asynchronous to both. ``scan_clk`` comes from a test pin. Each fast clock passes its clock controller beside its pin and then its tree, and the specification holds the insertion delay to at most 4.5 ns from the pin, controllers included. Balance the neighbours' clocks to the mean arrivals below. The controllers' own registers are clocked before the controller's mux and talk to no port, so leave their rows out of the balancing.
 
-The arrivals are timed without on-chip variation derates, so you can apply the chip's own. ``make clock-report`` reads the same extraction and takes the midpoint of the derated arrivals, which equals the arrival without derates, so its insertion delay is the latest arrival of this table (4.488 ns for clk_core at ss on the R38 build). The macros' clock pins are among the sinks, and their load comes from the SRAMs' typical view at every corner, so the figures at those pins are estimates. ``make clock-insertion``, with the build's runs record given as ``INTEGRATION_RUN``, runs ``scripts/clock_insertion.tcl`` once per mode and corner and writes the table.
+The arrivals are timed without on-chip variation derates, so you can apply the chip's own. ``make clock-report`` reads the same extraction and takes the midpoint of the derated arrivals, which equals the arrival without derates, so its insertion delay is the latest arrival of this table (4.375 ns for clk_core at ss on the R42 build). The macros' clock pins are among the sinks, and their load comes from the SRAMs' typical view at every corner, so the figures at those pins are estimates. ``make clock-insertion``, with the build's runs record given as ``INTEGRATION_RUN``, runs ``scripts/clock_insertion.tcl`` once per mode and corner and writes the table.
 
 .. generated clocks table begins
 
 .. Written by scripts/integration_tables.py clocks from build/integration/clock_insertion.tsv; edit the script, not this table.
 
-The table below is generated by ``scripts/integration_tables.py`` from ``make clock-insertion`` on the routed layout of runs record R38, with that run's extracted parasitics of each corner. Each cell gives the earliest, mean and latest arrival in ns of the rising clock edge at the clock pins of the registers and macros, counted from the block's pin.
+The table below is generated by ``scripts/integration_tables.py`` from ``make clock-insertion`` on the routed layout of runs record R42, with that run's extracted parasitics of each corner. Each cell gives the earliest, mean and latest arrival in ns of the rising clock edge at the clock pins of the registers and macros, counted from the block's pin.
 
 .. list-table::
    :header-rows: 1
@@ -611,101 +611,101 @@ The table below is generated by ``scripts/integration_tables.py`` from ``make cl
      - ff_n40C_1v95
    * - ``clk_core``
      - func
-     - 15,101 in the tree
-     - 3.91 / 4.08 / 4.49
-     - 2.13 / 2.24 / 2.52
-     - 1.41 / 1.50 / 1.68
+     - 15,504 in the tree
+     - 3.86 / 4.06 / 4.38
+     - 2.10 / 2.23 / 2.44
+     - 1.39 / 1.49 / 1.63
    * - ``clk_core``
      - func
      - 7 controller registers
-     - 0.31 / 0.32 / 0.32
-     - 0.17 / 0.17 / 0.17
-     - 0.12 / 0.12 / 0.12
+     - 0.28 / 0.28 / 0.28
+     - 0.15 / 0.15 / 0.15
+     - 0.11 / 0.11 / 0.11
    * - ``clk_core``
      - shift
      - 7 controller registers
-     - 0.31 / 0.32 / 0.32
-     - 0.17 / 0.17 / 0.17
-     - 0.12 / 0.12 / 0.12
+     - 0.28 / 0.28 / 0.28
+     - 0.15 / 0.15 / 0.15
+     - 0.11 / 0.11 / 0.11
    * - ``clk_core``
      - capture
-     - 15,101 in the tree
-     - 3.91 / 4.08 / 4.49
-     - 2.13 / 2.24 / 2.52
-     - 1.41 / 1.50 / 1.68
+     - 15,504 in the tree
+     - 3.86 / 4.06 / 4.38
+     - 2.10 / 2.23 / 2.44
+     - 1.39 / 1.49 / 1.63
    * - ``clk_core``
      - capture
      - 7 controller registers
-     - 0.31 / 0.32 / 0.32
-     - 0.17 / 0.17 / 0.17
-     - 0.12 / 0.12 / 0.12
+     - 0.28 / 0.28 / 0.28
+     - 0.15 / 0.15 / 0.15
+     - 0.11 / 0.11 / 0.11
    * - ``clk_smp``
      - func
      - 1,526 in the tree
-     - 3.14 / 3.23 / 3.33
-     - 1.67 / 1.73 / 1.80
-     - 1.10 / 1.15 / 1.20
+     - 3.11 / 3.28 / 3.38
+     - 1.65 / 1.75 / 1.80
+     - 1.09 / 1.16 / 1.20
    * - ``clk_smp``
      - func
      - 8 controller registers
-     - 0.28 / 0.28 / 0.28
-     - 0.16 / 0.16 / 0.16
-     - 0.11 / 0.11 / 0.11
+     - 0.33 / 0.33 / 0.33
+     - 0.18 / 0.18 / 0.18
+     - 0.12 / 0.12 / 0.12
    * - ``clk_smp``
      - shift
      - 8 controller registers
-     - 0.28 / 0.28 / 0.28
-     - 0.16 / 0.16 / 0.16
-     - 0.11 / 0.11 / 0.11
+     - 0.33 / 0.33 / 0.33
+     - 0.18 / 0.18 / 0.18
+     - 0.12 / 0.12 / 0.12
    * - ``clk_smp``
      - capture
      - 1,526 in the tree
-     - 3.14 / 3.23 / 3.33
-     - 1.67 / 1.73 / 1.80
-     - 1.10 / 1.15 / 1.20
+     - 3.11 / 3.28 / 3.38
+     - 1.65 / 1.75 / 1.80
+     - 1.09 / 1.16 / 1.20
    * - ``clk_smp``
      - capture
      - 8 controller registers
-     - 0.28 / 0.28 / 0.28
-     - 0.16 / 0.16 / 0.16
-     - 0.11 / 0.11 / 0.11
+     - 0.33 / 0.33 / 0.33
+     - 0.18 / 0.18 / 0.18
+     - 0.12 / 0.12 / 0.12
    * - ``clk_cfg``
      - func
-     - 885 in the tree
-     - 3.96 / 4.08 / 4.22
-     - 2.15 / 2.21 / 2.32
-     - 1.43 / 1.47 / 1.55
+     - 6,325 in the tree
+     - 3.90 / 4.01 / 4.15
+     - 2.16 / 2.23 / 2.31
+     - 1.44 / 1.50 / 1.56
    * - ``scan_clk``
      - shift
-     - 17,512 in the tree
-     - 2.94 / 3.75 / 4.23
-     - 1.60 / 2.09 / 2.42
-     - 1.06 / 1.41 / 1.62
+     - 23,355 in the tree
+     - 2.87 / 3.80 / 4.18
+     - 1.56 / 2.12 / 2.37
+     - 1.04 / 1.43 / 1.59
    * - ``scan_clk``
      - capture
-     - 885 in the tree
-     - 3.68 / 3.80 / 3.94
-     - 2.01 / 2.08 / 2.19
-     - 1.34 / 1.39 / 1.47
+     - 6,325 in the tree
+     - 3.71 / 3.82 / 3.96
+     - 2.07 / 2.14 / 2.22
+     - 1.38 / 1.44 / 1.50
 
 .. generated clocks table ends
 
 Spare cells
 -----------
 
-The block carries 100 groups of spare cells for metal-only changes, 1,600 cells in all, 1.92% of its 83,206 standard cells without taps, fill, decap and diodes (runs record R38). Every group holds two inv_2, two nand2_2, two nor2_2, an a21oi_2, an o21ai_2, an a22o_2, a mux2_2, an xnor2_2, a buf_4, two dfxtp_1 and a dfrtp_1, and a conb_1 that ties all their inputs low (specification, Floorplan). Every cell of the function stands within 150 um of a group's centre, 145.8 um at the farthest on the routed layout. The groups are named ``spare_g000`` to ``spare_g099``, from the south-west, their cells ``spare_gNNN_<kind>_<k>``, their tie cells ``spare_gNNN_tie`` and their tie nets ``spare_gNNN_lo``, so you find them by name in the netlist, the DEF and the GDS.
+The block carries 101 groups of spare cells for metal-only changes, 1,616 cells in all, 1.71% of its 94,270 cells of the function, that is without spares, taps, fill, decap and diodes (runs record R42). Every group holds two inv_2, two nand2_2, two nor2_2, an a21oi_2, an o21ai_2, an a22o_2, a mux2_2, an xnor2_2, a buf_4, two dfxtp_1 and a dfrtp_1, and a conb_1 that ties all their inputs low (specification, Floorplan). Every cell of the function stands within 150 um of a group's centre, 148.9 um at the farthest on the routed layout. The groups are named ``spare_g000`` to ``spare_g100``, from the south-west, their cells ``spare_gNNN_<kind>_<k>``, their tie cells ``spare_gNNN_tie`` and their tie nets ``spare_gNNN_lo``, so you find them by name in the netlist, the DEF and the GDS.
 
 .. image:: ../runs/spare_map.png
-   :alt: Die outline with the 13 macros and a square at the centre of each of the 100 spare groups, spread over the west strip, the south band, the channels between the buffer rows and the north band
+   :alt: Die outline with the 13 macros and a square at the centre of each of the 101 spare groups, spread over the west strip, the south band, the channels between the buffer rows and the north band
 
-The picture marks each group's centre (``make spare-map`` on the routed DEF of runs record R38). To use a spare gate in a metal-only change, take its inputs off the group's tie net, wire them and its output, and leave the tie cell in place for the group's other cells. The spare flip-flops' clocks are tied low, so a change that uses one must also connect its clock pin to a leaf buffer of its domain's tree nearby; the leaf buffers stand among the registers, and ``make clock-report`` then tells the new arrival. The sign-off's checks take the spares as they are, and ``make spare-cells`` fails on a spare input left untied or a spare output that drives a net, so run it again on the changed layout and expect those failures only where you used a spare.
+The picture marks each group's centre (``make spare-map`` on the routed DEF of runs record R42). To use a spare gate in a metal-only change, take its inputs off the group's tie net, wire them and its output, and leave the tie cell in place for the group's other cells. The spare flip-flops' clocks are tied low, so a change that uses one must also connect its clock pin to a leaf buffer of its domain's tree nearby; the leaf buffers stand among the registers, and ``make clock-report`` then tells the new arrival. The sign-off's checks take the spares as they are, and ``make spare-cells`` fails on a spare input left untied or a spare output that drives a net, so run it again on the changed layout and expect those failures only where you used a spare.
 
 Supplies
 --------
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, which also feed the SRAMs' ``vccd1`` and ``vssd1`` inside it. Their pins are the met5 straps in the pin table above. Connect every strap at both of its ends, on the west and the east side of the block. The sign-off's static IR analysis fed the grid at exactly these points, and the block's drop holds only with them. Signals use met1 to met4 only, so the chip may route over the block on met5 between the straps. These are 1.6 um wide with 12 um between a VDD and a VSS strap, and 4.8 um wide with 8.8 um between them across each SRAM.
 
-The static drop was measured in the release run of release 1.4 (runs record R38) at tt with the workload's activity. The SRAMs are counted with their typical view and the 6 mW per macro that the specification assumes on top of it, so the drop and the power are estimates.
+The static drop was measured in the record run of release 1.6 (runs record R42) at tt with the workload's activity. The SRAMs are counted with their typical view and the 6 mW per macro that the specification assumes on top of it, so the drop and the power are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -713,21 +713,21 @@ The static drop was measured in the release run of release 1.4 (runs record R38)
    * - Figure
      - VDD
      - VSS
-   * - Worst static drop in the block (R38)
-     - 8.70 mV, 0.48%
-     - 8.35 mV, 0.46%
+   * - Worst static drop in the block (R42)
+     - 8.71 mV, 0.48%
+     - 8.95 mV, 0.50%
    * - Share of the chip's budget of 3% per rail
      - 16%
-     - 15%
+     - 17%
    * - Left for the chip's grid up to the strap ends
      - 2.52%
-     - 2.54%
+     - 2.50%
 
-The block draws 253.4 mW at tt in that run, 142.7 mW of it in the 13 macros, which is also an estimate (255.0 mW in release 1.3, runs record R33, 256.2 mW in release 1.2, R30, 251.7 mW in release 1.1, R28, and 306.4 mW in release 1.0, R23).
+The block draws 258.1 mW at tt in that run, 142.7 mW of it in the 13 macros, which is also an estimate (257.4 mW in release 1.5, runs record R39, 253.4 mW in release 1.4, R38, 255.0 mW in release 1.3, R33, 256.2 mW in release 1.2, R30, 251.7 mW in release 1.1, R28, and 306.4 mW in release 1.0, R23).
 
-That figure is the average over the testbench's whole workload, which includes the table load, the spin-up, the spin-down and 12,000 idle cycles besides the sustained window (runs record R24). A full-load figure comes from the sustained window alone. There the standard cells draw 160.48 mW (the idle-power check on the build of R38), against 110.6 mW over the whole workload.
+That figure is the average over the testbench's whole workload, which includes the table load, the spin-up, the spin-down and 12,000 idle cycles besides the sustained window (runs record R24). A full-load figure comes from the sustained window alone. There the standard cells draw 163.77 mW (the idle-power check on the build of R42), against 115.4 mW over the whole workload.
 
-The drops of the chip's grid and of the block add, so the chip must keep its own drop at the strap ends within the share that is left. Every wire and via of the block's grid stays within the technology LEF's DC current limits with these feeds (runs record R38, worst 0.550 of the limit).
+The drops of the chip's grid and of the block add, so the chip must keep its own drop at the strap ends within the share that is left. Every wire and via of the block's grid stays within the technology LEF's DC current limits with these feeds (runs record R42, worst 0.556 of the limit).
 
 Resets
 ------

@@ -426,3 +426,13 @@ Each row is a run that decided something. Timing is func mode at ss_100C_1v60 un
      - 0 router, 0 DRC
      - 1,191,080
      - r41_record_run_antenna_slew.rst
+   * - R42
+     - edeb5c3
+     - make signoff with --record: SIGNOFF PASS with 31 checks, faults all caught, every own check passing; the sample FIFO's leaves of at most 20 registers and the ECO's antenna rounds; seeds 2 and 3 leave 10 and 38 crowded gcells
+     - +0.320
+     - 0
+     - +0.083 (ff)
+     - 2 crowded gcells
+     - 0 router, 0 DRC
+     - 1,192,190
+     - r42_record_run.rst
