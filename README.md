@@ -4,7 +4,7 @@ Positano-AVG is the stacked-revolution signal averager of an unpatterned-wafer i
 
 ![Routed layout: the line table macro in the south-west corner, twelve buffer macros in three slot columns in the east, cell-free gaps between the columns carrying the write data, the logic in the west strip above the table and along the south band, the event and AXI pins on the west part of the north edge, the DRAM pins on the south edge, and the encoder, sample and clock pins on the west edge](runs/routed_layout.png)
 
-**Status: release 1.6, signed off by its record run R42 at commit edeb5c3 with SIGNOFF PASS; one target of the floorplan is missed and listed open.** R42, `make signoff SIGNOFF_FLAGS=--record`, rebuilt every stage from synthesis and gave SIGNOFF PASS with 31 checks, the lock check among them, and every own check passed on its build. The release run R43 in a fresh clone had not ended at this commit. Release 1.6 gives every revolution its own settings copy in one of 17 rows of the register file, so a revolution whose index line waits in the line queue, or one of several waiting skipped index edges, is decided with its own grid, weights, thresholds and baseline shift (directed tests settings-index-line and settings-waiting-marks at two grids, which fail on release 1.5). The rows' 5,780 flip-flops put the floorplan at 58.5% against the specification's 55% starting utilization in the frozen outline, which is listed in `signoff/pending` (open items). The picture is R42's routed layout (`scripts/layout_image.tcl`, supply nets not drawn). The specification, the interface specification, the integration guide, the design review and the open items are in `doc/`, the runs records in `runs/` (table in `runs/index.rst`), and the tools and their versions in `tools/README.rst`.
+**Status: release 1.6, signed off by its record run R42 at commit edeb5c3 with SIGNOFF PASS; one target of the floorplan is missed and listed open.** R42, `make signoff SIGNOFF_FLAGS=--record`, rebuilt every stage from synthesis and gave SIGNOFF PASS with 31 checks, the lock check among them, and every own check passed on its build. Release 1.6 has no recorded release run, and its hand-off views have not yet been written and read back by a recorded run. Release 1.6 gives every revolution its own settings copy in one of 17 rows of the register file, so a revolution whose index line waits in the line queue, or one of several waiting skipped index edges, is decided with its own grid, weights, thresholds and baseline shift (directed tests settings-index-line and settings-waiting-marks at two grids, which fail on release 1.5). The rows' 5,780 flip-flops put the floorplan at 58.5% against the specification's 55% starting utilization in the frozen outline, which is listed in `signoff/pending` (open items). The picture is R42's routed layout (`scripts/layout_image.tcl`, supply nets not drawn). The specification, the interface specification, the integration guide, the design review and the open items are in `doc/`, the runs records in `runs/` (table in `runs/index.rst`), and the tools and their versions in `tools/README.rst`.
 
 ## Targets and results
 
@@ -65,7 +65,7 @@ The RTL is frozen. After the freeze, every RTL change cites a report, a review f
 | 1.3 | 143864e | R33, the same (record run R32) | SIGNOFF PASS, 31 checks; `power_mw` 255.0 mW; release 1.2's pins and outline, 100 spare cell groups, the slot columns 10 um further east; pin-compatible with 1.2, and replaced by 1.4 for its six port faults |
 | 1.4 | 8aea90c | R38, the same (record of the figures R37) | SIGNOFF PASS, 32 checks; `power_mw` 253.4 mW; the six port-fault mends, placement seed 3, the ECO's skew step; release 1.2's pins and outline; pin-compatible with 1.3 and replaces it; 1.5 mends its skipped lines |
 | 1.5 | 3e13c65 | record run R39 at f03cd6f; no release run | SIGNOFF PASS, 31 checks; `power_mw` 257.4 mW; the skipped-line mends and 16 marks of skipped index edges; release 1.4's floorplan, seed, pins and outline; pin-compatible with 1.4; behind a long encoder line a revolution can take a later revolution's settings, so 1.6 replaces it |
-| 1.6 | this commit | record run R42 at edeb5c3; the release run R43 had not ended at this commit | SIGNOFF PASS, 31 checks; `power_mw` 258.1 mW; 17 settings copy rows, one per revolution copied before its first bin is decided; placement seed 1, the sample FIFO's clock leaves of at most 20 registers, buffers at macro inputs for the open antenna check; release 1.2's pins and outline; pin-compatible with 1.5 and replaces it; utilization 58.5% against 55% (open) |
+| 1.6 | this commit | record run R42 at edeb5c3; no release run | SIGNOFF PASS, 31 checks; `power_mw` 258.1 mW; 17 settings copy rows, one per revolution copied before its first bin is decided; placement seed 1, the sample FIFO's clock leaves of at most 20 registers, buffers at macro inputs for the open antenna check; release 1.2's pins and outline; pin-compatible with 1.5 and replaces it; utilization 58.5% against 55% (open) |
 
 Each release builds from its commit.
 
